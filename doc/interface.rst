@@ -1,0 +1,334 @@
+Saffron-ROI interface
+=====================
+
+This is what a user of ``saffron_roi`` sees at its ports and registers. The
+function behind them is in the Saffron-ROI specification.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - default
+     - meaning
+   * - ``LANES``
+     - 6
+     - multiply-accumulate lanes, 5 to 8; also the number of lane banks
+   * - ``SCAN_CHAINS``
+     - 24
+     - scan chains, each of at most 300 flops
+
+Ports
+-----
+
+Every link uses valid/ready: a transfer happens on a rising edge of its clock
+where both are 1. A valid, once raised, stays up with its data unchanged until
+the transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - core reset, active low
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - south
+     - control clock, 57.5 MHz, rising with every second ``clk`` rising edge
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - south
+     - control reset, active low
+   * - ``seg_valid``, ``seg_data[127:0]``
+     - in
+     - 129
+     - ``clk``
+     - north
+     - segment link, segment word as in the specification
+   * - ``seg_ready``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - segment link ready, low in reset and in ``bist``
+   * - ``roi_valid``, ``roi_data[63:0]``
+     - out
+     - 65
+     - ``clk``
+     - east
+     - ROI link, ROI word as in the specification
+   * - ``roi_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - ROI link ready
+   * - ``pix_in_valid``, ``pix_in_data[127:0]``
+     - in
+     - 129
+     - ``clk``
+     - west
+     - pixel hit stream in; no ready
+   * - ``pix_out_valid``, ``pix_out_data[127:0]``
+     - out
+     - 129
+     - ``clk``
+     - east
+     - pixel hit stream out, two cycles after the input
+   * - ``axi_awvalid``, ``axi_awaddr[15:0]``, ``axi_awprot[2:0]``
+     - in
+     - 20
+     - ``ctrl_clk``
+     - south
+     - AXI4-Lite write address; ``awprot`` is ignored
+   * - ``axi_awready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - south
+     -
+   * - ``axi_wvalid``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - in
+     - 37
+     - ``ctrl_clk``
+     - south
+     - AXI4-Lite write data
+   * - ``axi_wready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - south
+     -
+   * - ``axi_bvalid``, ``axi_bresp[1:0]``
+     - out
+     - 3
+     - ``ctrl_clk``
+     - south
+     - write response, OKAY (0) or SLVERR (2)
+   * - ``axi_bready``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - south
+     -
+   * - ``axi_arvalid``, ``axi_araddr[15:0]``, ``axi_arprot[2:0]``
+     - in
+     - 20
+     - ``ctrl_clk``
+     - south
+     - AXI4-Lite read address; ``arprot`` is ignored
+   * - ``axi_arready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - south
+     -
+   * - ``axi_rvalid``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``
+     - out
+     - 35
+     - ``ctrl_clk``
+     - south
+     - read data and response
+   * - ``axi_rready``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - south
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - scan test mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static in capture
+     - south
+     - scan shift enable
+   * - ``scan_in[SCAN_CHAINS-1:0]``
+     - in
+     - ``SCAN_CHAINS``
+     - ``clk``
+     - south
+     - scan chain inputs
+   * - ``scan_out[SCAN_CHAINS-1:0]``
+     - out
+     - ``SCAN_CHAINS``
+     - ``clk``
+     - south
+     - scan chain outputs, 0 in the RTL until the chains are stitched
+   * - ``mbist_en``
+     - in
+     - 1
+     - static
+     - south
+     - memory BIST enable; changes only while ``rst_n`` is asserted
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - 2
+     - ``clk``
+     - south
+     - BIST finished; a read differed
+
+Control port
+------------
+
+The control port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
+data. It takes one write and one read at a time. Addresses must be word
+aligned. ``wstrb`` must be ``4'b1111``; any other write strobe gives SLVERR and
+changes nothing. When a write and a read are both waiting, the write is taken
+first.
+
+Address map
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - region
+   * - ``0x0000`` to ``0x0014``
+     - registers
+   * - ``0x1000 + 0x1000*b``, 4 KiB
+     - lane bank ``b``, for ``b`` below ``LANES``
+   * - ``0x9000``, 4 KiB
+     - covariance bank
+   * - ``0xA000``, 128 bytes
+     - geometry table
+
+Anything else gives SLVERR, with read data 0. So does a lane bank ``b`` of
+``LANES`` or more.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x53524F49``
+     - block identifier
+   * - ``0x0004``
+     - ``CONFIG``
+     - RO
+     - parameters
+     - 3:0 ``LANES``; 7:4 rounds a segment (4 at 5 and 6 lanes, 3 at 7 and 8)
+   * - ``0x0008``
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``RUN``
+   * - ``0x000C``
+     - ``STATUS``
+     - RW bit 0, RO others
+     - 0
+     - 0 ``CONST_VALID`` (written by software); 1 ``DRAINED``; 2 ``CORE_RESET``
+       (core domain in reset); 3 ``MBIST_DONE``; 4 ``MBIST_FAIL``
+   * - ``0x0010``
+     - ``SEG_COUNT``
+     - RO
+     - 0
+     - 15:0 segments accepted since the core reset, wrapping
+   * - ``0x0014``
+     - ``ROI_COUNT``
+     - RO
+     - 0
+     - 15:0 ROIs sent since the core reset, wrapping
+
+A write to a read-only register gives SLVERR and changes nothing. Unused bits
+read 0 and are ignored on writes. The core-domain fields of ``STATUS``,
+``SEG_COUNT`` and ``ROI_COUNT`` read 0 while the core domain is in reset.
+
+Memories
+~~~~~~~~
+
+A constant bank word (lane bank or covariance bank) at word index ``a`` (0 to
+511) is at byte offset ``8*a`` (low half, bits 31:0) and ``8*a + 4`` (high
+half, bits 63:32) of its region. A write of the low half goes into a staging
+register and is answered OKAY. A write of the high half writes the staged low
+half and the written high half to the bank as one word. A read of either half
+reads the word from the bank and returns that half.
+
+The geometry table holds 16-bit values in the low half of 32-bit words, at
+``0xA000 + 0x40*L + 4*w`` for layer ``L``: ``w`` = 0 radius ``R``, 1 ``RINV``,
+2 to 8 ladder edges ``E[1]`` to ``E[7]``, 9 to 15 module edges ``M[1]`` to
+``M[7]``. Bits 31:16 are ignored on writes and read 0.
+
+Every memory access except a low-half staging write is decided in the core
+domain, as the specification's section Control and memory access says. It is
+answered OKAY and done when the core's copy of ``RUN`` is 0, the engine is
+drained, the core is neither in reset nor in ``bist``. Otherwise it is
+answered SLVERR and changes nothing.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - AXI write and AXI read waiting in the same cycle
+     - the write is taken first, the read in the next free cycle
+   * - a ``RUN`` = 1 write and a memory read waiting together
+     - the write first; the read then meets RUN = 1 in the core and gets
+       SLVERR
+   * - a ``RUN`` = 0 write and a memory access waiting together
+     - the write first; the access is granted only once the core's copy of
+       RUN is 0 and the engine has drained, else SLVERR. Software polls
+       ``STATUS.DRAINED`` before accessing memories
+   * - a memory access and a segment pop in the same core cycle
+     - decided in the core: a granted access blocks pops until it is
+       answered; while RUN is 1 the access gets SLVERR
+   * - ``RUN`` written to 1 while ``CONST_VALID`` is 0
+     - RUN reads back 1, but no segment is popped until ``CONST_VALID`` is 1
+   * - ``rst_n`` and a memory access in flight
+     - the access ends with SLVERR
+   * - ``rst_n`` and a register access
+     - served; core-domain fields read 0
+   * - ``ctrl_rst_n`` and a segment being fitted
+     - the segment is finished; no new segment is popped
+   * - ``ctrl_rst_n`` and a bank write accepted by the core
+     - the write is done; its answer is dropped
+   * - ``ctrl_rst_n`` and a bank write not yet accepted by the core
+     - nothing is written
+   * - ``rst_n`` and ``ctrl_rst_n`` together
+     - both domains reset; the order of release is free
+   * - ``mbist_en`` changing while ``rst_n`` is released
+     - not allowed; the integration must hold ``mbist_en`` static outside
+       core reset
+   * - a segment at ``seg_valid`` while the input buffer is full
+     - held off by ``seg_ready`` low; nothing is lost
+   * - the output buffer full and ``roi_ready`` low
+     - the sequencer pops no new segment; the input buffer fills, then
+       ``seg_ready`` falls

@@ -1,0 +1,73 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "bist"]
+period_ns = 8.695
+uncertainty_ns = [0.05, 0.261]
+
+[[timing.clock]]
+name = ["ctrl_clk"]
+modes = ["func", "bist"]
+period_ns = 17.39
+uncertainty_ns = [0.05, 0.522]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = ["seg_valid", "seg_data"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["seg_ready"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["roi_valid", "roi_data"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["roi_ready"]
+modes = ["func", "bist"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["pix_in_valid", "pix_in_data"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.7]
+
+[[timing.port]]
+name = ["pix_out_valid", "pix_out_data"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["axi_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 8.7]
+output_ns = [0.0, 8.7]
+
+[[goal]]
+figure = "lane_cycles_per_segment"
+value = "bench_cycles_per_segment * bench_lanes"
+max = 72.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 56.0

@@ -1,0 +1,64 @@
+include = "signoff/saffron_roi.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "ctrl_clk"]]
+
+[files]
+synth = "build/synth/saffron_roi.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 30
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func", "bist"]
+reason = "each reset is synchronized in two stages on assertion and release"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+modes = ["func", "bist"]
+reason = "static test input, taken into the core domain through two flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n", "mbist_en"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
