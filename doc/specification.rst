@@ -30,6 +30,9 @@ Main figures
      - 57.5 MHz (17.39 ns), rising edges on every second ``clk`` rising edge
    * - scan shift clock
      - 25 MHz on both clock ports
+   * - clock pin skew
+     - ``clk`` and ``ctrl_clk`` reach the block pins within 0.10 ns of each
+       other, either sign, at the slow and fast corners
    * - lanes
      - ``LANES`` = 5 to 8 (parameter of the top)
    * - throughput
@@ -104,7 +107,7 @@ ROI word
    * - 10:0
      - ``z_hi[15:5]``
 
-A segment gives one or two ROIs per layer, so one to four in all. The ROIs of
+A segment gives one or two ROIs per layer, so two to four in all. The ROIs of
 the inner layer leave before those of the outer layer, and within a layer the
 lower ladder leaves first. ROIs leave in the order in which their segments
 were accepted. A ROI with the chi-square flag set is sent like any other.
@@ -455,8 +458,12 @@ The covariance bank holds four words for each sub-sector, at address
      - V44
      - chi_cut
 
-The sizer uses the phi0-C and z0-cot blocks. The other terms are kept for
-software. For each layer, with ``R`` from the geometry table::
+The words hold the terms in the results' LSBs, with ``C`` and ``cot``
+counted in sixteenths of their LSB: V00 and V44 hold 256 times the variance,
+and V01 and V34 16 times the covariance, so that ``var_phi`` is the variance
+of ``phi0 + (C*R)/4096`` and ``var_z`` that of ``z0 + (cot*R)/4096``. The
+sizer uses the phi0-C and z0-cot blocks and leaves out the ``d0`` term of the
+crossing and its correlations. The other terms are kept for software. For each layer, with ``R`` from the geometry table::
 
     r2      = (R*R) >> 16
     var_phi = max(0, V11 + 2*((V01*R) >>> 16) + ((V00*r2) >> 16))
@@ -482,6 +489,20 @@ If ``lad_lo`` equals ``lad_hi`` the layer gives one ROI with ladder
 which carry the same windows and modules. Ladders are wider than any window in
 the loaded geometry; a window that spans more than one edge is reported for
 its two end ladders.
+
+Targets
+-------
+
+* Idle standard-cell power at most 15% of full load, and at one segment
+  every 48 cycles at most 45%. Idle means no segments, a quiet control port,
+  the pixel stream at full rate and every macro deselected. Full load means
+  segments back to back and random pixel traffic.
+* Static IR drop at most 2% of the supply at 1.25 times full-load power, that
+  is 1.6% (19.2 mV at 1.20 V) per rail at full load, fed from the block's six
+  supply taps per rail.
+* Latency from acceptance to the last ROI at most 56 cycles; lanes times
+  cycles a segment at most 72.
+* Timing closed in every mode at the slow and fast corners.
 
 Schedule and flow control
 -------------------------
@@ -641,7 +662,9 @@ Test modes
      - ``clk`` 115 MHz, ``ctrl_clk`` 57.5 MHz
 
 ``test_mode`` bypasses the reset synchronizers, opens every clock gate and
-deselects every macro. ``scan_en`` also opens the clock gates.
+deselects every macro. ``scan_en`` also opens the clock gates. Scan capture
+runs with ``test_mode`` at 1 and ``scan_en`` at 0 on the 25 MHz clocks; its
+paths are the functional ones at a longer period.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -719,7 +742,8 @@ wrapper per SRAM type (``sram_2p_256x32``, ``sram_1p_512x64``,
 ``sram_2p_512x32``). An SRAM wrapper ties ``A_DLY`` and ``B_DLY`` high and
 the bit masks to all ones, brings out the BIST port, deselects the macro in
 ``test_mode`` and holds the register that takes ``DOUT`` with no logic
-between; that register loads in the cycle after a read.
+between. The macro holds ``DOUT`` between reads, so that register loads on
+every edge of its clock.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~
@@ -752,11 +776,13 @@ domain's synchronized reset.
        ``fit_d0``, ``fit_z0``, ``fit_cot`` (16 bits each), ``fit_chi_flag``
      - ``fit_post``
      - ``extrap``
-     - one pulse a segment in pop order, never ahead of its ``cov_valid``
+     - one pulse a segment in pop order, at least 10 cycles after its
+       ``cov_valid`` and at least 9 cycles after the previous ``fit_valid``
    * - ``ob_free[9:0]``
      - ``out_buffer``
      - ``fit_seq``
-     - free entries of the output buffer, 0 to 512
+     - 512 minus the ROIs written and not yet read from the macros; up to
+       five more ROIs wait in the read queue and the output register
    * - ``seg_done``
      - ``roi_format``
      - ``fit_seq``
@@ -851,8 +877,11 @@ Test vectors
 ------------
 
 The reference model (``model/``) writes the vectors that the testbench reads
-into ``tests/cases/``. Every file is for ``$readmemh``: one hexadecimal word
-a line, and the first word is the number of words that follow.
+into ``tests/cases/``. Every file is for ``$readmemh``: it may begin with
+``//`` comment lines, then holds one hexadecimal word a line, and the first
+word is the number of words that follow. The load files write only the words
+that the job table reads, and the 8-bit count file limits a case to 255
+segments.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,200 @@
+Saffron-ROI design review
+=========================
+
+The architecture was reviewed before design work. Each reading worked
+concrete cases through it (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards) and recomputed its budgets from the kit's LEF and
+Liberty files. Only faults that could be shown with a failing case were kept.
+Rows R10 to R14 came from a second reading.
+
+The fixes below are the ones the design implements, as the Saffron-ROI
+specification and the Saffron-ROI interface document describe them. No target
+was relaxed. A testbench run is named by its ``+test`` plusarg. The flow runs
+are recorded in ``runs/``.
+
+Faults and fixes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 35 20
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At full load ``mbist_en`` rises with 200 segments in the input buffer
+       and 100 ROIs in the output buffer. The macros forbid an access one
+       cycle either side of a ``BIST_EN`` change, March C- leaves them holding
+       zeros, and after BIST the block sends 100 zero ROIs and fits zeroed
+       segments against zeroed constants.
+     - high
+     - ``mbist_en`` may change only while ``rst_n`` is asserted. The BIST
+       controller deselects every macro for one cycle around each ``BIST_EN``
+       change. Leaving ``bist`` takes a core reset, during which the control
+       domain clears ``CTRL.RUN`` and ``STATUS.CONST_VALID``, and
+       ``fit_seq`` pops only while its copy of ``CONST_VALID`` is 1.
+     - ``bist`` (enter and leave through a core reset, reload, then
+       segments), ``hazards`` (RUN set while ``CONST_VALID`` is 0)
+   * - R2
+     - A bank high-half write is accepted at a ``ctrl_clk`` edge and
+       ``ctrl_rst_n`` falls before the next ``clk`` edge. The staging
+       register clears and the bank is written with zeros, or with an
+       undefined word inside the setup window. The other way round, a bank
+       read accepted one cycle before ``rst_n`` falls waits for read data
+       whose valid flop was cleared, and the control port hangs.
+     - high
+     - Both resets are synchronized on assertion and release. Each domain
+       reads the other's synchronized reset as a timed path, and requests
+       between the domains are toggles that each side ignores while it sees
+       the other in reset. A memory access in flight at a core reset is
+       answered SLVERR. A request accepted by the core before a control
+       reset is finished and its answer dropped.
+     - ``core_reset`` and ``ctrl_reset``, each at ``+phase=0`` and
+       ``+phase=1``
+   * - R3
+     - The sequencer goes idle at cycle 12 while the last segment is still in
+       extrapolation (cycles 15 to 22). RUN is cleared and a geometry word is
+       written at cycle 16, so that segment's ROIs use mixed ladder edges. A
+       bank read and a RUN = 1 write in the same ``ctrl_clk`` cycle meet at
+       a single-port bank.
+     - medium
+     - A memory access is granted only while the core's copy of RUN is 0 and
+       the engine is drained, which means no segment between its pop and its
+       last ROI written into the output buffer. The write channel is taken
+       before the read channel. The Saffron-ROI interface document,
+       section Where requests meet, gives the outcome of each collision.
+     - ``hazards`` (geometry write right after RUN = 0 with a segment in
+       flight), ``axi`` (RUN writes and bank reads together)
+   * - R4
+     - ``rst_n`` held for 20 cycles at full pixel rate drops about 22 hit
+       words, although ``pix_in`` has no ready.
+     - medium
+     - ``pix_pass`` has no reset, so neither reset interrupts the pixel
+       stream. ``pix_out_valid`` is known two cycles after the clock starts.
+     - ``core_reset`` and ``ctrl_reset`` (pixel stream compared word for
+       word across the reset)
+   * - R5
+     - The south row (covariance bank 784.48 um, two output-buffer macros of
+       685.49 um and two 30 um channels, 2,215 um) does not fit in the
+       1,470 um east half. Placed from the east corner it covers x = 725 to
+       2,940 um, including the ``clk`` and ``rst_n`` site, under a macro
+       that blocks Metal1 to Metal4.
+     - medium
+     - OB1 against the east edge, OB0 beside it, a gap of about 110 um at
+       the centre for ``clk`` and ``rst_n``, the covariance bank west of the
+       gap, and the west 600 um of the south edge for the control-port,
+       control-clock and test pins.
+     - floorplan check (pin sides, macro positions and orientations,
+       keep-outs)
+   * - R6
+     - At 8 lanes the 16 jobs without curvature fill rounds 0 and 1, so the
+       curvature jobs land in round 2 and need ``C`` at cycle 7 and ``CSQ``
+       at cycle 8, while the half sums of ``C`` exist only at cycle 6 and
+       ``C`` was formed in ``fit_post``. Every segment stalls, and 10 cycles
+       at 8 lanes is 80 lane-cycles against 72. At 6 lanes the round trip
+       left four cycles, not six.
+     - high
+     - ``C`` and ``CSQ`` are formed in ``fit_seq`` in the spine. At 7 and 8
+       lanes a segment's curvature jobs run in round 0 of the next segment,
+       or in a round of their own when no segment follows. The specification
+       gives the job table and a 4-cycle margin at every lane count.
+     - ``workload`` (``cycles_per_segment`` times ``lanes`` at most 72),
+       reference model self-check at 5 to 8 lanes
+   * - R7
+     - At four lanes a lane holds five jobs a sub-sector, 640 words in a
+       512-word bank. Repacking 60 coefficients and 10 offsets at 16 bits
+       needs 1,120 bits a sub-sector against 1,024 in four banks.
+     - medium
+     - The buildable range is 5 to 8 lanes with 16-bit constants. Should
+       synthesis point below five lanes, the architecture is reviewed again.
+     - first synthesis record (cell count and the lane count taken from it)
+   * - R8
+     - By the kit's Liberty and the platform's wire capacitance, the idle
+       floor is 4.3 to 5.3 mW and full load with enable-based gating 18 to
+       35 mW. Idle is then 12 to 29% of full load against 15%, and partial
+       load 42 to 50% against 45%.
+     - high
+     - Gates at the root of each unit, and inside a unit only where the
+       power runs show a saving. Pixel wires on Metal5 at relaxed spacing
+       with few repeaters. The three power runs are judged at the first
+       placement, before the outline is frozen, and an overrun is removed at
+       its source, never by adding load at full rate.
+     - power runs at placement (idle, partial and full load, with the
+       activity of ``idle``, ``partial`` and ``workload``)
+   * - R9
+     - Every north-south net must pass bank row A through two 30 um
+       channels, 248 raw Metal2 and Metal4 tracks (149 after the usual
+       Metal2 adjustment) against about 345 wires: 142 of broadcast, 192 of
+       products and 11 of bank control.
+     - medium
+     - ``fit_seq`` sits at the east end of the lane spine in the open east
+       column. Broadcast and products run along the spine, and no
+       north-south bus crosses a bank row.
+     - global-route overflow and congestion map of the first placement
+   * - R10
+     - After BIST, or after a core reset alone, the fit engine restarts on
+       lost tables. RUN lives in the control domain and stays 1, so the
+       sequencer pops against an empty geometry table or BIST patterns.
+     - high
+     - The control domain clears ``CTRL.RUN`` and ``STATUS.CONST_VALID``
+       while it sees the core in reset, and ``fit_seq`` pops only while its
+       copy of ``CONST_VALID`` is 1.
+     - ``bist``, ``hazards``
+   * - R11
+     - ``rst_n`` asserted asynchronously during a constant-bank read moves
+       the address and enable pins inside the macro's setup and hold window,
+       which can corrupt the stored word.
+     - high
+     - Both resets are synchronized on assertion as well as release, so
+       every SRAM pin changes on a clock edge and is timed.
+     - ``core_reset`` (bank contents read back after the reload), recovery
+       and removal in sign-off timing
+   * - R12
+     - Hold between ``clk`` and ``ctrl_clk`` was signed off with no limit on
+       the skew of the two at the block pins. Any chip-level skew eats the
+       hold margin of every crossing.
+     - medium
+     - A maximum pin skew of 0.10 ns at both corners. Every SDC adds it to
+       the uncertainty between the two clocks, in both directions, for setup
+       and hold, and the Saffron-ROI integration notes ask for it as a
+       chip-level check.
+     - sign-off timing (setup and hold slack) with those SDCs
+   * - R13
+     - Flops that launch into the other domain were reset by a signal that
+       asserts asynchronously, so a ``ctrl_rst_n`` fall could launch half a
+       bank write.
+     - high
+     - Both resets are synchronized on assertion. The core ignores the
+       request toggle in the cycle in which it sees the control domain in
+       reset, because the same ``ctrl_clk`` edge launches both.
+     - ``ctrl_reset`` at ``+phase=0`` and ``+phase=1`` (bank contents read
+       back)
+   * - R14
+     - A bank access just after RUN = 0 is granted on a stale drained status
+       while a segment is still reading its constants.
+     - high
+     - Every memory access is decided in the core domain by ``fit_seq``,
+       from its own copy of RUN and its own drained state, and a granted
+       access blocks pops until it is answered.
+     - ``axi`` (RUN = 0 write with a segment in flight), ``hazards``
+
+Checked and found sound
+-----------------------
+
+These figures were recomputed and need no change:
+
+* macro area 1.737 mm\ :sup:`2` at 6 lanes, and a core of about 2,940 um
+  by 1,470 um at 53% utilization with the estimated cell area
+* SRAM clock-to-output at the slow corner, with about 1.2 ns left for wire
+  and clock skew between the output buffer and its read register
+* every port budget, and the 0.5 ns port-register skew allowed with macros
+* the 39-cycle latency and the 12-cycle rate at 6 lanes
+* bank depth and the four covariance words a sub-sector
+* the IR limit of 1.6% (19.2 mV) at full load, with an estimated drop under
+  5 mV from six taps
+
+The Saffron-ROI floorplan notes derive these figures.

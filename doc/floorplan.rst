@@ -1,0 +1,327 @@
+Saffron-ROI floorplan notes
+===========================
+
+``saffron_roi`` is laid out flat, as one level, in IHP SG13G2. The floorplan
+follows the data flow from north to south. Segments enter at the north edge
+above the input buffer, the fit runs in a lane spine between two rows of
+constant banks, the post band turns fits into ROIs, and ROIs leave at the
+east edge beside the output buffer. The pixel hit stream crosses the block
+from west to east in a band that no macro covers.
+
+The sizes below are derived from the kit's LEF and Liberty files at the
+planned 6 lanes. Every figure marked as an estimate is replaced by the
+measured one once the first synthesis and placement have run, and the outline
+is frozen at RTL freeze.
+
+Macro area
+----------
+
+Sizes are taken from the kit's SRAM LEF files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - use
+     - size (um)
+     - area (um\ :sup:`2`)
+     - count at 6 lanes
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - input buffer
+     - 702.83 x 136.97
+     - 96,267
+     - 4
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - lane banks, covariance bank
+     - 784.48 x 191.34
+     - 150,102
+     - 7
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - output buffer
+     - 685.49 x 219.77
+     - 150,650
+     - 2
+
+Each lane adds one 512x64 bank, so the macro area is 1.587, 1.737, 1.887 and
+2.037 mm\ :sup:`2` at 5, 6, 7 and 8 lanes.
+
+Core outline
+------------
+
+The core is sized at 53% utilization, macros included, with a 2:1 aspect
+ratio and the long side east to west::
+
+    A_core = (A_macro + A_cells) / 0.53
+    W      = sqrt(2 * A_core)
+    H      = W / 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard-cell count
+     - **to be entered from the first synthesis record**
+   * - standard-cell area
+     - **to be entered from the first synthesis record**
+   * - macro area at 6 lanes
+     - 1.737 mm\ :sup:`2`
+   * - core width and height
+     - **recomputed from the two entries above**
+
+Until then we plan with the estimated 0.55 mm\ :sup:`2` of cells. The table
+shows how the outline moves with the cell area at 6 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell area (mm\ :sup:`2`)
+     - core (um)
+   * - 0.45
+     - 2,873 x 1,436
+   * - 0.55 (estimate)
+     - 2,938 x 1,469
+   * - 0.65
+     - 3,001 x 1,501
+
+The macro rows below also set a least width. The input-buffer row needs
+2,901 um, bank row A with the 500 um east column 2,913 um, and the south row
+2,912 um, because the ``clk`` gap sits at the centre and each half must hold
+its macros (2 x 685.49 + 30 um east, 600 + 784.48 um west). Below about
+0.51 mm\ :sup:`2` of cells the macro rows, not the utilization, set the
+width. At 7 and 8 lanes
+the bank rows hold four banks each and the outline grows, so the row plan is
+redone for those counts.
+
+Macro rows and bands
+--------------------
+
+From north to south:
+
+#. Input-buffer row, flush with the north edge. IB0 to IB3 in R0 with pins
+   facing south, 2,812 um of macro and three 30 um channels (2,901 um).
+   The ``seg_*`` pins sit above the channels, each 32-bit group beside its
+   macro.
+#. Input band, with no macros. It holds ``seg_rx``, the input-buffer control
+   and the pixel corridor. The pixel pins sit on the west and east edges at
+   this height, so the pixel bus never passes over a macro.
+#. Bank row A. Lane banks 0 to 2 in R0 with pins facing south, from the west
+   edge, 2,413 um with two channels. This leaves an open east column about
+   500 um wide from the input band down to the post band.
+#. Lane spine. Lanes 0 to 2 sit under their banks and lanes 3 to 5 over
+   theirs. ``fit_seq`` sits at the east end, in the east column, and drives
+   the coordinates, ``C`` and ``CSQ`` west along the spine. Products come
+   back the same way.
+#. Bank row B. Lane banks 3 to 5 in MX with pins facing north.
+#. Post band. ``fit_post``, ``extrap``, ``geom_table``, ``roi_sizer`` and
+   ``roi_format`` in the east, below the east column, and ``ctrl_regs`` and
+   ``mbist`` in the west.
+#. South row in MX with pins facing north, 2,215 um. OB1 against the east
+   edge, OB0 beside it, a gap of about 110 um at the centre of the edge for
+   ``clk`` and ``rst_n``, and the covariance bank west of the gap (about
+   x = 640 to 1,425 um).
+
+The macro rows take 739 um of the height (136.97 + 2 x 191.34 + 219.77 um).
+At the estimated 1,469 um core height this leaves about 730 um for the input
+band, the spine, the post band and the halos.
+
+Every macro has a 30 um halo. No signal crosses a macro except on Metal5, and
+no standard-cell row shorter than 14 um is left beside a macro. No
+north-south bus crosses a bank row, because the two 30 um channels of a row
+carry 248 raw Metal2 and Metal4 tracks against about 345 wires.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+   * - north
+     - ``seg_valid``, ``seg_ready``, ``seg_data[127:0]``
+   * - east, above the south row
+     - ``roi_valid``, ``roi_ready``, ``roi_data[63:0]``
+   * - west and east, at the input band
+     - ``pix_in_*`` west, ``pix_out_*`` east
+   * - south, centre gap
+     - ``clk``, ``rst_n``
+   * - south, west 600 um
+     - control port, ``ctrl_clk``, ``ctrl_rst_n``, test ports
+
+The west 600 um of the south edge carries 122 control-port and control-clock
+pins and 5 + 2 x ``SCAN_CHAINS`` test pins. That is 175 pins at the default
+of 24 chains, a pitch of about 3.4 um.
+
+Clocking
+--------
+
+``clk`` (8.695 ns) and ``ctrl_clk`` (17.39 ns) both enter at the south edge.
+The chip's clock generator makes ``ctrl_clk`` from the core clock, with a
+rising edge on every second ``clk`` rising edge, so the two are timed
+together as synchronous clocks and the block never divides a clock itself.
+In ``shift`` both ports run at 25 MHz (40 ns).
+
+The two clocks may differ by at most 0.10 ns at the block pins, at the slow
+and the fast corner. Every SDC adds this figure to the uncertainty between
+``clk`` and ``ctrl_clk``, in both directions, for setup and for hold. The
+Saffron-ROI integration notes ask for it as a chip-level check.
+
+Each clock gets its own tree from its pin. Port budgets count from the mean
+clock arrival at the registers, and registers on port paths must sit within
+500 ps of that mean, the limit for a block with macros. The tree builder
+is bounded by a maximum skew setting, because otherwise it trades skew for
+slack and the port registers drift apart.
+
+Clock gating
+------------
+
+Every unit except ``pix_pass`` is gated at the root of its own branch
+through the ``clock_gate`` wrapper (``sg13g2_slgcp_1``). A register group
+inside a unit gets its own gate only where the power runs show a saving.
+``test_mode`` or ``scan_en`` forces every gate open.
+
+``pix_pass`` stays on the ungated clock, two stages of minimum flops, with
+stage one near one third and stage two near two thirds of the width. The
+root gates add insertion delay that the ungated pixel flops do not see, so
+the tree builder must balance the two groups to keep the port-register skew
+inside its limit.
+
+Power grid
+----------
+
+* Metal1 rails in the standard-cell rows.
+* Metal5 straps east to west. Over each macro they cross its Metal4 supply
+  pins, and their pitch leaves tracks for the pixel bus.
+* TopMetal1 straps north to south.
+
+The chip feeds each rail (``VDD``, ``VSS``) at six taps on TopMetal1, three on
+the north edge and three on the south, at one sixth, one half and five sixths
+of the width. The block's supply pins are these taps alone, so the drop
+analysis feeds the grid only there.
+
+The limit is a static drop of 2% of the supply at 1.25 times full-load power.
+Static drop scales with current, so this is 2% / 1.25 = 1.6% at full load,
+or 19.2 mV per rail at the typical corner (1.20 V). The constant banks,
+which each read every third cycle at full load, make the expected hot spot.
+Our estimate is a drop under 5 mV from six taps, to be replaced by the drop
+analysis at full-load power.
+
+Power targets
+-------------
+
+Standard-cell power is measured by the project's power script at the first
+placement and at every routed run, with the activity of the testbench runs
+``idle``, ``partial`` (one segment every 48 cycles) and ``workload``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - estimate before placement
+   * - idle power / full-load power
+     - at most 15%
+     - 12 to 29%
+   * - partial-load power / full-load power
+     - at most 45%
+     - 42 to 50%
+
+The idle floor is set by the pixel stream. Its 129 wires across 2.9 mm are
+estimated at 2.3 to 3.1 mW and its 258 flops at about 1.4 mW, which gives an
+idle floor of 4.3 to 5.3 mW against a full load of 18 to 35 mW. The ratios
+are judged before the outline is frozen. An overrun is removed at its
+source, such as pixel wire capacitance or the ungated part of the tree,
+never by adding load at full rate.
+
+SRAM timing margins
+-------------------
+
+Every ``DOUT`` goes straight into a register beside the macro's pins, and
+every address and enable comes from a register. The figures below are
+interpolated from the kit's Liberty files at 0.107 ns clock and data slew and
+5 fF on ``DOUT``. The capture register is taken as a scan flop
+(``sg13g2_sdfrbpq_1``), since every flop is swapped for one after the
+floorplan.
+
+Read path at the slow corner (1.08 V, 125 C), 8.695 ns period, 0.261 ns
+setup uncertainty, 0.342 ns flop setup and a 5% late derate on the macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to ``DOUT`` (ns)
+     - derate (ns)
+     - left for wire and skew (ns)
+   * - 2P 256x32
+     - 5.31
+     - 0.27
+     - 2.52
+   * - 1P 512x64
+     - 6.47
+     - 0.32
+     - 1.30
+   * - 2P 512x32
+     - 6.61
+     - 0.33
+     - 1.16
+
+A load-enable multiplexer in front of the read register (``sg13g2_mux2_1``,
+about 0.28 ns at the slow corner) would take a quarter of the output-buffer
+margin, so the register must take ``DOUT`` with no cell between.
+
+Setup into the macros is easy. The worst pin is ``MEN`` at 0.45 ns, and with
+0.41 ns from the launching flop there are about 7.6 ns left for logic and
+wire. Hold is the harder side. The kit gives hold times on the address and
+data pins of up to 0.99 ns at the slow corner and 0.35 ns at the fast corner,
+against a flop clock-to-output of 0.22 ns and 0.12 ns. With 0.05 ns of hold
+uncertainty every ``ADDR`` and ``DIN`` pin, functional and BIST, needs about
+0.8 ns of added delay at the slow corner and 0.3 ns at the fast one. A
+``sg13g2_dlygate4sd3_1`` gives 0.61 ns at the slow corner and 0.29 ns at the
+fast one, so we expect about two delay cells on each of the roughly 1,600
+such pins, some 3,000 cells in all. They come after synthesis, so the
+outline must leave room for them beside the synthesized cells. The 7.6 ns
+of setup margin on these paths carries them easily. Hold repair keeps a
+margin of 0.1 ns.
+
+Port budgets
+------------
+
+Each budget is the time taken outside the block, in func and bist. The time
+left inside runs from the mean clock arrival at the registers to the
+capturing register, after the setup uncertainty of 3% of the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock (ns)
+     - budget (ns)
+     - left inside (ns)
+   * - ``seg_valid``, ``seg_data`` in, ``seg_ready`` out
+     - 8.695
+     - 3.5
+     - 4.93
+   * - ``roi_valid``, ``roi_data`` out, ``roi_ready`` in
+     - 8.695
+     - 3.9
+     - 4.53
+   * - ``pix_in_valid``, ``pix_in_data`` in
+     - 8.695
+     - 4.7
+     - 3.73
+   * - ``pix_out_valid``, ``pix_out_data`` out
+     - 8.695
+     - 3.5
+     - 4.93
+   * - ``axi_*``
+     - 17.39
+     - 8.7
+     - 8.17
+
+The budgets of the reset and test ports are given in the Saffron-ROI
+integration notes, sections Resets and Test modes. The pixel input has the
+tightest figure. Its first register stage sits one third of the way across,
+so each of the three wire spans of the corridor is about 980 um of Metal5
+at relaxed spacing.
