@@ -198,8 +198,8 @@ Control port
 
 The control port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
 data. It takes one write and one read at a time. Addresses must be word
-aligned. ``wstrb`` must be ``4'b1111``; any other write strobe gives SLVERR and
-changes nothing. When a write and a read are both waiting, the write is taken
+aligned; an address that is not gives SLVERR, with read data 0. ``wstrb`` must be ``4'b1111``; any other write strobe gives SLVERR and
+changes nothing, the staging register included. When a write and a read are both waiting, the write is taken
 first.
 
 Address map
@@ -219,8 +219,8 @@ Address map
    * - ``0xA000``, 128 bytes
      - geometry table
 
-Anything else gives SLVERR, with read data 0. So does a lane bank ``b`` of
-``LANES`` or more.
+Anything else gives SLVERR, with read data 0. So does every access to a lane
+bank ``b`` of ``LANES`` or more, the low-half staging write included.
 
 Registers
 ~~~~~~~~~
@@ -251,7 +251,7 @@ Registers
    * - ``0x000C``
      - ``STATUS``
      - RW bit 0, RO others
-     - 0
+     - ``0x2``
      - 0 ``CONST_VALID`` (written by software); 1 ``DRAINED``; 2 ``CORE_RESET``
        (core domain in reset); 3 ``MBIST_DONE``; 4 ``MBIST_FAIL``
    * - ``0x0010``
@@ -266,8 +266,13 @@ Registers
      - 15:0 ROIs sent since the core reset, wrapping
 
 A write to a read-only register gives SLVERR and changes nothing. Unused bits
-read 0 and are ignored on writes. The core-domain fields of ``STATUS``,
-``SEG_COUNT`` and ``ROI_COUNT`` read 0 while the core domain is in reset.
+read 0 and are ignored on writes; a write to ``STATUS`` sets bit 0 and
+ignores bits 31:1. While the core domain is in reset, ``CTRL.RUN`` and
+``STATUS.CONST_VALID`` are held at 0, and writes to them are answered OKAY
+and have no effect. ``DRAINED`` is 1 while no segment is in flight. While the
+core domain is in reset, ``DRAINED``, ``MBIST_DONE``, ``MBIST_FAIL``,
+``SEG_COUNT`` and ``ROI_COUNT`` read 0 and ``CORE_RESET`` reads 1. A control
+reset alone leaves ``SEG_COUNT`` and ``ROI_COUNT`` unchanged.
 
 Memories
 ~~~~~~~~
@@ -288,7 +293,8 @@ Every memory access except a low-half staging write is decided in the core
 domain, as the specification's section Control and memory access says. It is
 answered OKAY and done when the core's copy of ``RUN`` is 0, the engine is
 drained, the core is neither in reset nor in ``bist``. Otherwise it is
-answered SLVERR and changes nothing.
+answered SLVERR, with read data 0, and changes nothing. An address outside
+the map that reaches the core is answered the same way.
 
 Where requests meet
 -------------------
@@ -304,9 +310,10 @@ Where requests meet
      - the write first; the read then meets RUN = 1 in the core and gets
        SLVERR
    * - a ``RUN`` = 0 write and a memory access waiting together
-     - the write first; the access is granted only once the core's copy of
-       RUN is 0 and the engine has drained, else SLVERR. Software polls
-       ``STATUS.DRAINED`` before accessing memories
+     - the write is taken first. The access is decided when it reaches the
+       core, and gets SLVERR unless the core's copy of RUN is 0 and the
+       engine has drained. Software polls ``STATUS.DRAINED`` before
+       accessing memories
    * - a memory access and a segment pop in the same core cycle
      - decided in the core: a granted access blocks pops until it is
        answered; while RUN is 1 the access gets SLVERR

@@ -532,8 +532,8 @@ empty engine and ``roi_ready`` high:
      - cycles
    * - input register
      - 1
-   * - buffer write and read
-     - 3
+   * - buffer write and read (1 when the buffer is empty)
+     - at most 3
    * - bank read
      - 2
    * - four rounds
@@ -543,6 +543,8 @@ empty engine and ``roi_ready`` high:
    * - half-sum add
      - 1
    * - hand-off from the spine to the post band
+     - 1
+   * - chi-square flag
      - 1
    * - extrapolation and lookup
      - 7
@@ -555,10 +557,10 @@ empty engine and ``roi_ready`` high:
    * - output register
      - 1
    * - total
-     - 39
+     - 40
 
 The limit is 56. The accumulate loop and the wait for ``C`` are inside this
-count; no stage may add pipeline registers beyond the 17 cycles of slack.
+count; no stage may add pipeline registers beyond the 16 cycles of slack.
 
 Control and memory access
 -------------------------
@@ -609,7 +611,7 @@ Core reset alone (``rst_n``)
 * The input buffer, the fit engine, the output buffer and the geometry table
   are cleared. Segments held in the block are lost. ``seg_ready`` and
   ``roi_valid`` are low from the second ``clk`` edge after ``rst_n`` falls
-  until the second edge after it rises.
+  until at least the fifth edge after it rises.
 * The constant banks keep their contents. The geometry table is lost, so the
   control domain clears ``CTRL.RUN`` and ``STATUS.CONST_VALID`` while it sees
   the core in reset, and software must reload the geometry, set CONST_VALID
@@ -626,8 +628,10 @@ Control reset alone (``ctrl_rst_n``)
   ``STATUS.CONST_VALID`` are 0. The sequencer finishes the segment whose
   rounds it is issuing, pops no new one, and the engine drains. Segments in
   the input buffer stay there.
-* The AXI port accepts nothing while the control domain is in reset: every
-  ready output is low and no response is pending afterwards.
+* The AXI port accepts nothing while the control domain is in reset: from
+  the second ``ctrl_clk`` edge after ``ctrl_rst_n`` falls until the second
+  edge after it rises, every ready and valid output of the AXI port is low,
+  and no response is pending afterwards.
 * A request that the core had accepted before the reset is finished in the
   core, and its answer is dropped. A request that was being launched at the
   reset edge is not accepted, so a control reset never writes a bank or the
@@ -804,7 +808,7 @@ domain's synchronized reset.
        edge ``j`` of layer ``L`` in bits ``16*(7*L+j-1)+15:16*(7*L+j-1)``
    * - ``bist_mode``
      - ``mbist``
-     - ``seg_rx``, ``fit_seq``, ``out_buffer``
+     - ``seg_rx``, ``fit_seq``, ``const_store``, ``out_buffer``
      - ``mbist_en`` registered in the core domain; 1 in ``bist``
 
 Between the domains, all launched from registers:
@@ -820,7 +824,10 @@ Between the domains, all launched from registers:
        ``mreq_wdata[63:0]``
      - ``ctrl_regs``
      - ``fit_seq``
-     - memory request; a change of ``mreq_toggle`` is one request
+     - memory request; a change of ``mreq_toggle`` is one request.
+       ``mreq_addr`` is the AXI byte address; ``mreq_wdata`` is the written
+       high half above the staged low half for a bank, and the written bits
+       15:0 for the geometry table
    * - ``mack_toggle``, ``mack_err``, ``mack_rdata[63:0]``
      - ``fit_seq``
      - ``ctrl_regs``

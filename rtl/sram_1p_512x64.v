@@ -16,7 +16,6 @@ module sram_1p_512x64 (
 );
 
     wire [63:0] dout;
-    reg         read_done;
 
     RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -39,18 +38,12 @@ module sram_1p_512x64 (
     );
 
     // READ REGISTER AT THE PINS
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_done <= 1'b0;
-        end else begin
-            read_done <= bist_en ? (bist_mem_en & ~bist_we) : (en & ~we);
-        end
-    end
-
+    // The macro holds DOUT between reads, so the register loads on every
+    // edge and needs no enable in front of it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rdata <= 64'd0;
-        end else if (read_done) begin
+        end else begin
             rdata <= dout;
         end
     end

@@ -18,7 +18,6 @@ module sram_2p_256x32 (
 );
 
     wire [31:0] dout;
-    reg         read_done;
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -58,18 +57,12 @@ module sram_2p_256x32 (
     );
 
     // READ REGISTER AT THE PINS
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_done <= 1'b0;
-        end else begin
-            read_done <= bist_en ? bist_rd_en : rd_en;
-        end
-    end
-
+    // The macro holds DOUT between reads, so the register loads on every
+    // edge and needs no enable in front of it.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_data <= 32'd0;
-        end else if (read_done) begin
+        end else begin
             rd_data <= dout;
         end
     end
