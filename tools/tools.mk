@@ -1,0 +1,17 @@
+# SYNTHESIS
+SYNTH_RUN      = gatesyn tools/synth.tcl
+SYNTH_VERSION  = $(shell gatesyn --version 2>&1)
+
+# LAYOUT
+LAYOUT         = laypnr -threads $(THREADS) -exit
+LAYOUT_VERSION = $(shell laypnr -version 2>&1)
+OPENROAD       = openroad -threads $(THREADS) -exit
+
+# SIMULATION
+SIM            = poppy sim
+SIM_VERILATE   = poppy verilate
+SIM_VERSION    = $(shell poppy --version 2>&1)
+
+# EQUIVALENCE
+EQUIV_RUN      = sh tools/equiv.sh
+EQUIV_VERSION  = $(shell eqcheck --version 2>&1)
