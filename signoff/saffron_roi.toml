@@ -20,6 +20,28 @@ name = "bist"
 sdc = ["constraints/bist.sdc"]
 
 [[timing.port]]
+name = ["rst_n", "ctrl_rst_n"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["mbist_done", "mbist_fail", "scan_in", "scan_out"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["scan_in", "scan_out", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 30

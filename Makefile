@@ -1,0 +1,108 @@
+TOP      = saffron_roi
+BUILD    = build
+LANES   ?= 5
+THREADS ?= 4
+
+NETLIST    = $(BUILD)/synth/$(TOP).v
+SDC_FUNC   = constraints/func.sdc
+SDC_SHIFT  = constraints/shift.sdc
+SDC_BIST   = constraints/bist.sdc
+SDC_SHARED = constraints/common.sdc
+
+# The port budgets source the sign-off helper from this folder.
+SDC_HELPER_DIR ?= /opt/signoff
+
+.DEFAULT_GOAL := synth
+.PHONY: synth equiv clean_synth clean_equiv FORCE
+
+include tools/tools.mk
+include flow/flow.mk
+
+# KIT
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS  = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+            $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# Technology and macro LEFs from the platform where it has them, as the
+# layout and sign-off read them, else from the kit.
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+LEFS      = $(PLATFORM_LEF)/sg13g2_tech.lef \
+            $(PLATFORM_LEF)/sg13g2_stdcell.lef \
+            $(foreach macro,$(MACROS),$(firstword $(wildcard $(PLATFORM_LEF)/$(macro).lef) $(KIT_REF)/sg13g2_sram/lef/$(macro).lef))
+
+ifndef RTL_FILES
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds the hash of its inputs. The stamp is
+# rewritten only when that hash changes, so file dates alone never rerun a
+# stage, also when build/ comes back from an earlier session.
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@ changed"; fi
+endef
+
+FORCE:
+
+# SYNTHESIS
+SYNTH_DIR    = $(BUILD)/synth
+SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) $(SDC_HELPER_DIR)/sdc.tcl \
+               tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(LEFS)
+
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.hash: FORCE
+	$(call hash_stamp,$(SYNTH_INPUTS),$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.hash
+	$(SYNTH_RUN) top $(TOP) lanes $(LANES) out $(SYNTH_DIR) threads $(THREADS) \
+	    libs "$(SLOW_LIBS)" lefs "$(LEFS)" sdc $(SDC_FUNC) sdc_dir $(SDC_HELPER_DIR) \
+	    files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1
+	@cat $(SYNTH_DIR)/summary.rpt
+
+# EQUIVALENCE
+# The check runs on the netlist of the last flow stage, which the flow can
+# set, against the reference written beside the synthesized netlist.
+EQUIV_NETLIST ?= $(NETLIST)
+EQUIV_DIR      = $(BUILD)/equiv
+EQUIV_INPUTS   = $(EQUIV_NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes \
+                 $(SYNTH_DIR)/stages/ladder.txt tools/equiv.sh tools/tools.mk $(SLOW_LIBS)
+
+equiv: $(EQUIV_DIR)/equiv.pass
+
+$(EQUIV_DIR)/inputs.hash: $(NETLIST) $(EQUIV_NETLIST) FORCE
+	$(call hash_stamp,$(EQUIV_INPUTS),$(EQUIV_NETLIST) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/equiv.pass: $(EQUIV_DIR)/inputs.hash
+	@rm -f $@
+	$(EQUIV_RUN) $(EQUIV_DIR) $(SYNTH_DIR)/reference.v $(EQUIV_NETLIST) $(SYNTH_DIR)/stages \
+	    $(THREADS) $(SLOW_LIBS) > $(EQUIV_DIR)/run.log 2>&1
+	cp $(EQUIV_DIR)/run.log $@
+
+# CLEAN
+clean_synth:
+	rm -rf $(SYNTH_DIR)/inputs.hash $(SYNTH_DIR)/stages $(SYNTH_DIR)/*.rpt $(SYNTH_DIR)/*.log \
+	    $(SYNTH_DIR)/reference.* $(NETLIST)
+
+clean_equiv:
+	rm -rf $(EQUIV_DIR)
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each sign-off run gets its own folder, since a
+# run empties the folder that it writes.
+SIGNOFF = signoff run signoff/$(TOP).toml
+CI_DIR  = $(BUILD)/ci
+
+.PHONY: ci model_check
+
+model_check:
+	python3 model/saffron_model.py
+
+ci: model_check
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(MAKE) place
+	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early

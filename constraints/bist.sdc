@@ -1,0 +1,13 @@
+set clk_period  8.695
+set ctrl_period 17.39
+set test_budget 4.3
+
+# TEST INPUTS
+# mbist_en is static and high for the whole BIST run.
+set_case_analysis 1 [get_ports mbist_en]
+# BIST runs with the reset synchronizers and clock gates in use.
+set_case_analysis 0 [get_ports test_mode]
+# The chains do not shift during BIST.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,25 @@
+set clk_period  8.695
+set ctrl_period 17.39
+set test_budget 4.3
+
+# TEST INPUTS
+# Functional mode runs with the reset synchronizers and clock gates in use.
+set_case_analysis 0 [get_ports test_mode]
+# BIST is off in functional mode.
+set_case_analysis 0 [get_ports mbist_en]
+
+# The layout flow sets scan_en_free to leave the scan enable switching, so
+# that the shift paths between scan flops get hold repair.
+if {[info exists ::scan_en_free] && $::scan_en_free} {
+    set scan_en_budget [expr {0.5 * $clk_period}]
+} else {
+    # The chains do not shift in functional mode.
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+source [file join [file dirname [info script]] common.sdc]
+
+if {[info exists scan_en_budget]} {
+    set_input_delay {*}$core_edge -max $scan_en_budget [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+}
