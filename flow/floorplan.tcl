@@ -1,0 +1,199 @@
+source $::env(FLOW_DIR)/settings.tcl
+
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $design
+set block [ord::get_db_block]
+
+# AREA FROM THE NETLIST
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set macros [find_macros]
+
+proc master_size {inst} {
+    set master [$inst getMaster]
+    return [list [microns [$master getWidth]] [microns [$master getHeight]]]
+}
+lassign [master_size [lindex [dict get $macros ib] 0]] ib_width ib_height
+lassign [master_size [lindex [dict get $macros lane_bank] 0]] bank_width bank_height
+lassign [master_size [lindex [dict get $macros ob] 0]] ob_width ob_height
+lassign [lane_rows] row_a_count row_b_count
+
+# CORE OUTLINE
+set site [find_site]
+set site_width [microns [$site getWidth]]
+set row_height [microns [$site getHeight]]
+
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set width [expr {sqrt($core_area / $aspect_ratio)}]
+
+# The macro rows set a least width whatever the cell area
+set ib_row [expr {4 * $ib_width + 3 * $macro_channel}]
+set bank_row [expr {$row_a_count * ($bank_width + $macro_channel) - $macro_channel + $east_column}]
+set south_row [expr {2 * max($south_pin_span + $bank_width, 2 * $ob_width + $macro_channel) + $centre_gap}]
+set least_width [expr {max($ib_row, $bank_row, $south_row)}]
+if {$width < $least_width} {
+    puts "Floorplan: core width raised from [format %.1f $width] to [format %.1f $least_width] um for the macro rows"
+    set width $least_width
+}
+set sites [expr {int(ceil($width / $site_width))}]
+set rows [expr {int(ceil($width * $aspect_ratio / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# TRACKS
+set tracks [open $track_file]
+while {[gets $tracks line] >= 0} {
+    if {[llength $line] != 4} {
+        continue
+    }
+    lassign $line layer axis offset pitch
+    dict set track_grid $layer $axis [list $offset $pitch]
+}
+close $tracks
+dict for {layer axes} $track_grid {
+    lassign [dict get $axes X] x_offset x_pitch
+    lassign [dict get $axes Y] y_offset y_pitch
+    make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+
+# MACRO ROWS
+# Positions are in core coordinates, snapped onto the site and row grid.
+proc snap_x {x {up 0}} {
+    set steps [expr {$x / $::site_width}]
+    set steps [expr {$up ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$steps * $::site_width}]
+}
+
+proc snap_y {y {up 0}} {
+    set steps [expr {$y / $::row_height}]
+    set steps [expr {$up ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+    return [expr {$steps * $::row_height}]
+}
+
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] \
+        -location [list [expr {$::margin_x + $x}] [expr {$::margin_y + $y}]] \
+        -orientation $orientation -exact
+}
+
+set bank_pitch [expr {$bank_width + $macro_channel}]
+set free_height [expr {$core_height - $ib_height - 2 * $bank_height - $ob_height - 6 * $macro_halo}]
+if {$free_height < 3 * $min_row_width} {
+    error "the macro rows leave [format %.1f $free_height] um for the three logic bands"
+}
+set input_band [expr {$input_band_share * $free_height}]
+set spine [expr {$spine_share * $free_height}]
+
+set ib_y [snap_y [expr {$core_height - $ib_height}]]
+set row_a_y [snap_y [expr {$ib_y - 2 * $macro_halo - $input_band - $bank_height}]]
+set row_b_y [snap_y [expr {$row_a_y - 2 * $macro_halo - $spine - $bank_height}]]
+
+# Input-buffer row, centred on the north edge, pins facing south
+set x [snap_x [expr {($core_width - $ib_row) / 2}]]
+set ib_edges {}
+foreach inst [dict get $macros ib] {
+    put_macro $inst $x $ib_y R0
+    lappend ib_edges [list $x [expr {$x + $ib_width}]]
+    set x [snap_x [expr {$x + $ib_width + $macro_channel}] 1]
+}
+
+# Bank rows A and B from the west edge, pins facing the lane spine
+set index 0
+foreach inst [dict get $macros lane_bank] {
+    if {$index < $row_a_count} {
+        set x [snap_x [expr {$index * $bank_pitch}] 1]
+        put_macro $inst $x $row_a_y R0
+    } else {
+        set x [snap_x [expr {($index - $row_a_count) * $bank_pitch}] 1]
+        put_macro $inst $x $row_b_y MX
+    }
+    incr index
+}
+
+# South row with OB1 on the east edge, OB0 beside it and the covariance bank west of the centre gap
+lassign [dict get $macros ob] ob0 ob1
+set ob1_x [snap_x [expr {$core_width - $ob_width}]]
+set ob0_x [snap_x [expr {$ob1_x - $macro_channel - $ob_width}]]
+set cov_x [snap_x [expr {($core_width - $centre_gap) / 2 - $bank_width}]]
+put_macro $ob1 $ob1_x 0 MX
+put_macro $ob0 $ob0_x 0 MX
+put_macro [dict get $macros cov_bank] $cov_x 0 MX
+
+# Rows under the halos go, and so do pieces too short for a tap. A piece
+# narrower than the TopMetal1 pitch can miss the straps of one net, so the
+# least width is the larger of the two.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
+    -row_min_width [expr {max($min_row_width, $tm1_strap_pitch)}]
+
+# PINS
+proc die_x {x} { return [expr {$::margin_x + $x}] }
+proc die_y {y} { return [expr {$::margin_y + $y}] }
+proc bits {name first last} {
+    set names {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend names "$name\[$bit\]"
+    }
+    return $names
+}
+proc span {from to} {
+    return "[format %.2f $from]-[format %.2f $to]"
+}
+
+# Segment pins sit above the three channels of the input-buffer row, each
+# 32-bit group beside the macro that stores it.
+set channels {}
+for {set index 0} {$index < 3} {incr index} {
+    set left [lindex $ib_edges $index 1]
+    set right [lindex $ib_edges [expr {$index + 1}] 0]
+    lappend channels [span [die_x [expr {$left + 2}]] [die_x [expr {$right - 2}]]]
+}
+set_io_pin_constraint -region top:[lindex $channels 0] -pin_names [get_ports [concat [bits seg_data 0 31] [bits seg_data 32 63]]]
+set_io_pin_constraint -region top:[lindex $channels 1] -pin_names [get_ports [concat seg_valid seg_ready [bits seg_data 64 95]]]
+set_io_pin_constraint -region top:[lindex $channels 2] -pin_names [get_ports [bits seg_data 96 127]]
+
+# Pixel stream across the input band, from west to east
+set band_bottom [die_y [expr {$row_a_y + $bank_height + $macro_halo}]]
+set band_top [die_y [expr {$ib_y - $macro_halo}]]
+set_io_pin_constraint -region left:[span $band_bottom $band_top] -pin_names [get_ports {pix_in_valid pix_in_data*}]
+set_io_pin_constraint -region right:[span $band_bottom $band_top] -pin_names [get_ports {pix_out_valid pix_out_data*}]
+
+# ROI link on the east edge above the output buffer
+set roi_bottom [die_y [expr {$ob_height + $macro_halo}]]
+set_io_pin_constraint -region right:[span $roi_bottom [expr {$roi_bottom + $roi_pin_span}]] -pin_names [get_ports {roi_valid roi_ready roi_data*}]
+
+# Core clock and reset in the centre gap of the south row
+set centre [die_x [expr {$core_width / 2}]]
+set_io_pin_constraint -region bottom:[span [expr {$centre - 10}] [expr {$centre + 10}]] -pin_names [get_ports {clk rst_n}]
+
+# Control port, control clock and test pins in the west part of the south edge
+set west_ports [get_ports {ctrl_clk ctrl_rst_n axi_* test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}]
+set_io_pin_constraint -region bottom:[span [die_x 5] [die_x [expr {$south_pin_span - 5}]]] -pin_names $west_ports
+
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10 \
+    -min_distance 1 -min_distance_in_tracks
+
+# FIGURES
+set core_um2 [expr {$core_width * $core_height}]
+puts [format "Floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+    $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_um2}]]
+puts [format "Floorplan: input band %.1f um, lane spine %.1f um, post band %.1f um" \
+    $input_band $spine [expr {$free_height - $input_band - $spine}]]
+
+save_stage 1_floorplan

@@ -1,0 +1,113 @@
+# Layout through placement. The top Makefile gives BUILD, NETLIST, SDC_FUNC
+# and LANES, and the tools include gives LAYOUT and OPENROAD.
+
+BUILD     ?= build
+NETLIST   ?= $(BUILD)/synth/saffron_roi.v
+SDC_FUNC  ?= constraints/func.sdc
+SDC_BIST  ?= $(dir $(SDC_FUNC))bist.sdc
+SDC_SHIFT ?= $(dir $(SDC_FUNC))shift.sdc
+LANES     ?= 5
+LAYOUT    ?= openroad -threads 4 -exit
+OPENROAD  ?= openroad -threads 4 -exit
+
+# Every layout run uses four threads, whatever THREADS says, so that runs repeat.
+LAYOUT_THREADS := 4
+
+FLOW_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_LOG := $(LAYOUT_DIR)/logs
+
+export FLOW_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_BIST SDC_SHIFT LANES LAYOUT_THREADS
+
+FLOOR_DB  := $(LAYOUT_DIR)/1_floorplan.odb
+SCAN_DB   := $(LAYOUT_DIR)/2_scan.odb
+GRID_DB   := $(LAYOUT_DIR)/3_power_grid.odb
+GLOBAL_DB := $(LAYOUT_DIR)/4_global_place.odb
+DETAIL_DB := $(LAYOUT_DIR)/5_detail_place.odb
+PLACED    := $(LAYOUT_DIR)/placed.def
+PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
+PICTURE   := $(LAYOUT_DIR)/reports/placed.png
+SETTINGS  := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/flow.mk
+
+# A step writes its log and shows the end of it when it fails.
+# $(1) command, $(2) script, $(3) log name
+run_step = $(1) $(FLOW_DIR)/$(2) > $(LAYOUT_LOG)/$(3).log 2>&1 || { tail -n 25 $(LAYOUT_LOG)/$(3).log; exit 1; }
+
+# The floorplan check of stage $(1), which removes $(2) on a miss
+run_check = CHECK_STAGE=$(1) $(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl > $(LAYOUT_LOG)/$(1)_check.log 2>&1 \
+    || { grep -E '^(MISS|Check)' $(LAYOUT_LOG)/$(1)_check.log; tail -n 5 $(LAYOUT_LOG)/$(1)_check.log; $(if $(2),rm -f $(2);) exit 1; }
+
+.PHONY: floorplan scan_swap power_grid global_place detail_place place \
+        floorplan_check place_check place_timing place_picture clean_layout
+
+# STAGES
+floorplan: $(FLOOR_DB)
+scan_swap: $(SCAN_DB)
+power_grid: $(GRID_DB)
+global_place: $(GLOBAL_DB)
+detail_place: $(PLACED)
+place: place_check place_timing place_picture
+
+$(LAYOUT_LOG):
+	mkdir -p $@
+
+# A stage reruns when the content of its inputs changes, never on dates
+# alone: each database depends on a stamp that holds the hash of its inputs
+# (hash_stamp of the top Makefile). A stage that fails its check loses its
+# database, so make runs it again.
+STAMP = $(LAYOUT_DIR)/$(1).hash
+
+$(call STAMP,1_floorplan): $(NETLIST) FORCE | $(LAYOUT_LOG)
+	$(call hash_stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/check_floorplan.tcl $(SETTINGS),LANES=$(LANES) $(LAYOUT_VERSION))
+
+$(FLOOR_DB): $(call STAMP,1_floorplan)
+	$(call run_step,$(LAYOUT),floorplan.tcl,1_floorplan)
+	$(call run_check,1_floorplan,$@)
+
+$(call STAMP,2_scan): $(FLOOR_DB) FORCE
+	$(call hash_stamp,$(FLOOR_DB) $(FLOW_DIR)/scan_swap.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(SCAN_DB): $(call STAMP,2_scan)
+	$(call run_step,$(LAYOUT),scan_swap.tcl,2_scan)
+
+$(call STAMP,3_power_grid): $(SCAN_DB) FORCE
+	$(call hash_stamp,$(SCAN_DB) $(FLOW_DIR)/power_grid.tcl $(FLOW_DIR)/check_floorplan.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(GRID_DB): $(call STAMP,3_power_grid)
+	$(call run_step,$(LAYOUT),power_grid.tcl,3_power_grid)
+	$(call run_check,3_power_grid,$@)
+
+$(call STAMP,4_global_place): $(GRID_DB) FORCE
+	$(call hash_stamp,$(GRID_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/global_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(GLOBAL_DB): $(call STAMP,4_global_place)
+	$(call run_step,$(LAYOUT),global_place.tcl,4_global_place)
+
+$(call STAMP,5_detail_place): $(GLOBAL_DB) FORCE
+	$(call hash_stamp,$(GLOBAL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
+	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
+
+# CHECKS AND REPORTS
+floorplan_check: $(FLOOR_DB)
+	$(call run_check,1_floorplan)
+
+place_check: $(DETAIL_DB)
+	$(call run_check,5_detail_place)
+
+place_timing: $(DETAIL_DB) $(SDC_FUNC) $(SDC_BIST) $(SDC_SHIFT) $(FLOW_DIR)/place_timing.tcl
+	MODE=func SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),place_timing.tcl,timing_func)
+	MODE=bist SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),place_timing.tcl,timing_bist)
+	MODE=shift SDC_FILE=$(SDC_SHIFT) $(call run_step,$(LAYOUT),place_timing.tcl,timing_shift)
+
+place_picture: $(PICTURE)
+
+$(call STAMP,picture): $(PLACED) FORCE
+	$(call hash_stamp,$(PLACED) $(FLOW_DIR)/picture.tcl,picture)
+
+$(PICTURE): $(call STAMP,picture)
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED) IMAGE_FILE=$@ $(call run_step,$(OPENROAD),picture.tcl,picture)
+
+clean_layout:
+	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/reports $(LAYOUT_LOG)

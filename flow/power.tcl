@@ -1,0 +1,157 @@
+set_thread_count $::env(LAYOUT_THREADS)
+source $::env(FLOW_DIR)/settings.tcl
+
+# Every pin must carry activity from the run, apart from this share.
+set min_annotated_share 0.99
+
+# TYPICAL CORNER
+# Power is judged at 1.20 V and 25 C, as at sign-off, not at the slow
+# corner that the layout stages read.
+foreach lef [list $tech_lef $cell_lef] {
+    read_lef $lef
+}
+foreach master $sram_masters {
+    read_lef $kit_ref/sg13g2_sram/lef/$master.lef
+}
+read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+foreach master $sram_masters {
+    read_liberty $kit_ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+read_db $stage_dir/5_detail_place.odb
+
+# NETLIST FOR THE SIMULATOR
+if {[info exists ::env(POWER_NETLIST)]} {
+    write_verilog $::env(POWER_NETLIST)
+    exit
+}
+
+set run $::env(POWER_RUN)
+set run_log $::env(RUN_LOG)
+set activity_file $::env(ACTIVITY_FILE)
+set report_file $::env(POWER_REPORT)
+file delete -force $report_file
+
+# WINDOW
+# The bench prints the bounds of the run's power window and its verdict.
+set log [open $run_log r]
+set log_text [read $log]
+close $log
+if {![regexp -line {^BENCH PASS$} $log_text]} {
+    error "$run: the bench run in $run_log did not pass"
+}
+foreach bound {start end} {
+    set pattern [format {^FIGURE %s_%s_ns ([0-9.]+)$} $run $bound]
+    if {![regexp -line $pattern $log_text -> window_$bound]} {
+        error "$run: no ${run}_${bound}_ns figure in $run_log"
+    }
+}
+if {$window_end <= $window_start} {
+    error "$run: empty window $window_start to $window_end ns"
+}
+
+# CONSTRAINTS AND WIRES
+read_sdc $::env(SDC_FUNC)
+set_wire_values
+estimate_parasitics -placement
+
+# ACTIVITY
+if {![file readable $activity_file]} {
+    error "$run: no activity file $activity_file"
+}
+set scope $::env(ACTIVITY_SCOPE)
+switch -glob -- $activity_file {
+    *.vcd {
+        # The window is given in the dump's own time steps.
+        set dump [open $activity_file r]
+        set header ""
+        while {[gets $dump line] >= 0 && ![regexp {\$enddefinitions} $line]} {
+            append header $line " "
+            if {[regexp {\$timescale\s+([0-9]+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> step unit]} {
+                break
+            }
+        }
+        close $dump
+        if {![info exists step]} {
+            error "$run: no timescale in the header of $activity_file"
+        }
+        set unit_ns [dict get {s 1e9 ms 1e6 us 1e3 ns 1.0 ps 1e-3 fs 1e-6} $unit]
+        set begin_time [expr {round($window_start / ($step * $unit_ns))}]
+        set end_time [expr {round($window_end / ($step * $unit_ns))}]
+        read_vcd -scope $scope -begin_time $begin_time -end_time $end_time $activity_file
+    }
+    *.saif {
+        # A SAIF file covers its own duration, so it must hold the window alone.
+        read_saif -scope $scope $activity_file
+    }
+    default {
+        error "$run: activity file $activity_file is neither VCD nor SAIF"
+    }
+}
+
+tee -variable annotation_text {report_activity_annotation}
+set annotated 0
+set unannotated -1
+foreach line [split $annotation_text \n] {
+    if {[regexp {^\s*(vcd|saif)\s+([0-9]+)\s*$} $line -> source count]} {
+        incr annotated $count
+    } elseif {[regexp {^\s*unannotated\s+([0-9]+)\s*$} $line -> count]} {
+        set unannotated $count
+    }
+}
+if {$unannotated < 0} {
+    error "$run: no count of unannotated pins in the activity report"
+}
+set pins [expr {$annotated + $unannotated}]
+set annotated_share [expr {$pins > 0 ? double($annotated) / $pins : 0.0}]
+
+# POWER
+tee -variable power_text {report_power -digits 4}
+set number {([-+0-9.eE]+)}
+foreach group {Sequential Combinational Clock Macro Pad Total} {
+    set pattern "^$group\\s+$number\\s+$number\\s+$number\\s+$number\\s"
+    if {![regexp -line $pattern $power_text -> internal switching leakage total]} {
+        error "$run: no $group row in the power report"
+    }
+    set group_mw($group) [expr {1000.0 * $total}]
+}
+set stdcell_mw [expr {$group_mw(Total) - $group_mw(Macro) - $group_mw(Pad)}]
+
+set macros {}
+foreach master $sram_masters {
+    foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+        lappend macros $cell
+    }
+}
+if {[llength $macros] != $lanes + 7} {
+    error "$run: found [llength $macros] macros, expected [expr {$lanes + 7}]"
+}
+tee -variable macro_text [list report_power -digits 4 -instances $macros]
+
+# REPORT
+set report [open $report_file.new w]
+puts $report "power at placement, typical corner, placement parasitics, ideal clocks"
+puts $report [format "%-20s %s" run $run]
+puts $report [format "%-20s %.3f %.3f" window_ns $window_start $window_end]
+puts $report [format "%-20s %s" activity_file $activity_file]
+puts $report [format "%-20s %d" annotated_pins $annotated]
+puts $report [format "%-20s %d" unannotated_pins $unannotated]
+puts $report [format "%-20s %.4f" stdcell_mw $stdcell_mw]
+puts $report [format "%-20s %.4f" sequential_mw $group_mw(Sequential)]
+puts $report [format "%-20s %.4f" combinational_mw $group_mw(Combinational)]
+puts $report [format "%-20s %.4f" clock_mw $group_mw(Clock)]
+puts $report [format "%-20s %.4f" macro_mw $group_mw(Macro)]
+puts $report [format "%-20s %d" macro_count [llength $macros]]
+puts $report [format "%-20s %.4f" total_mw $group_mw(Total)]
+puts $report ""
+puts $report $annotation_text
+puts $report $power_text
+puts $report $macro_text
+close $report
+
+# The report is kept only when the activity covers the design.
+if {$annotated_share < $min_annotated_share} {
+    file rename -force $report_file.new $report_file.rejected
+    error [format "%s: the activity annotates %d of %d pins (%.1f%%), below %.0f%%" \
+        $run $annotated $pins [expr {100.0 * $annotated_share}] [expr {100.0 * $min_annotated_share}]]
+}
+file rename -force $report_file.new $report_file

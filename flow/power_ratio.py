@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+import argparse
+import math
+import re
+import sys
+
+TARGETS = (("idle", 0.15), ("partial", 0.45))
+RUN_NAMES = {"idle": "idle", "partial": "partial", "full": "workload"}
+BASIS = "estimate, placement parasitics"
+
+
+class ReportError(Exception):
+    pass
+
+
+def field(text, path, key, count=1):
+    matches = re.findall(rf"^{key}[ \t]+(.+?)[ \t]*$", text, re.MULTILINE)
+    if len(matches) != 1:
+        raise ReportError(f"{path}: expected one '{key}' line, found {len(matches)}")
+    words = matches[0].split()
+    if len(words) != count:
+        raise ReportError(f"{path}: unparsed '{key}' line: {matches[0]}")
+    return words
+
+
+def number(path, key, word):
+    try:
+        value = float(word)
+    except ValueError:
+        raise ReportError(f"{path}: '{key}' is not a number: {word}") from None
+    if not math.isfinite(value) or value < 0.0:
+        raise ReportError(f"{path}: '{key}' out of range: {word}")
+    return value
+
+
+def read_report(path, load):
+    try:
+        with open(path, encoding="utf-8") as handle:
+            text = handle.read()
+    except OSError as error:
+        raise ReportError(f"{path}: {error.strerror}") from None
+
+    if not text.startswith("power at placement"):
+        raise ReportError(f"{path}: not a power report")
+    run = field(text, path, "run")[0]
+    if run != RUN_NAMES[load]:
+        raise ReportError(f"{path}: holds run '{run}', expected '{RUN_NAMES[load]}'")
+
+    start, end = (number(path, "window_ns", word) for word in field(text, path, "window_ns", 2))
+    annotated = int(number(path, "annotated_pins", field(text, path, "annotated_pins")[0]))
+    unannotated = int(number(path, "unannotated_pins", field(text, path, "unannotated_pins")[0]))
+    stdcell = number(path, "stdcell_mw", field(text, path, "stdcell_mw")[0])
+    macro = number(path, "macro_mw", field(text, path, "macro_mw")[0])
+    if stdcell == 0.0:
+        raise ReportError(f"{path}: standard-cell power is zero")
+    return {
+        "run": run,
+        "window": f"{start:.3f} to {end:.3f}",
+        "pins": f"{annotated} of {annotated + unannotated}",
+        "stdcell": stdcell,
+        "macro": macro,
+    }
+
+
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    lines = []
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Idle and partial-load power against full load.")
+    parser.add_argument("--idle", required=True, help="power report of the idle run")
+    parser.add_argument("--partial", required=True, help="power report of the partial run")
+    parser.add_argument("--full", required=True, help="power report of the workload run")
+    parser.add_argument("--out", required=True, help="table to write")
+    args = parser.parse_args()
+
+    try:
+        reports = {load: read_report(getattr(args, load), load) for load in ("idle", "partial", "full")}
+    except ReportError as error:
+        print(f"power ratio: {error}", file=sys.stderr)
+        return 2
+
+    full = reports["full"]["stdcell"]
+    lines = ["Standard-cell power at placement, typical corner (1.20 V, 25 C), ideal clocks.",
+             "Every figure is an estimate from placement parasitics.", ""]
+
+    rows = [("load", "run", "window (ns)", "pins annotated", "standard cells (mW)", "macros (mW)", "basis")]
+    for load, report in reports.items():
+        rows.append((load, report["run"], report["window"], report["pins"],
+                     f"{report['stdcell']:.3f}", f"{report['macro']:.3f}", BASIS))
+    lines += table(rows)
+    lines.append("")
+
+    rows = [("ratio", "value", "target", "result", "basis")]
+    missed = 0
+    for load, limit in TARGETS:
+        ratio = reports[load]["stdcell"] / full
+        passed = ratio <= limit
+        missed += not passed
+        rows.append((f"{load}/full", f"{100.0 * ratio:.1f}%", f"at most {100.0 * limit:.0f}%",
+                     "pass" if passed else "MISS", BASIS))
+    lines += table(rows)
+
+    text = "\n".join(lines) + "\n"
+    print(text, end="")
+    with open(args.out, "w", encoding="utf-8") as handle:
+        handle.write(text)
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

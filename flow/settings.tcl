@@ -1,0 +1,210 @@
+# INPUTS FROM THE MAKE INCLUDE
+set design      saffron_roi
+set lanes       $::env(LANES)
+set stage_dir   $::env(LAYOUT_DIR)
+set report_dir  $stage_dir/reports
+file mkdir $report_dir
+
+# KIT
+set kit_ref     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit_tech    $::env(PDK_ROOT)/ihp-sg13g2/libs.tech
+# The layout takes the platform's technology and macro LEFs where the
+# platform has them, as sign-off reads the layout with those, and the kit's
+# otherwise.
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef    $platform_lef/sg13g2_tech.lef
+set cell_lef    $platform_lef/sg13g2_stdcell.lef
+set track_file  $kit_tech/librelane/sg13g2_stdcell/tracks.info
+set site_name   CoreSite
+
+set ib_master   RM_IHPSG13_2P_256x32_c2_bm_bist
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set ob_master   RM_IHPSG13_2P_512x32_c2_bm_bist
+set sram_masters [list $ib_master $bank_master $ob_master]
+
+set slow_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+    lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+}
+
+# FLOORPLAN
+set target_utilization 0.53
+set max_utilization    0.60     ;# the floorplan check fails above this
+set aspect_ratio       0.5      ;# core height over width
+set margin_x           6.72     ;# die to core, on the site grid
+set margin_y           7.56     ;# die to core, on the row grid
+set macro_halo         30.0
+set macro_channel      30.0
+set min_row_width      14.0
+set centre_gap         110.0    ;# clk and rst_n between the covariance bank and OB0
+set east_column        500.0    ;# open column east of the bank rows
+set south_pin_span     600.0    ;# control and test pins from the west end of the south edge
+set roi_pin_span       150.0
+
+# Share of the free height (after macro rows and halos) given to each band
+set input_band_share   0.22
+set spine_share        0.33
+
+# POWER GRID
+set rail_width         0.44
+set m5_strap_width     2.2
+# Metal5 straps lie on rails of their own net. The pitch is therefore an
+# even number of rows with an odd number between VDD and VSS, and the first
+# VDD strap is centred on the fifth row edge.
+set m5_strap_pitch     68.04
+set m5_strap_offset    17.8
+set tm1_strap_width    2.2
+set tm1_strap_pitch    40.0     ;# both nets within any row piece beside the centre gap
+set tm1_strap_offset   13.6
+set sram_strap_width   2.2
+set sram_strap_pitch   25.0
+set tap_depth          6.0      ;# length of a supply pin along its strap
+
+# PLACEMENT
+set place_density      0.62
+set signal_layers      Metal1-Metal5
+set clock_layers       Metal3-Metal5
+set scan_flop          sg13g2_sdfrbpq_1
+set scan_family        sg13g2_sdfrbpq_*  ;# sizing may pick a stronger one later
+set tie_low            sg13g2_tielo
+set tie_fanout         8
+
+# SHARED STEPS
+proc macro_lef {master} {
+    set lef $::platform_lef/$master.lef
+    if {![file exists $lef]} {
+        set lef $::kit_ref/sg13g2_sram/lef/$master.lef
+    }
+    return $lef
+}
+
+proc read_libraries {} {
+    foreach lef [list $::tech_lef $::cell_lef] {
+        read_lef $lef
+    }
+    foreach master $::sram_masters {
+        read_lef [macro_lef $master]
+    }
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+}
+
+proc set_wire_values {} {
+    set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
+    set_wire_rc -clock -layers {Metal4 Metal5}
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc open_stage {name} {
+    read_libraries
+    read_db $::stage_dir/$name.odb
+}
+
+proc save_stage {name} {
+    write_db $::stage_dir/$name.odb
+}
+
+proc find_site {} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $::site_name]
+        if {$site ne "NULL"} {
+            return $site
+        }
+    }
+    error "no library has site $::site_name"
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Macros are found by master and instance path. The result is a dictionary
+# of role to instances in index order: ib, lane_bank, cov_bank and ob.
+proc path_index {name unit} {
+    set tail [string range $name [string first $unit $name] end]
+    if {[regexp {[\[_](\d+)[\]._/]} $tail -> index]} {
+        return $index
+    }
+    if {[regexp {_low\M} $tail]} {
+        return 0
+    }
+    if {[regexp {_high\M} $tail]} {
+        return 1
+    }
+    return -1
+}
+
+proc find_macros {} {
+    set found [dict create ib {} lane_bank {} cov_bank {} ob {}]
+    set ranked [dict create ib {} lane_bank {} ob {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set name [$inst getName]
+        if {$master eq $::ib_master && [string match *in_buffer* $name]} {
+            dict lappend ranked ib [list [path_index $name in_buffer] $name $inst]
+        } elseif {$master eq $::bank_master && [string match *const_store* $name]} {
+            if {[regexp -nocase {cov} $name]} {
+                dict lappend found cov_bank $inst
+            } else {
+                dict lappend ranked lane_bank [list [path_index $name const_store] $name $inst]
+            }
+        } elseif {$master eq $::ob_master && [string match *out_buffer* $name]} {
+            dict lappend ranked ob [list [path_index $name out_buffer] $name $inst]
+        }
+    }
+    dict for {role entries} $ranked {
+        set sorted [lsort -integer -index 0 [lsort -dictionary -index 1 $entries]]
+        dict set found $role [lmap entry $sorted {lindex $entry 2}]
+    }
+
+    # The covariance bank may carry the index LANES instead of a name
+    set lane_banks [dict get $found lane_bank]
+    if {[llength [dict get $found cov_bank]] == 0 && [llength $lane_banks] == $::lanes + 1} {
+        dict set found cov_bank [lindex $lane_banks end]
+        dict set found lane_bank [lrange $lane_banks 0 end-1]
+    }
+
+    set expected [dict create ib 4 lane_bank $::lanes cov_bank 1 ob 2]
+    dict for {role count} $expected {
+        if {[llength [dict get $found $role]] != $count} {
+            error "found [llength [dict get $found $role]] macros for $role, expected $count"
+        }
+    }
+    return $found
+}
+
+# Expected orientation of every macro, by role and bank row
+proc lane_rows {} {
+    set row_a [expr {($::lanes + 1) / 2}]
+    return [list $row_a [expr {$::lanes - $row_a}]]
+}
+
+proc expected_orientation {role index} {
+    switch $role {
+        ib { return R0 }
+        lane_bank {
+            if {$index < [lindex [lane_rows] 0]} {
+                return R0
+            }
+            return MX
+        }
+        default { return MX }
+    }
+}
+
+# Ports by edge, as name patterns
+proc port_sides {} {
+    return {
+        top    {seg_valid seg_ready seg_data*}
+        right  {roi_valid roi_ready roi_data* pix_out_valid pix_out_data*}
+        left   {pix_in_valid pix_in_data*}
+        bottom {clk rst_n ctrl_clk ctrl_rst_n axi_* test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}
+    }
+}
+
+set_thread_count $::env(LAYOUT_THREADS)
