@@ -16,6 +16,13 @@ module reset_sync (
         sync_second <= sync_first;
     end
 
-    assign rst_out_n = test_mode ? rst_in_n : sync_second;
+    // Test bypass as a kit cell, so that synthesis keeps the pin's path cut
+    // by the case analysis on test_mode instead of folding it into logic.
+    sg13g2_mux2_1 u_bypass (
+        .A0 (sync_second),
+        .A1 (rst_in_n),
+        .S  (test_mode),
+        .X  (rst_out_n)
+    );
 
 endmodule
