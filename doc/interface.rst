@@ -14,10 +14,10 @@ Parameters
      - default
      - meaning
    * - ``LANES``
-     - 6
+     - 5
      - multiply-accumulate lanes, 5 to 8; also the number of lane banks
    * - ``SCAN_CHAINS``
-     - 24
+     - 20
      - scan chains, each of at most 300 flops
 
 Ports

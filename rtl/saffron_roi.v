@@ -1,7 +1,7 @@
 // Region-of-interest generator for one phi sector, flat top level.
 module saffron_roi #(
-    parameter LANES       = 6,
-    parameter SCAN_CHAINS = 24
+    parameter LANES       = 5,
+    parameter SCAN_CHAINS = 20
 ) (
     // CLOCKS AND RESETS
     input                    clk,
