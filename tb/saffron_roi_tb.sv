@@ -1364,7 +1364,7 @@ module saffron_roi_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'h1, OKAY, "CONST_VALID after core reset");
     stream_start;
     roi_forbidden = 1'b1;
-    start_segments(seg_total, BACK_TO_BACK, 0);
+    start_segments(seg_total, INTERVAL, 20);
     repeat (300)
       @(posedge clk);
     write_expect(ADDR_CTRL, 32'h1, OKAY, "RUN alone");
