@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are from the slow corner
+(1.08 V, 125 C) in ``func`` with 5% derates and 3% setup uncertainty; at
+placement the clocks are ideal and the parasitics are estimated from
+placement, so slack there is an estimate. DRC is not judged before
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - S1
+     - synthesis at 5 to 8 lanes
+     - -2.251 (estimate, 5 lanes)
+     - -688.5 (estimate)
+     -
+     -
+     -
+     - 637,634 um2 of cells at 5 lanes
+     - First synthesis and the lane count
+   * - P1
+     - detailed placement, 6 lanes
+     - -2.876
+     - -207.3
+     - -0.666
+     - 0 (estimate)
+     - not run
+     - 663,198 um2 of cells, 55.8%
+     - Placement timing
+   * - P2
+     - detailed placement, 5 lanes
+     - +0.354
+     - 0.000
+     - -0.663
+     - 0 (estimate)
+     - not run
+     - 765,374 um2 placed, 55.3%
+     - Placement timing
+
+Other records: Testbench, coverage and mutants; Own checks; Power at
+placement.

@@ -1,0 +1,46 @@
+Own checks
+==========
+
+The project's own checks, what each holds, and the bad input on which each
+was seen to fail. The failing inputs were scratch copies outside the
+repository; the commands are those of the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - holds
+     - bad input tried
+     - seen
+   * - floorplan and scan check (``make place_check``, also after the
+       floorplan and power-grid stages)
+     - utilization, macro rows, orientations and halos, keep-outs, pin
+       sides, routing layers, scan flops only
+     - the placed DEF with input-buffer macro 0 flipped to MX; output-buffer
+       macro 0 moved 100.32 um east onto its neighbour; the covariance bank
+       moved to x = 0; input-buffer macro 3 moved 1 um off the grid
+     - exit 1 with "is in MX, expected R0"; "overlaps"; "lies outside the
+       core"; "off the site and row grid". The unmodified DEF passes
+   * - supply connection (power-grid stage)
+     - every supply pin on VDD or VSS, each net in one piece
+     - the flow without the ``VDDARRAY!`` connection; the flow without the
+       macro grid's Metal5 to TopMetal1 vias
+     - 13 macro pins not on VDD, make fails; PSM-0069 on VDD, make fails
+   * - placed timing (``make place_timing``)
+     - no constraint that matches nothing, no unconstrained endpoint, no
+       unclocked register, no loop, in each mode
+     - an SDC with ``roi_rdy`` for ``roi_ready``; an SDC without the ROI
+       output delays
+     - STA-0366, exit 1; "65 unconstrained endpoints", exit 1
+   * - reference model self-check (``make model_check``)
+     - job tables, bank loads, results equal at 5 to 8 lanes, vectors equal
+       to a fresh generation
+     - 16 edited copies of the model (rounding, saturation, C and CSQ
+       swapped, shifts, compare direction, sizer factor, layer order, job
+       placement at 7 lanes, curvature word address)
+     - all 16 exit 1
+   * - equivalence (``make equiv``)
+     - the placed netlist equals the RTL
+     - the placed netlist with its first ``sg13g2_and2_1`` (instance
+       ``_38026_``) changed to ``sg13g2_or2_1``
+     - NOT-EQUIVALENT, exit 1; the unmodified netlist is EQUIVALENT
