@@ -17,6 +17,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+-include checks/checks.mk
 
 # KIT
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref

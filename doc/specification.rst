@@ -670,6 +670,43 @@ deselects every macro. ``scan_en`` also opens the clock gates. Scan capture
 runs with ``test_mode`` at 1 and ``scan_en`` at 0 on the 25 MHz clocks; its
 paths are the functional ones at a longer period.
 
+Test port timing
+~~~~~~~~~~~~~~~~
+
+Test ports are timed from the mean clock arrival at the registers, with
+minimum delays of 0 ns, like the functional ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``func``, ``bist``
+     - ``shift``
+   * - ``scan_in`` (input), ``scan_out`` (output), on ``clk``
+     - 4.3 ns
+     - 10 ns
+   * - ``mbist_done``, ``mbist_fail`` (outputs), on ``clk``
+     - 4.3 ns
+     - 10 ns
+   * - ``rst_n`` (input)
+     - half the ``clk`` period, 4.35 ns
+     - 20 ns
+   * - ``ctrl_rst_n`` (input)
+     - half the ``ctrl_clk`` period, 8.70 ns
+     - 20 ns
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - held by case analysis (``func`` 0, 0, 0; ``bist`` 0, 0, 1)
+     - held at 1, 1, 0
+
+Scan
+~~~~
+
+Full scan uses ``sg13g2_sdfrbpq_1`` in ``SCAN_CHAINS`` = 20 chains of at
+most 300 flops (the limit is 320), stitched by location. Where a chain
+passes from ``ctrl_clk`` flops to ``clk`` flops it has a lock-up latch. No
+chain ends on a synchronizer's first stage. ``scan_en`` has a buffer tree of
+its own.
+
 Memory BIST
 ~~~~~~~~~~~
 
@@ -748,6 +785,21 @@ the bit masks to all ones, brings out the BIST port, deselects the macro in
 ``test_mode`` and holds the register that takes ``DOUT`` with no logic
 between. The macro holds ``DOUT`` between reads, so that register loads on
 every edge of its clock.
+
+Clock trees
+~~~~~~~~~~~
+
+Each clock has one tree. The unit clock gates sit near the root of their
+branches; ``pix_pass`` and the port registers are ungated. The trees are
+held to these targets at the slow, typical and fast corners:
+
+* skew at the registers at most 0.30 ns per clock;
+* the SRAMs' clock pins within 0.50 ns of the mean register arrival, so
+  that each read register sees its macro's clock close to its own;
+* insertion delay at most 2.5 ns at the slow corner;
+* registers on port paths within 2% of the period or 300 ps of the mean
+  arrival (3% or 500 ps with macros), and clock slew at most 150 ps at the
+  typical corner, as sign-off holds them.
 
 Unit boundaries
 ~~~~~~~~~~~~~~~

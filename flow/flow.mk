@@ -23,10 +23,15 @@ FLOOR_DB  := $(LAYOUT_DIR)/1_floorplan.odb
 SCAN_DB   := $(LAYOUT_DIR)/2_scan.odb
 GRID_DB   := $(LAYOUT_DIR)/3_power_grid.odb
 GLOBAL_DB := $(LAYOUT_DIR)/4_global_place.odb
+STITCH_DB := $(LAYOUT_DIR)/4_scan_stitch.odb
 DETAIL_DB := $(LAYOUT_DIR)/5_detail_place.odb
 PLACED    := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 PICTURE   := $(LAYOUT_DIR)/reports/placed.png
+CTS_DB    := $(LAYOUT_DIR)/6_cts.odb
+CTS_DEF   := $(LAYOUT_DIR)/6_cts.def
+CTS_NETLIST := $(LAYOUT_DIR)/6_cts.v
+SCAN_REPORT := $(LAYOUT_DIR)/reports/scan_chains.txt
 SETTINGS  := $(FLOW_DIR)/settings.tcl $(FLOW_DIR)/flow.mk
 
 # A step writes its log and shows the end of it when it fails.
@@ -37,16 +42,19 @@ run_step = $(1) $(FLOW_DIR)/$(2) > $(LAYOUT_LOG)/$(3).log 2>&1 || { tail -n 25 $
 run_check = CHECK_STAGE=$(1) $(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl > $(LAYOUT_LOG)/$(1)_check.log 2>&1 \
     || { grep -E '^(MISS|Check)' $(LAYOUT_LOG)/$(1)_check.log; tail -n 5 $(LAYOUT_LOG)/$(1)_check.log; $(if $(2),rm -f $(2);) exit 1; }
 
-.PHONY: floorplan scan_swap power_grid global_place detail_place place \
-        floorplan_check place_check place_timing place_picture clean_layout
+.PHONY: floorplan scan_swap power_grid global_place scan_stitch detail_place place \
+        floorplan_check place_check place_timing place_picture clean_layout \
+        cts cts_check cts_timing
 
 # STAGES
 floorplan: $(FLOOR_DB)
 scan_swap: $(SCAN_DB)
 power_grid: $(GRID_DB)
 global_place: $(GLOBAL_DB)
+scan_stitch: $(STITCH_DB)
 detail_place: $(PLACED)
 place: place_check place_timing place_picture
+cts: cts_check cts_timing
 
 $(LAYOUT_LOG):
 	mkdir -p $@
@@ -83,11 +91,23 @@ $(call STAMP,4_global_place): $(GRID_DB) FORCE
 $(GLOBAL_DB): $(call STAMP,4_global_place)
 	$(call run_step,$(LAYOUT),global_place.tcl,4_global_place)
 
-$(call STAMP,5_detail_place): $(GLOBAL_DB) FORCE
-	$(call hash_stamp,$(GLOBAL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+$(call STAMP,4_scan_stitch): $(GLOBAL_DB) FORCE
+	$(call hash_stamp,$(GLOBAL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(STITCH_DB) $(SCAN_REPORT) &: $(call STAMP,4_scan_stitch)
+	$(call run_step,$(LAYOUT),scan_stitch.tcl,4_scan_stitch)
+
+$(call STAMP,5_detail_place): $(STITCH_DB) FORCE
+	$(call hash_stamp,$(STITCH_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
 
 $(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
-	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
+	DETAIL_PLACE_INPUT=4_scan_stitch $(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
+
+$(call STAMP,6_cts): $(DETAIL_DB) FORCE
+	$(call hash_stamp,$(DETAIL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/cts.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(CTS_DB) $(CTS_DEF) $(CTS_NETLIST) &: $(call STAMP,6_cts)
+	$(call run_step,$(LAYOUT),cts.tcl,6_cts)
 
 # CHECKS AND REPORTS
 floorplan_check: $(FLOOR_DB)
@@ -101,6 +121,19 @@ place_timing: $(DETAIL_DB) $(SDC_FUNC) $(SDC_BIST) $(SDC_SHIFT) $(FLOW_DIR)/plac
 	MODE=bist SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),place_timing.tcl,timing_bist)
 	MODE=shift SDC_FILE=$(SDC_SHIFT) $(call run_step,$(LAYOUT),place_timing.tcl,timing_shift)
 
+cts_check: $(CTS_DB)
+	$(call run_check,6_cts)
+
+# Each mode is timed on the tree's database at one corner a session, as
+# sign-off times it.
+cts_timing: $(CTS_DB) $(SDC_FUNC) $(SDC_BIST) $(SDC_SHIFT) $(FLOW_DIR)/cts_timing.tcl
+	MODE=func CORNER=slow SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_func_slow)
+	MODE=func CORNER=fast SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_func_fast)
+	MODE=bist CORNER=slow SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_bist_slow)
+	MODE=bist CORNER=fast SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_bist_fast)
+	MODE=shift CORNER=slow SDC_FILE=$(SDC_SHIFT) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_shift_slow)
+	MODE=shift CORNER=fast SDC_FILE=$(SDC_SHIFT) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_shift_fast)
+
 place_picture: $(PICTURE)
 
 $(call STAMP,picture): $(PLACED) FORCE
@@ -111,3 +144,6 @@ $(PICTURE): $(call STAMP,picture)
 
 clean_layout:
 	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/reports $(LAYOUT_LOG)
+
+# ROUTING, FINISHING AND HAND-OFF VIEWS
+-include $(FLOW_DIR)/finish.mk

@@ -81,6 +81,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 mode = "func"
+# The six TopMetal1 taps of each rail, three on the north edge and three on
+# the south edge, at the supply pins that the power-grid stage makes.
+sources.VDD = [["TopMetal1", 500.32, 3.0], ["TopMetal1", 1460.32, 3.0], ["TopMetal1", 2420.32, 3.0],
+               ["TopMetal1", 500.32, 1471.2], ["TopMetal1", 1460.32, 1471.2], ["TopMetal1", 2420.32, 1471.2]]
+sources.VSS = [["TopMetal1", 480.32, 3.0], ["TopMetal1", 1480.32, 3.0], ["TopMetal1", 2440.32, 3.0],
+               ["TopMetal1", 480.32, 1471.2], ["TopMetal1", 1480.32, 1471.2], ["TopMetal1", 2440.32, 1471.2]]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
