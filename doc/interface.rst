@@ -173,7 +173,8 @@ the transfer.
      - ``SCAN_CHAINS``
      - ``clk``
      - south
-     - scan chain inputs
+     - scan chain inputs; the control-domain flops lead chain 0, so
+       ``scan_in[0]`` is taken on ``ctrl_clk``
    * - ``scan_out[SCAN_CHAINS-1:0]``
      - out
      - ``SCAN_CHAINS``

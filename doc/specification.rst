@@ -703,9 +703,13 @@ Scan
 
 Full scan uses ``sg13g2_sdfrbpq_1`` in ``SCAN_CHAINS`` = 20 chains of at
 most 300 flops (the limit is 320), stitched by location. Where a chain
-passes from ``ctrl_clk`` flops to ``clk`` flops it has a lock-up latch. No
-chain ends on a synchronizer's first stage. ``scan_en`` has a buffer tree of
-its own.
+passes from ``ctrl_clk`` flops to ``clk`` flops it has a lock-up latch. In
+``shift`` both clock ports carry the same 25 MHz clock and rise together;
+the 211 ``ctrl_clk`` flops lead chain 0, followed by one lock-up latch
+(``sg13g2_dllrq_1``) that is open while ``ctrl_clk`` is low. No chain ends
+on a synchronizer's first stage. ``scan_en`` has a buffer tree of its own.
+Twenty chains hold the 5,967 flops of 5 lanes; a larger lane count needs
+more chains (21 at 6 lanes, 22 at 7, 23 at 8).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -793,7 +797,8 @@ Each clock has one tree. The unit clock gates sit near the root of their
 branches; ``pix_pass`` and the port registers are ungated. The trees are
 held to these targets at the slow, typical and fast corners:
 
-* skew at the registers at most 0.30 ns per clock;
+* skew over the registers' clock pins (clock gates and SRAMs aside) at most
+  0.30 ns per clock;
 * the SRAMs' clock pins within 0.50 ns of the mean register arrival, so
   that each read register sees its macro's clock close to its own;
 * insertion delay at most 2.5 ns at the slow corner;

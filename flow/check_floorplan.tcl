@@ -353,6 +353,216 @@ if {$stage ne "1_floorplan"} {
     }
 }
 
+# SCAN CHAINS
+# Chains are traced in the netlist from each scan input, through the
+# buffers that repair may have added, to the scan output.
+# Repair may have put buffers and inverter pairs on the scan wires, so
+# both are followed and the inversions counted.
+set repeater_pattern {^sg13g2_(buf|inv|dlygate)}
+
+proc repeater_output {inst} {
+    foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            return [$output getNet]
+        }
+    }
+    return ""
+}
+
+proc inverts {inst} {
+    return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+proc scan_loads {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue entry]
+        lassign $entry net parity
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $parity]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match $::scan_family $master] && $pin eq "SCD"} {
+                lappend found [list inst $inst $parity]
+            } elseif {$master eq $::lockup_latch && $pin eq "D"} {
+                lappend found [list inst $inst $parity]
+            } elseif {[regexp $::repeater_pattern $master]} {
+                set output [repeater_output $inst]
+                if {$output ne ""} {
+                    lappend queue [list $output [expr {$parity ^ [inverts $inst]}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Port name and inversion count from an enable pin back to its source
+proc enable_source {net} {
+    set parity 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $parity]
+        }
+        set next ""
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] && [regexp $::repeater_pattern [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm A] getNet]
+                set parity [expr {$parity ^ [inverts $inst]}]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} {
+            return ""
+        }
+        set net $next
+    }
+    return ""
+}
+
+set stitched [expr {[info exists ::env(CHECK_DEF)] || $stage ni {1_floorplan 2_scan 3_power_grid 4_global_place}}]
+if {$stitched} {
+    set on_chain [dict create]
+    set traced_chains [dict create]
+    set chain_count 0
+    set lockup_count 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set bterm [$block findBTerm "scan_in\[$chain\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            miss "scan_in\[$chain\] is missing"
+            continue
+        }
+        set net [$bterm getNet]
+        set traced {}
+        set length 0
+        set domain ""
+        set last ""
+        set previous_latch 0
+        set ended ""
+        while {1} {
+            set loads [scan_loads $net]
+            if {[llength $loads] != 1} {
+                miss "chain $chain forks or stops after [expr {$last eq "" ? "its input" : [$last getName]}] ([llength $loads] scan loads)"
+                break
+            }
+            lassign [lindex $loads 0] kind item parity
+            if {$parity} {
+                miss "chain $chain inverts on the way to $item"
+            }
+            if {$kind eq "port"} {
+                set ended $item
+                break
+            }
+            set inst $item
+            if {[dict exists $on_chain [$inst getName]]} {
+                miss "[$inst getName] is on chains [dict get $on_chain [$inst getName]] and $chain"
+                break
+            }
+            dict set on_chain [$inst getName] $chain
+            lappend traced [$inst getName]
+            if {[[$inst getMaster] getName] eq $lockup_latch} {
+                incr lockup_count
+                if {$domain ne "ctrl_clk" || [clock_root [$inst findITerm GATE_N]] ne "ctrl_clk"} {
+                    miss "lock-up [$inst getName] on chain $chain is not behind a ctrl_clk flop and on its clock"
+                }
+                set previous_latch 1
+            } else {
+                incr length
+                set flop_domain [clock_root [$inst findITerm CLK]]
+                if {$domain ne "" && $flop_domain ne $domain && !$previous_latch} {
+                    miss "chain $chain passes from $domain to $flop_domain at [$inst getName] without a lock-up"
+                }
+                if {$previous_latch && $flop_domain ne "clk"} {
+                    miss "lock-up ahead of [$inst getName] on chain $chain is not at a change to clk"
+                }
+                if {$domain eq "clk" && $flop_domain eq "ctrl_clk"} {
+                    miss "chain $chain passes from clk back to ctrl_clk at [$inst getName]"
+                }
+                set domain $flop_domain
+                set previous_latch 0
+                set last $inst
+            }
+            set net [[$inst findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                miss "[$inst getName] on chain $chain has no output net"
+                break
+            }
+        }
+        if {$ended eq ""} {
+            continue
+        }
+        incr chain_count
+        dict set traced_chains $chain [list $length $traced]
+        if {$ended ne "scan_out\[$chain\]"} {
+            miss "chain $chain ends at $ended"
+        }
+        if {$length > $scan_chain_limit} {
+            miss "chain $chain holds $length flops, over $scan_chain_limit"
+        }
+        if {$last ne ""} {
+            foreach pattern $sync_first_stages {
+                if {[string match $pattern [$last getName]]} {
+                    miss "chain $chain ends on the first synchronizer stage [$last getName]"
+                }
+            }
+        }
+    }
+    if {$chain_count != $scan_chains} {
+        miss "$chain_count complete scan chains, expected $scan_chains"
+    }
+
+    # The chain report of the stitching stage must still describe the netlist
+    set chain_report $report_dir/scan_chains.txt
+    if {![file exists $chain_report]} {
+        miss "$chain_report is missing"
+    } else {
+        set stream [open $chain_report]
+        set reported [dict create]
+        foreach line [split [read $stream] \n] {
+            if {[regexp {^chain (\d+) length (\d+) (.*)$} $line -> chain length names]} {
+                dict set reported $chain [list $length [split $names " "]]
+            }
+        }
+        close $stream
+        dict for {chain entry} $traced_chains {
+            if {![dict exists $reported $chain] || [dict get $reported $chain] ne $entry} {
+                miss "chain $chain differs from $chain_report"
+            }
+        }
+    }
+
+    set off_chain 0
+    set enable_misses 0
+    foreach inst [$block getInsts] {
+        if {![string match $scan_family [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {![dict exists $on_chain [$inst getName]]} {
+            incr off_chain
+        }
+        set enable [[$inst findITerm SCE] getNet]
+        if {$enable eq "NULL" || [enable_source $enable] ne {scan_en 0}} {
+            incr enable_misses
+        }
+    }
+    if {$off_chain > 0} {
+        miss "$off_chain scan flops are on no chain"
+    }
+    if {$enable_misses > 0} {
+        miss "$enable_misses scan enables do not follow scan_en through buffers"
+    }
+    puts "Check: $chain_count scan chains, [dict size $on_chain] cells on them, $lockup_count lock-up latches"
+}
+
 # VERDICT
 if {[llength $misses] > 0} {
     foreach text [lrange $misses 0 49] {

@@ -1,5 +1,5 @@
-# Layout through placement. The top Makefile gives BUILD, NETLIST, SDC_FUNC
-# and LANES, and the tools include gives LAYOUT and OPENROAD.
+# Layout through the clock tree. The top Makefile gives BUILD, NETLIST,
+# SDC_FUNC and LANES, and the tools include gives LAYOUT and OPENROAD.
 
 BUILD     ?= build
 NETLIST   ?= $(BUILD)/synth/saffron_roi.v
@@ -101,10 +101,10 @@ $(call STAMP,5_detail_place): $(STITCH_DB) FORCE
 	$(call hash_stamp,$(STITCH_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
 
 $(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
-	DETAIL_PLACE_INPUT=4_scan_stitch $(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
+	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
 
 $(call STAMP,6_cts): $(DETAIL_DB) FORCE
-	$(call hash_stamp,$(DETAIL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/cts.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(DETAIL_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(FLOW_DIR)/cts.tcl $(SETTINGS),$(LAYOUT_VERSION))
 
 $(CTS_DB) $(CTS_DEF) $(CTS_NETLIST) &: $(call STAMP,6_cts)
 	$(call run_step,$(LAYOUT),cts.tcl,6_cts)
@@ -129,6 +129,7 @@ cts_check: $(CTS_DB)
 cts_timing: $(CTS_DB) $(SDC_FUNC) $(SDC_BIST) $(SDC_SHIFT) $(FLOW_DIR)/cts_timing.tcl
 	MODE=func CORNER=slow SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_func_slow)
 	MODE=func CORNER=fast SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_func_fast)
+	MODE=func CORNER=typ SDC_FILE=$(SDC_FUNC) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_func_typ)
 	MODE=bist CORNER=slow SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_bist_slow)
 	MODE=bist CORNER=fast SDC_FILE=$(SDC_BIST) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_bist_fast)
 	MODE=shift CORNER=slow SDC_FILE=$(SDC_SHIFT) $(call run_step,$(LAYOUT),cts_timing.tcl,cts_timing_shift_slow)
@@ -143,7 +144,7 @@ $(PICTURE): $(call STAMP,picture)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(PLACED) IMAGE_FILE=$@ $(call run_step,$(OPENROAD),picture.tcl,picture)
 
 clean_layout:
-	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(LAYOUT_DIR)/reports $(LAYOUT_LOG)
+	rm -rf $(LAYOUT_DIR)/*.odb $(LAYOUT_DIR)/*.def $(CTS_NETLIST) $(LAYOUT_DIR)/reports $(LAYOUT_LOG)
 
 # ROUTING, FINISHING AND HAND-OFF VIEWS
 -include $(FLOW_DIR)/finish.mk

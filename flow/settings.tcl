@@ -27,6 +27,17 @@ foreach master $sram_masters {
     lappend slow_libs $kit_ref/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
 }
 
+set fast_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $sram_masters {
+    lappend fast_libs $kit_ref/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
+}
+
+# The typical corner is only reported, for the clock slew limit
+set typ_libs [list $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+foreach master $sram_masters {
+    lappend typ_libs $kit_ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+}
+
 # FLOORPLAN
 set target_utilization 0.53
 set max_utilization    0.60     ;# the floorplan check fails above this
@@ -69,6 +80,35 @@ set scan_family        sg13g2_sdfrbpq_*  ;# sizing may pick a stronger one later
 set tie_low            sg13g2_tielo
 set tie_fanout         8
 
+# SCAN
+set scan_chains        20
+set scan_chain_limit   300
+set scan_band          20.0     ;# serpentine band height
+set lockup_latch       sg13g2_dllrq_1
+set tie_high           sg13g2_tiehi
+set scan_enable_buffer sg13g2_buf_8
+set sync_first_stages  {*u_core_reset.sync_first* *u_ctrl_reset.sync_first* *u_mbist.func_first*}
+
+# CLOCK TREE
+set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer  sg13g2_buf_16
+set clock_cluster_size 8        ;# the Liberty fanout limit binds the tree
+set clock_cluster_span 60.0
+set clock_max_slew     0.15
+set clock_max_skew     0.15
+
+# Tree targets, checked by the stage's timing reports
+set tree_skew_limit    0.30
+set tree_sram_window   0.50     ;# SRAM clock pins from the mean register arrival
+set tree_delay_limit   2.5      ;# insertion delay at the slow corner
+set tree_port_window   0.30     ;# every register, port registers among them, from the mean
+set tree_slew_limit    0.150    ;# clock pins at the typical corner
+
+# REPAIR AFTER THE TREE
+set setup_margin       0.05
+set hold_margin        0.10     ;# covers the SRAM hold times at the fast corner
+set shift_hold_margin  0.05
+
 # SHARED STEPS
 proc macro_lef {master} {
     set lef $::platform_lef/$master.lef
@@ -94,6 +134,37 @@ proc set_wire_values {} {
     set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
     set_wire_rc -clock -layers {Metal4 Metal5}
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Both corners are loaded after the tree, the slow one first, so that
+# reports without a corner name read it.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lef [list $::tech_lef $::cell_lef] {
+        read_lef $lef
+    }
+    foreach master $::sram_masters {
+        read_lef [macro_lef $master]
+    }
+    foreach lib $::slow_libs {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::fast_libs {
+        read_liberty -corner fast $lib
+    }
+}
+
+# One corner alone, as sign-off times it
+proc read_one_corner {corner} {
+    foreach lef [list $::tech_lef $::cell_lef] {
+        read_lef $lef
+    }
+    foreach master $::sram_masters {
+        read_lef [macro_lef $master]
+    }
+    foreach lib [set ::${corner}_libs] {
+        read_liberty $lib
+    }
 }
 
 proc open_stage {name} {
@@ -205,6 +276,39 @@ proc port_sides {} {
         left   {pix_in_valid pix_in_data*}
         bottom {clk rst_n ctrl_clk ctrl_rst_n axi_* test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}
     }
+}
+
+# The clock port that a clock pin reaches through buffers and clock gates,
+# or an empty string
+proc clock_root {iterm} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^sg13g2_s?lgcp_} $master]} {
+            set iterm [$inst findITerm CLK]
+        } elseif {[regexp {^sg13g2_buf_} $master]} {
+            set iterm [$inst findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
 }
 
 set_thread_count $::env(LAYOUT_THREADS)

@@ -73,6 +73,11 @@ from = ["rst_n", "ctrl_rst_n", "mbist_en"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lock-up latch where chain 0 passes from the ctrl_clk flops to the clk flops"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
