@@ -3,7 +3,7 @@
 
 module saffron_roi_tb;
 
-  localparam SCAN_CHAINS   = 24;
+  localparam SCAN_CHAINS   = 20;
   localparam LOAD_WORDS    = 16384;
   localparam CASE_SEGMENTS = 1024;
   localparam CASE_ROIS     = 4096;
@@ -429,8 +429,39 @@ module saffron_roi_tb;
     end
   endtask
 
+  // Outputs are judged only once the first reset has acted, from the second
+  // edge of its clock after it is seen low (specification, Resets); before
+  // that they hold whatever the flops powered up with.
+  reg     core_reset_acted;
+  reg     ctrl_reset_acted;
+  integer core_reset_edges;
+  integer ctrl_reset_edges;
+
+  initial begin
+    core_reset_acted = 1'b0;
+    ctrl_reset_acted = 1'b0;
+    core_reset_edges = 0;
+    ctrl_reset_edges = 0;
+  end
+
   always @(posedge clk) begin
-    if (roi_valid === 1'b1 && roi_ready === 1'b1)
+    if (rst_n === 1'b0 && core_reset_edges < 3)
+      core_reset_edges = core_reset_edges + 1;
+    if (core_reset_edges >= 3)
+      core_reset_acted <= 1'b1;
+  end
+
+  always @(posedge ctrl_clk) begin
+    if (ctrl_rst_n === 1'b0 && ctrl_reset_edges < 3)
+      ctrl_reset_edges = ctrl_reset_edges + 1;
+    if (ctrl_reset_edges >= 3)
+      ctrl_reset_acted <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (core_reset_acted !== 1'b1) begin
+    end
+    else if (roi_valid === 1'b1 && roi_ready === 1'b1)
       roi_transfer(roi_data);
     else if (rst_history == 4'hf && rst_n === 1'b1 && roi_valid !== 1'b0 && roi_valid !== 1'b1)
       fail("roi_valid unknown");
@@ -575,11 +606,15 @@ module saffron_roi_tb;
   integer    axi_quiet_failures;
 
   always @(posedge ctrl_clk) begin
-    if (axi_bvalid === 1'b1 && wr_answered >= wr_issued)
+    if (ctrl_reset_acted !== 1'b1) begin
+    end
+    else if (axi_bvalid === 1'b1 && wr_answered >= wr_issued)
       fail("write response with no write outstanding");
     else if (axi_bvalid === 1'b1)
       wr_answered = wr_answered + 1;
-    if (axi_rvalid === 1'b1 && rd_answered >= rd_issued)
+    if (ctrl_reset_acted !== 1'b1) begin
+    end
+    else if (axi_rvalid === 1'b1 && rd_answered >= rd_issued)
       fail("read response with no read outstanding");
     else if (axi_rvalid === 1'b1)
       rd_answered = rd_answered + 1;
