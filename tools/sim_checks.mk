@@ -5,5 +5,5 @@
 SIM_CHECK_THREADS ?= 4
 SIM_CHECK_OPTIONS  = -DFUNCTIONAL -nospecify --threads $(SIM_CHECK_THREADS) --timescale 1ns/1ps
 
-# $(1) top, $(2) file list, $(3) plusargs
-sim_check = $(SIM) --top $(1) $(SIM_CHECK_OPTIONS) -f $(2) $(3)
+# $(1) top, $(2) file list, $(3) plusargs, $(4) parameter of the top as NAME=VALUE
+sim_check = $(SIM) --top $(1) $(SIM_CHECK_OPTIONS) $(if $(4),-G$(4)) -f $(2) $(3)
