@@ -17,6 +17,7 @@ SDC_HELPER_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/power.mk
 -include checks/checks.mk
 
 # KIT

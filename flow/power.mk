@@ -3,6 +3,7 @@ POWER_FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 BUILD          ?= build
 TOP            ?= saffron_roi
 SDC_FUNC       ?= constraints/func.sdc
+SDC_SHARED     ?= constraints/common.sdc
 LANES          ?= 5
 TOOLS_DIR      ?= tools
 LAYOUT_DIR     ?= $(BUILD)/layout
@@ -18,6 +19,7 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 POWER_LOGS    := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).log)
 POWER_DUMPS   := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 POWER_TABLE   := $(POWER_DIR)/ratio.rpt
+POWER_STAMP   := $(POWER_DIR)/inputs.hash
 
 # GATE-LEVEL SOURCES
 POWER_BENCH     := tb/saffron_roi_tb.sv
@@ -42,22 +44,28 @@ power_env  = FLOW_DIR=$(POWER_FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LANES=$(LANES) 
 
 # STAGES
 power: $(POWER_TABLE)
+	@cat $(POWER_TABLE)
 power_netlist: $(POWER_NETLIST)
 
-$(POWER_DIR):
-	mkdir -p $@
+# The runs redo when the content of their inputs changes, never on dates
+# alone, because a layout call can rewrite the placed database unchanged.
+POWER_INPUTS = $(DETAIL_DB) $(SDC_FUNC) $(SDC_SHARED) $(POWER_BENCH) $(wildcard tests/cases/*.mem) \
+               $(POWER_FLOW_DIR)/power.tcl $(POWER_FLOW_DIR)/power.mk $(TOOLS_DIR)/sim_activity.mk
 
-$(POWER_NETLIST): $(DETAIL_DB) $(POWER_FLOW_DIR)/power.tcl | $(POWER_DIR)
+$(POWER_STAMP): $(DETAIL_DB) FORCE
+	$(call hash_stamp,$(POWER_INPUTS),$(LAYOUT_VERSION) $(SIM_VERSION))
+
+$(POWER_NETLIST): $(POWER_STAMP)
 	$(power_env) POWER_NETLIST=$@ $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/netlist.log)
 
-$(POWER_FILES): $(POWER_NETLIST) $(POWER_FLOW_DIR)/power.mk
+$(POWER_FILES): $(POWER_NETLIST)
 	printf '%s\n' $(POWER_BENCH) $(POWER_NETLIST) $(POWER_MODELS) > $@
 
 # One simulation gives both the window figures and the dump of a run.
-$(POWER_DIR)/%.log $(POWER_DIR)/%.vcd: $(POWER_FILES) $(POWER_BENCH) $(TOOLS_DIR)/sim_activity.mk
+$(POWER_DIR)/%.log $(POWER_DIR)/%.vcd: $(POWER_FILES)
 	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(POWER_FILES),$*,$(POWER_DIR)/$*.vcd),$(POWER_DIR)/$*.log)
 
-$(POWER_REPORTS): $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd $(DETAIL_DB) $(SDC_FUNC) $(POWER_FLOW_DIR)/power.tcl
+$(POWER_REPORTS): $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
 	$(power_env) POWER_RUN=$* RUN_LOG=$(POWER_DIR)/$*.log ACTIVITY_FILE=$(POWER_DIR)/$*.vcd ACTIVITY_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ \
 	    $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/$*_power.log)
 
@@ -68,5 +76,5 @@ $(POWER_TABLE): $(POWER_REPORTS) $(POWER_FLOW_DIR)/power_ratio.py
 
 # CLEAN
 clean_power:
-	rm -f $(POWER_NETLIST) $(POWER_FILES) $(POWER_LOGS) $(POWER_DUMPS) $(POWER_REPORTS) $(POWER_TABLE) \
-	    $(POWER_DIR)/*_power.log $(POWER_DIR)/netlist.log $(POWER_DIR)/*.rejected
+	rm -f $(POWER_STAMP) $(POWER_NETLIST) $(POWER_FILES) $(POWER_LOGS) $(POWER_DUMPS) $(POWER_REPORTS) $(POWER_TABLE) \
+	    $(POWER_DIR)/*_power.log $(POWER_DIR)/netlist.log

@@ -65,7 +65,9 @@ switch -glob -- $activity_file {
         set dump [open $activity_file r]
         set header ""
         while {[gets $dump line] >= 0 && ![regexp {\$enddefinitions} $line]} {
-            append header $line " "
+            if {$header ne "" || [regexp {\$timescale} $line]} {
+                append header " " $line
+            }
             if {[regexp {\$timescale\s+([0-9]+)\s*(s|ms|us|ns|ps|fs)\s+\$end} $header -> step unit]} {
                 break
             }
@@ -92,7 +94,7 @@ tee -variable annotation_text {report_activity_annotation}
 set annotated 0
 set unannotated -1
 foreach line [split $annotation_text \n] {
-    if {[regexp {^\s*(vcd|saif)\s+([0-9]+)\s*$} $line -> source count]} {
+    if {[regexp {^\s*(vcd|saif)\s+([0-9]+)\s*$} $line -> origin count]} {
         incr annotated $count
     } elseif {[regexp {^\s*unannotated\s+([0-9]+)\s*$} $line -> count]} {
         set unannotated $count
@@ -103,9 +105,16 @@ if {$unannotated < 0} {
 }
 set pins [expr {$annotated + $unannotated}]
 set annotated_share [expr {$pins > 0 ? double($annotated) / $pins : 0.0}]
+if {$annotated_share < $min_annotated_share} {
+    error [format "%s: the activity annotates %d of %d pins (%.1f%%), below %.0f%%" \
+        $run $annotated $pins [expr {100.0 * $annotated_share}] [expr {100.0 * $min_annotated_share}]]
+}
 
 # POWER
 tee -variable power_text {report_power -digits 4}
+if {![regexp {\(Watts\)} $power_text]} {
+    error "$run: the power report is not in watts"
+}
 set number {([-+0-9.eE]+)}
 foreach group {Sequential Combinational Clock Macro Pad Total} {
     set pattern "^$group\\s+$number\\s+$number\\s+$number\\s+$number\\s"
@@ -131,6 +140,7 @@ tee -variable macro_text [list report_power -digits 4 -instances $macros]
 set report [open $report_file.new w]
 puts $report "power at placement, typical corner, placement parasitics, ideal clocks"
 puts $report [format "%-20s %s" run $run]
+puts $report [format "%-20s %s" database $stage_dir/5_detail_place.odb]
 puts $report [format "%-20s %.3f %.3f" window_ns $window_start $window_end]
 puts $report [format "%-20s %s" activity_file $activity_file]
 puts $report [format "%-20s %d" annotated_pins $annotated]
@@ -147,11 +157,4 @@ puts $report $annotation_text
 puts $report $power_text
 puts $report $macro_text
 close $report
-
-# The report is kept only when the activity covers the design.
-if {$annotated_share < $min_annotated_share} {
-    file rename -force $report_file.new $report_file.rejected
-    error [format "%s: the activity annotates %d of %d pins (%.1f%%), below %.0f%%" \
-        $run $annotated $pins [expr {100.0 * $annotated_share}] [expr {100.0 * $min_annotated_share}]]
-}
 file rename -force $report_file.new $report_file
