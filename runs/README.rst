@@ -47,5 +47,7 @@ routing.
      - 765,374 um2 placed, 55.3%
      - Placement timing
 
-Other records: Testbench, coverage and mutants; Own checks; Power at
-placement.
+Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
+of full load (record Power at placement).
+
+Other records: Testbench, coverage and mutants; Own checks.
