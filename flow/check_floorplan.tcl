@@ -339,6 +339,29 @@ foreach net [$block getNets] {
     }
 }
 
+# PIXEL STAGES
+# After placement each stage's centre lies near its share of the die width.
+if {[string match {[4-9]_*} $stage] || [info exists ::env(CHECK_DEF)]} {
+    foreach share $pixel_stage_share pattern $pixel_stage_cells index {1 2} {
+        set xs {}
+        foreach inst [$block getInsts] {
+            if {[string match $pattern [$inst getName]]} {
+                lappend xs [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0}]
+            }
+        }
+        if {[llength $xs] != 129} {
+            miss "pixel stage $index has [llength $xs] flops, expected 129"
+            continue
+        }
+        set centre [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$die xMin]}]
+        set offset [expr {abs($centre / [$die dx] - $share)}]
+        if {$offset > $pixel_stage_slack} {
+            miss [format "pixel stage %d centred at %.1f um, %.1f%% of the width from its place at %.0f%%" \
+                $index [microns $centre] [expr {100 * $offset}] [expr {100 * $share}]]
+        }
+    }
+}
+
 # SCAN
 if {$stage ne "1_floorplan"} {
     set plain 0

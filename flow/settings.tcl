@@ -54,6 +54,29 @@ set roi_pin_span       150.0
 
 # Share of the free height (after macro rows and halos) given to each band
 set input_band_share   0.22
+
+# Pixel stages: stage one near one third, stage two near two thirds of the
+# die width, each in a fence of the input band
+set pixel_stage_share  {0.3333 0.6667}
+set pixel_fence_width  150.0
+set pixel_stage_slack  0.08     ;# allowed offset of a stage's centre, share of the width
+set pixel_stage_cells  {{u_pix_pass.stage_*} {u_pix_pass.pix_out_*}}
+
+proc pixel_band {} {
+    set macros [find_macros]
+    set ib_bottom {}
+    foreach inst [dict get $macros ib] {
+        lappend ib_bottom [[$inst getBBox] yMin]
+    }
+    set bank_top {}
+    foreach inst [dict get $macros lane_bank] {
+        lappend bank_top [[$inst getBBox] yMax]
+    }
+    set ib_bottom [tcl::mathfunc::min {*}$ib_bottom]
+    set bank_top [tcl::mathfunc::max {*}$bank_top]
+    set halo [dbu $::macro_halo]
+    return [list [expr {$bank_top + $halo}] [expr {$ib_bottom - $halo}]]
+}
 set spine_share        0.33
 
 # POWER GRID

@@ -78,6 +78,11 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lock-up latch where chain 0 passes from the ctrl_clk flops to the clk flops"
 
+[[allow]]
+what = "unread_input"
+names = ["axi_awprot", "axi_arprot"]
+reason = "the control port ignores AXI protection, as the interface document states"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -95,3 +100,8 @@ sources.VSS = [["TopMetal1", 480.32, 3.0], ["TopMetal1", 1480.32, 3.0], ["TopMet
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[decks]
+# The kit's extra rules take over an hour on a die of this size; a release
+# of over 10,000 cells leaves them out as well.
+extra_rules = false
