@@ -97,9 +97,42 @@ module mbist #(
     reg  [2:0] check_all;
     reg  [2:0] expect_ones;
 
-    wire miss_ib = check_ib[2] & (ib_bist_rdata != {128{expect_ones[2]}});
-    wire miss_cs = check_all[2] & (cs_bist_rdata != {(64*LANES+64){expect_ones[2]}});
-    wire miss_ob = check_all[2] & (ob_bist_rdata != {64{expect_ones[2]}});
+    // READ COMPARE
+    // Each macro's word is compared in a cycle of its own and the fail flag
+    // takes the registered results a cycle later, because the compare of all
+    // macros in one cycle missed the clock at the slow corner.
+    reg  [3:0]     ib_word_miss;
+    reg  [LANES:0] cs_word_miss;
+    reg  [1:0]     ob_word_miss;
+    reg            check_ib_late;
+    reg            check_all_late;
+    integer        word;
+
+    always @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ib_word_miss   <= 4'd0;
+            cs_word_miss   <= {(LANES+1){1'b0}};
+            ob_word_miss   <= 2'd0;
+            check_ib_late  <= 1'b0;
+            check_all_late <= 1'b0;
+        end else begin
+            for (word = 0; word < 4; word = word + 1) begin
+                ib_word_miss[word] <= (ib_bist_rdata[32*word +: 32] != {32{expect_ones[2]}});
+            end
+            for (word = 0; word <= LANES; word = word + 1) begin
+                cs_word_miss[word] <= (cs_bist_rdata[64*word +: 64] != {64{expect_ones[2]}});
+            end
+            for (word = 0; word < 2; word = word + 1) begin
+                ob_word_miss[word] <= (ob_bist_rdata[32*word +: 32] != {32{expect_ones[2]}});
+            end
+            check_ib_late  <= check_ib[2];
+            check_all_late <= check_all[2];
+        end
+    end
+
+    wire miss_ib = check_ib_late & (|ib_word_miss);
+    wire miss_cs = check_all_late & (|cs_word_miss);
+    wire miss_ob = check_all_late & (|ob_word_miss);
 
     // CONTROLLER
     always @(posedge bist_clk or negedge rst_n) begin

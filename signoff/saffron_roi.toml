@@ -62,14 +62,8 @@ modes = ["func", "bist"]
 reason = "each reset is synchronized in two stages on assertion and release"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["mbist_en"]
-modes = ["func", "bist"]
-reason = "static test input, taken into the core domain through two flops"
-
-[[crossing]]
 scheme = "other"
-from = ["rst_n", "ctrl_rst_n", "mbist_en"]
+from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
@@ -105,3 +99,26 @@ to_ns = "workload_end_ns"
 # The kit's extra rules take over an hour on a die of this size; a release
 # of over 10,000 cells leaves them out as well.
 extra_rules = false
+
+# OUTLINE, FROZEN WITH THE RTL
+# The die plan's slot: core 2,913.60 x 1,459.08 um at 53% utilization
+# (width raised to the bank rows), die 2,927.04 x 1,474.20 um.
+[[goal]]
+figure = "core_width_um"
+min = 2913.5
+max = 2913.7
+
+[[goal]]
+figure = "core_height_um"
+min = 1459.0
+max = 1459.2
+
+[[goal]]
+figure = "die_width_um"
+min = 2926.9
+max = 2927.1
+
+[[goal]]
+figure = "die_height_um"
+min = 1474.1
+max = 1474.3
