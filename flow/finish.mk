@@ -1,0 +1,137 @@
+# Routing, finishing and hand-off views. A trial can start from another
+# database and write elsewhere, for example
+#   make route ROUTE_START=build/layout/5_detail_place.odb ROUTE_DIR=build/route/trial ROUTE_IDEAL_CLOCKS=1
+
+ROUTE_START        ?= $(LAYOUT_DIR)/6_cts.odb
+ROUTE_DIR          ?= $(LAYOUT_DIR)
+ROUTE_IDEAL_CLOCKS ?= 0
+VIEWS_DIR          ?= $(BUILD)/views
+PYTHON_EXE         ?= python3
+
+# Detailed routing runs on eight threads and every other step on four, so
+# that runs repeat.
+ROUTE_THREADS := 8
+
+ROUTE_LOG      := $(ROUTE_DIR)/logs
+ROUTE_SETTINGS := $(SETTINGS) $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/finish.mk
+
+export ROUTE_START ROUTE_DIR ROUTE_IDEAL_CLOCKS ROUTE_THREADS VIEWS_DIR
+
+GROUTE_DB  := $(ROUTE_DIR)/7_global_route.odb
+DROUTE_DB  := $(ROUTE_DIR)/8_detail_route.odb
+FINAL_DB   := $(ROUTE_DIR)/final.odb
+FINAL_DEF  := $(ROUTE_DIR)/final.def
+FINAL_V    := $(ROUTE_DIR)/final.v
+FINAL_SPEF := $(ROUTE_DIR)/final.spef
+FINAL_GDS  := $(ROUTE_DIR)/final.gds
+VIEW_SDC   := $(ROUTE_DIR)/view_sdc
+
+# Layouts merged into the GDS, and the layer map that puts pins and labels
+# where the kit's decks read them
+CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+            $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+VIEW_FILES = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef \
+             $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
+             $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef \
+             $(foreach sdc,func shift bist common,$(VIEWS_DIR)/sdc/$(sdc).sdc)
+
+ROUTE_STAMP = $(ROUTE_DIR)/$(1).hash
+
+# $(1) command, $(2) script, $(3) log name
+route_step = mkdir -p $(ROUTE_LOG) && $(1) $(FLOW_DIR)/$(2) > $(ROUTE_LOG)/$(3).log 2>&1 || { tail -n 25 $(ROUTE_LOG)/$(3).log; exit 1; }
+
+.PHONY: global_route detail_route final extract gds views route route_check route_drc clean_route
+
+# STAGES
+global_route: $(GROUTE_DB)
+detail_route: $(DROUTE_DB)
+final: $(FINAL_DB)
+extract: $(FINAL_SPEF)
+gds: $(FINAL_GDS)
+views: $(VIEW_FILES)
+route: views
+
+$(call ROUTE_STAMP,7_global_route): $(ROUTE_START) FORCE
+	$(call hash_stamp,$(ROUTE_START) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/global_route.tcl $(ROUTE_SETTINGS),ideal=$(ROUTE_IDEAL_CLOCKS) $(LAYOUT_VERSION))
+
+$(GROUTE_DB): $(call ROUTE_STAMP,7_global_route)
+	$(call route_step,$(LAYOUT),global_route.tcl,7_global_route)
+
+$(call ROUTE_STAMP,8_detail_route): $(GROUTE_DB) FORCE
+	$(call hash_stamp,$(GROUTE_DB) $(FLOW_DIR)/detail_route.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+
+$(DROUTE_DB): $(call ROUTE_STAMP,8_detail_route)
+	$(call route_step,$(LAYOUT),detail_route.tcl,8_detail_route)
+
+$(call ROUTE_STAMP,final): $(DROUTE_DB) FORCE
+	$(call hash_stamp,$(DROUTE_DB) $(FLOW_DIR)/final.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(call ROUTE_STAMP,final)
+	$(call route_step,$(LAYOUT),final.tcl,final)
+
+# EXTRACTION
+# A session of its own, after the database and the DEF are written
+$(call ROUTE_STAMP,extract): $(FINAL_DB) FORCE
+	$(call hash_stamp,$(FINAL_DB) $(FLOW_DIR)/extract.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+
+$(FINAL_SPEF): $(call ROUTE_STAMP,extract)
+	$(call route_step,$(LAYOUT),extract.tcl,extract)
+
+# GDS
+$(call ROUTE_STAMP,gds): $(FINAL_DEF) FORCE
+	$(call hash_stamp,$(FINAL_DEF) $(FLOW_DIR)/merge_gds.py $(LEFS) $(CELL_GDS) $(LAYER_MAP),$(TOP))
+
+$(FINAL_GDS): $(call ROUTE_STAMP,gds)
+	mkdir -p $(ROUTE_LOG)
+	$(PYTHON_EXE) $(FLOW_DIR)/merge_gds.py --def $(FINAL_DEF) --top $(TOP) --map $(LAYER_MAP) \
+	    $(foreach lef,$(LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--gds $(gds)) \
+	    --out $@ > $(ROUTE_LOG)/gds.log 2>&1 || { tail -n 25 $(ROUTE_LOG)/gds.log; rm -f $@; exit 1; }
+
+# HAND-OFF VIEWS
+# The timing views read a copy of the functional constraints without the
+# set_driving_cell lines. The SDC copies handed off keep them.
+$(VIEW_SDC)/func.sdc: $(SDC_FUNC) $(SDC_SHARED)
+	mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $@
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_SHARED) > $(@D)/$(notdir $(SDC_SHARED))
+
+$(call ROUTE_STAMP,views): $(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC)/func.sdc FORCE
+	$(call hash_stamp,$(FINAL_DB) $(FINAL_SPEF) $(VIEW_SDC)/func.sdc $(VIEW_SDC)/$(notdir $(SDC_SHARED)) $(FLOW_DIR)/views.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+
+$(VIEWS_DIR)/$(TOP).lef: $(call ROUTE_STAMP,views)
+	$(call route_step,VIEW=abstract $(LAYOUT),views.tcl,view_abstract)
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(call ROUTE_STAMP,views)
+	$(call route_step,VIEW=$* VIEW_SDC=$(VIEW_SDC)/func.sdc $(LAYOUT),views.tcl,view_$*)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_V)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).spef: $(FINAL_SPEF)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/sdc/%.sdc: $(dir $(SDC_FUNC))%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# CHECKS
+# Sign-off reads build/layout/final.def and final.gds, so these check the
+# flow's own run, not a trial.
+route_check: $(FINAL_DEF) $(FINAL_GDS)
+	$(SIGNOFF) --only placement,macros,grid,routing,antenna --out $(BUILD)/route/signoff_layout
+
+route_drc: $(FINAL_GDS)
+	$(SIGNOFF) --only drc --out $(BUILD)/route/signoff_drc
+
+clean_route:
+	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(FINAL_GDS) \
+	    $(foreach stage,7_global_route 8_detail_route final extract gds views,$(call ROUTE_STAMP,$(stage))) \
+	    $(VIEW_SDC) $(VIEWS_DIR)
