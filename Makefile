@@ -108,3 +108,16 @@ ci: model_check
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
+
+# SIGN-OFF
+# Rebuilds every result from the committed files up to the GDS and the
+# hand-off views, runs the sign-off command on them, then the project's own
+# checks and the power runs on the routed design. Every part runs even when
+# an earlier one fails; the target fails if any did.
+.PHONY: signoff
+signoff: route
+	status=0; \
+	$(SIGNOFF) || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) power_routed || status=1; \
+	exit $$status

@@ -21,7 +21,9 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_s
 # A via along the whole length of a rail under its strap would wall off
 # Metal2 to Metal4 for vertical routes, so each overlap gets a short one.
 add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2 -max_rows 1
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The wide TopMetal1 straps take their rails through stacks no wider than
+# the Metal5 ones, so that Metal2 to Metal4 stay open under them.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID

@@ -87,7 +87,7 @@ set m5_strap_width     2.2
 # VDD strap is centred on the fifth row edge.
 set m5_strap_pitch     68.04
 set m5_strap_offset    17.8
-set tm1_strap_width    2.2
+set tm1_strap_width    14.0
 set tm1_strap_pitch    40.0     ;# both nets within any row piece beside the centre gap
 set tm1_strap_offset   13.6
 set sram_strap_width   2.2

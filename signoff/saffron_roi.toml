@@ -2,10 +2,13 @@ include = "signoff/saffron_roi.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/saffron_roi.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+synth = "$build/synth/saffron_roi.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
 [[mode]]
 name = "func"
