@@ -60,16 +60,22 @@ ratio and the long side east to west::
 
    * - item
      - value
-   * - standard-cell count
-     - **to be entered from the first synthesis record**
+   * - lanes
+     - 5, the count nearest the planned 31,000 cells (run S1)
+   * - standard-cell count at the first synthesis
+     - 42,823 (42,902 at RTL freeze)
    * - standard-cell area
-     - **to be entered from the first synthesis record**
-   * - macro area at 6 lanes
-     - 1.737 mm\ :sup:`2`
-   * - core width and height
-     - **recomputed from the two entries above**
+     - 0.638 mm\ :sup:`2` (0.639 at RTL freeze)
+   * - macro area at 5 lanes
+     - 1.587 mm\ :sup:`2`
+   * - core from 53% and 2:1
+     - 2,898 x 1,449 um, raised to the bank rows' least width
+   * - core, frozen
+     - 2,913.60 x 1,459.08 um (4.251 mm\ :sup:`2`), 52.4% at the floorplan
+   * - die, frozen
+     - 2,927.04 x 1,474.20 um (4.315 mm\ :sup:`2`)
 
-Until then we plan with the estimated 0.55 mm\ :sup:`2` of cells. The table
+The plan was made with an estimated 0.55 mm\ :sup:`2` of cells. The table
 shows how the outline moves with the cell area at 6 lanes.
 
 .. list-table::

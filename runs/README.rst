@@ -4,8 +4,9 @@ Runs
 Each row is a run that decided something. Figures are from the slow corner
 (1.08 V, 125 C) in ``func`` with 5% derates and 3% setup uncertainty; at
 placement the clocks are ideal and the parasitics are estimated from
-placement, so slack there is an estimate. DRC is not judged before
-routing.
+placement, so slack there is an estimate. From R1 on the figures are the
+sign-off command's, with parasitics it extracted itself. DRC is not judged
+before routing.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +47,24 @@ routing.
      - not run
      - 765,374 um2 placed, 55.3%
      - Placement timing
+   * - R1
+     - routed, GDS, full sign-off
+     - -0.225
+     - -0.225
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 856,887 um2 of cells, 65.1%
+     - Routed layouts and the first sign-off runs
+   * - R2
+     - routed, partial sign-off
+     - -0.245
+     - -0.838
+     - -0.018 (fast)
+     - 0
+     - not run
+     - not read
+     - Routed layouts and the first sign-off runs
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
 of full load (record Power at placement).
