@@ -497,6 +497,11 @@ Targets
   every 48 cycles at most 45%. Idle means no segments, a quiet control port,
   the pixel stream at full rate and every macro deselected. Full load means
   segments back to back and random pixel traffic.
+* Standard-cell power is that of every cell but the SRAM macros, the clock
+  tree and the cells that the layout adds included, at the typical corner
+  (1.20 V, 25 C), on the routed netlist with extracted parasitics and
+  propagated clocks, over the testbench's activity windows. Nets driven by
+  the input ports are counted by the chip.
 * Static IR drop at most 2% of the supply at 1.25 times full-load power, that
   is 1.6% (19.2 mV at 1.20 V) per rail at full load, fed from the block's six
   supply taps per rail.

@@ -21,6 +21,18 @@ POWER_DUMPS   := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 POWER_TABLE   := $(POWER_DIR)/ratio.rpt
 POWER_STAMP   := $(POWER_DIR)/inputs.hash
 
+# The routed design as the flow leaves it
+FINAL_DB      ?= $(LAYOUT_DIR)/final.odb
+FINAL_V       ?= $(LAYOUT_DIR)/final.v
+FINAL_SPEF    ?= $(LAYOUT_DIR)/final.spef
+ROUTED_DIR    := $(BUILD)/power_routed
+ROUTED_REPORTS := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).rpt)
+ROUTED_LOGS   := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).log)
+ROUTED_DUMPS  := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).vcd)
+ROUTED_TABLE  := $(ROUTED_DIR)/ratio.rpt
+ROUTED_STAMP  := $(ROUTED_DIR)/inputs.hash
+ROUTED_FILES  := $(ROUTED_DIR)/gate.f
+
 # GATE-LEVEL SOURCES
 POWER_BENCH     := tb/saffron_roi_tb.sv
 POWER_BENCH_TOP := saffron_roi_tb
@@ -39,13 +51,15 @@ POWER_FILES     := $(POWER_DIR)/gate.f
 power_step = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 power_env  = FLOW_DIR=$(POWER_FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LANES=$(LANES) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FUNC=$(SDC_FUNC)
 
-.PHONY: power power_netlist clean_power
-.SECONDARY: $(POWER_LOGS) $(POWER_DUMPS)
+.PHONY: power power_netlist power_routed clean_power clean_power_routed
+.SECONDARY: $(POWER_LOGS) $(POWER_DUMPS) $(ROUTED_LOGS) $(ROUTED_DUMPS)
 
 # STAGES
 power: $(POWER_TABLE)
 	@cat $(POWER_TABLE)
 power_netlist: $(POWER_NETLIST)
+power_routed: $(ROUTED_TABLE)
+	@cat $(ROUTED_TABLE)
 
 # The runs redo when the content of their inputs changes, never on dates
 # alone, because a layout call can rewrite the placed database unchanged.
@@ -56,7 +70,7 @@ $(POWER_STAMP): $(DETAIL_DB) FORCE
 	$(call hash_stamp,$(POWER_INPUTS),$(LAYOUT_VERSION) $(SIM_VERSION))
 
 $(POWER_NETLIST): $(POWER_STAMP)
-	$(power_env) POWER_NETLIST=$@ $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/netlist.log)
+	$(power_env) POWER_STAGE=placement POWER_NETLIST=$@ $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/netlist.log)
 
 $(POWER_FILES): $(POWER_NETLIST)
 	printf '%s\n' $(POWER_BENCH) $(POWER_NETLIST) $(POWER_MODELS) > $@
@@ -66,15 +80,45 @@ $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd: $(POWER_FILES)
 	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(POWER_FILES),$*,$(POWER_DIR)/$*.vcd),$(POWER_DIR)/$*.log)
 
 $(POWER_REPORTS): $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
-	$(power_env) POWER_RUN=$* RUN_LOG=$(POWER_DIR)/$*.log ACTIVITY_FILE=$(POWER_DIR)/$*.vcd ACTIVITY_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ \
+	$(power_env) POWER_STAGE=placement GATE_NETLIST=$(POWER_NETLIST) POWER_RUN=$* RUN_LOG=$(POWER_DIR)/$*.log \
+	    ACTIVITY_FILE=$(POWER_DIR)/$*.vcd ACTIVITY_SCOPE=$(POWER_SCOPE) POWER_REPORT=$@ \
 	    $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/$*_power.log)
 
 # A missed target leaves no table, so the next call checks again.
 $(POWER_TABLE): $(POWER_REPORTS) $(POWER_FLOW_DIR)/power_ratio.py
-	python3 $(POWER_FLOW_DIR)/power_ratio.py --idle $(POWER_DIR)/idle.rpt --partial $(POWER_DIR)/partial.rpt \
-	    --full $(POWER_DIR)/workload.rpt --out $@ || { rm -f $@; exit 1; }
+	python3 $(POWER_FLOW_DIR)/power_ratio.py --stage placement --idle $(POWER_DIR)/idle.rpt \
+	    --partial $(POWER_DIR)/partial.rpt --full $(POWER_DIR)/workload.rpt --out $@ || { rm -f $@; exit 1; }
+
+# ROUTED DESIGN
+# The flow's final netlist is simulated as it stands, and the power script
+# reads the final database with the extracted parasitics.
+ROUTED_INPUTS = $(FINAL_DB) $(FINAL_V) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHARED) $(POWER_BENCH) \
+                $(wildcard tests/cases/*.mem) $(POWER_FLOW_DIR)/power.tcl $(POWER_FLOW_DIR)/power.mk \
+                $(TOOLS_DIR)/sim_activity.mk
+
+$(ROUTED_STAMP): $(FINAL_DB) $(FINAL_V) $(FINAL_SPEF) FORCE
+	$(call hash_stamp,$(ROUTED_INPUTS),$(LAYOUT_VERSION) $(SIM_VERSION))
+
+$(ROUTED_FILES): $(ROUTED_STAMP)
+	printf '%s\n' $(POWER_BENCH) $(FINAL_V) $(POWER_MODELS) > $@
+
+$(ROUTED_DIR)/%.log $(ROUTED_DIR)/%.vcd: $(ROUTED_FILES)
+	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(ROUTED_FILES),$*,$(ROUTED_DIR)/$*.vcd),$(ROUTED_DIR)/$*.log)
+
+$(ROUTED_REPORTS): $(ROUTED_DIR)/%.rpt: $(ROUTED_DIR)/%.log $(ROUTED_DIR)/%.vcd
+	$(power_env) POWER_STAGE=routed POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) GATE_NETLIST=$(FINAL_V) \
+	    POWER_RUN=$* RUN_LOG=$(ROUTED_DIR)/$*.log ACTIVITY_FILE=$(ROUTED_DIR)/$*.vcd ACTIVITY_SCOPE=$(POWER_SCOPE) \
+	    POWER_REPORT=$@ $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(ROUTED_DIR)/$*_power.log)
+
+$(ROUTED_TABLE): $(ROUTED_REPORTS) $(POWER_FLOW_DIR)/power_ratio.py
+	python3 $(POWER_FLOW_DIR)/power_ratio.py --stage routed --idle $(ROUTED_DIR)/idle.rpt \
+	    --partial $(ROUTED_DIR)/partial.rpt --full $(ROUTED_DIR)/workload.rpt --out $@ || { rm -f $@; exit 1; }
 
 # CLEAN
 clean_power:
 	rm -f $(POWER_STAMP) $(POWER_NETLIST) $(POWER_FILES) $(POWER_LOGS) $(POWER_DUMPS) $(POWER_REPORTS) $(POWER_TABLE) \
 	    $(POWER_DIR)/*_power.log $(POWER_DIR)/netlist.log
+
+clean_power_routed:
+	rm -f $(ROUTED_STAMP) $(ROUTED_FILES) $(ROUTED_LOGS) $(ROUTED_DUMPS) $(ROUTED_REPORTS) $(ROUTED_TABLE) \
+	    $(ROUTED_DIR)/*_power.log

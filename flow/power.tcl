@@ -4,6 +4,24 @@ source $::env(FLOW_DIR)/settings.tcl
 # Every pin must carry activity from the run, apart from this share.
 set min_annotated_share 0.99
 
+# STAGE
+set stage $::env(POWER_STAGE)
+switch -- $stage {
+    placement {
+        set database $stage_dir/5_detail_place.odb
+    }
+    routed {
+        set database $::env(POWER_DB)
+        set parasitics $::env(POWER_SPEF)
+    }
+    default {
+        error "unknown power stage '$stage', expected placement or routed"
+    }
+}
+if {![file readable $database]} {
+    error "$stage: no database $database"
+}
+
 # TYPICAL CORNER
 # Power is judged at 1.20 V and 25 C, as at sign-off, not at the slow
 # corner that the layout stages read.
@@ -17,16 +35,18 @@ read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 foreach master $sram_masters {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
-read_db $stage_dir/5_detail_place.odb
+read_db $database
 
 # NETLIST FOR THE SIMULATOR
-if {[info exists ::env(POWER_NETLIST)]} {
+# The routed design is simulated from the netlist that the flow writes.
+if {$stage eq "placement" && [info exists ::env(POWER_NETLIST)]} {
     write_verilog $::env(POWER_NETLIST)
     exit
 }
 
 set run $::env(POWER_RUN)
 set run_log $::env(RUN_LOG)
+set gate_netlist $::env(GATE_NETLIST)
 set activity_file $::env(ACTIVITY_FILE)
 set report_file $::env(POWER_REPORT)
 file delete -force $report_file
@@ -50,9 +70,65 @@ if {$window_end <= $window_start} {
 }
 
 # CONSTRAINTS AND WIRES
-read_sdc $::env(SDC_FUNC)
-set_wire_values
-estimate_parasitics -placement
+if {$stage eq "routed"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FUNC)
+    foreach clock [all_clocks] {
+        if {[llength [get_property $clock sources]] > 0 && ![get_property $clock is_propagated]} {
+            error "$run: clock [get_property $clock name] is not propagated"
+        }
+    }
+
+    # Nets that the file lacks keep no wire at all, so every driver with a
+    # load must be annotated in full. Outputs left open, such as A_DOUT of
+    # the two-port SRAMs, have no net in the file.
+    if {![file readable $parasitics]} {
+        error "$run: no parasitics file $parasitics"
+    }
+    read_spef $parasitics
+    tee -quiet -variable parasitic_text {report_parasitic_annotation -report_unannotated}
+    set counts {}
+    set listing ""
+    set open_drivers 0
+    set block [ord::get_db_block]
+    foreach line [split $parasitic_text \n] {
+        if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+            dict set counts $kind $count
+            set listing $kind
+        } elseif {$listing eq "unannotated" && [regexp {^\s+(\S+)/([^/\s]+)$} $line -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $inst_name]]
+            }
+            if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+                error "$run: unknown driver $inst_name/$pin_name in the parasitics report"
+            }
+            set net [[$inst findITerm $pin_name] getNet]
+            if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+                error "$run: driver $inst_name/$pin_name has loads but no parasitics"
+            }
+            incr open_drivers
+        } elseif {[string trim $line] ne ""} {
+            error "$run: unparsed line in the parasitics report: $line"
+        }
+    }
+    foreach kind {unannotated {partially unannotated}} {
+        if {![dict exists $counts $kind]} {
+            error "$run: no count of $kind drivers in the parasitics report"
+        }
+    }
+    if {[dict get $counts {partially unannotated}] > 0} {
+        error "$run: [dict get $counts {partially unannotated}] drivers are annotated only in part"
+    }
+    if {$open_drivers != [dict get $counts unannotated]} {
+        error "$run: [dict get $counts unannotated] unannotated drivers, $open_drivers of them listed"
+    }
+    puts "Parasitics: $open_drivers drivers without loads and without parasitics, every other driver annotated"
+} else {
+    read_sdc $::env(SDC_FUNC)
+    set_wire_values
+    estimate_parasitics -placement
+}
 
 # ACTIVITY
 if {![file readable $activity_file]} {
@@ -138,9 +214,17 @@ tee -variable macro_text [list report_power -digits 4 -instances $macros]
 
 # REPORT
 set report [open $report_file.new w]
-puts $report "power at placement, typical corner, placement parasitics, ideal clocks"
+if {$stage eq "routed"} {
+    puts $report "power after routing, typical corner, extracted parasitics, propagated clocks"
+} else {
+    puts $report "power at placement, typical corner, placement parasitics, ideal clocks"
+}
 puts $report [format "%-20s %s" run $run]
-puts $report [format "%-20s %s" database $stage_dir/5_detail_place.odb]
+puts $report [format "%-20s %s" database $database]
+puts $report [format "%-20s %s" netlist $gate_netlist]
+if {$stage eq "routed"} {
+    puts $report [format "%-20s %s" parasitics $parasitics]
+}
 puts $report [format "%-20s %.3f %.3f" window_ns $window_start $window_end]
 puts $report [format "%-20s %s" activity_file $activity_file]
 puts $report [format "%-20s %d" annotated_pins $annotated]
@@ -154,6 +238,12 @@ puts $report [format "%-20s %d" macro_count [llength $macros]]
 puts $report [format "%-20s %.4f" total_mw $group_mw(Total)]
 puts $report ""
 puts $report $annotation_text
+if {$stage eq "routed"} {
+    puts $report [format "%-36s %d" "drivers without parasitics" [dict get $counts unannotated]]
+    puts $report [format "%-36s %d" "drivers without parasitics or loads" $open_drivers]
+    puts $report [format "%-36s %d" "drivers with parasitics in part" [dict get $counts {partially unannotated}]]
+    puts $report ""
+}
 puts $report $power_text
 puts $report $macro_text
 close $report

@@ -6,7 +6,22 @@ import sys
 
 TARGETS = (("idle", 0.15), ("partial", 0.45))
 RUN_NAMES = {"idle": "idle", "partial": "partial", "full": "workload"}
-BASIS = "estimate, placement parasitics"
+
+# First line of a report, title of the table, and basis of every figure
+STAGES = {
+    "placement": {
+        "header": "power at placement",
+        "title": ["Standard-cell power at placement, typical corner (1.20 V, 25 C), ideal clocks.",
+                  "Every figure is an estimate from placement parasitics."],
+        "basis": "estimate, placement parasitics",
+    },
+    "routed": {
+        "header": "power after routing",
+        "title": ["Standard-cell power after routing, typical corner (1.20 V, 25 C), propagated clocks.",
+                  "Every figure is from the routed netlist and its extracted parasitics."],
+        "basis": "routed, extracted parasitics",
+    },
+}
 
 
 class ReportError(Exception):
@@ -33,15 +48,16 @@ def number(path, key, word):
     return value
 
 
-def read_report(path, load):
+def read_report(path, load, stage):
     try:
         with open(path, encoding="utf-8") as handle:
             text = handle.read()
     except OSError as error:
         raise ReportError(f"{path}: {error.strerror}") from None
 
-    if not text.startswith("power at placement"):
-        raise ReportError(f"{path}: not a power report")
+    header = STAGES[stage]["header"]
+    if not text.startswith(header):
+        raise ReportError(f"{path}: not a report of {header}")
     run = field(text, path, "run")[0]
     if run != RUN_NAMES[load]:
         raise ReportError(f"{path}: holds run '{run}', expected '{RUN_NAMES[load]}'")
@@ -50,15 +66,21 @@ def read_report(path, load):
     annotated = int(number(path, "annotated_pins", field(text, path, "annotated_pins")[0]))
     unannotated = int(number(path, "unannotated_pins", field(text, path, "unannotated_pins")[0]))
     stdcell = number(path, "stdcell_mw", field(text, path, "stdcell_mw")[0])
+    clock = number(path, "clock_mw", field(text, path, "clock_mw")[0])
     macro = number(path, "macro_mw", field(text, path, "macro_mw")[0])
     if stdcell == 0.0:
         raise ReportError(f"{path}: standard-cell power is zero")
+    sources = {"database": field(text, path, "database")[0], "netlist": field(text, path, "netlist")[0]}
+    if stage == "routed":
+        sources["parasitics"] = field(text, path, "parasitics")[0]
     return {
         "run": run,
         "window": f"{start:.3f} to {end:.3f}",
         "pins": f"{annotated} of {annotated + unannotated}",
         "stdcell": stdcell,
+        "clock": clock,
         "macro": macro,
+        "sources": sources,
     }
 
 
@@ -77,23 +99,34 @@ def main():
     parser.add_argument("--idle", required=True, help="power report of the idle run")
     parser.add_argument("--partial", required=True, help="power report of the partial run")
     parser.add_argument("--full", required=True, help="power report of the workload run")
+    parser.add_argument("--stage", choices=sorted(STAGES), default="placement",
+                        help="layout stage that the reports must come from")
     parser.add_argument("--out", required=True, help="table to write")
     args = parser.parse_args()
+    stage = STAGES[args.stage]
 
     try:
-        reports = {load: read_report(getattr(args, load), load) for load in ("idle", "partial", "full")}
+        reports = {load: read_report(getattr(args, load), load, args.stage) for load in ("idle", "partial", "full")}
+        # The three loads must be measured on one design
+        for key, value in reports["full"]["sources"].items():
+            for load in ("idle", "partial"):
+                if reports[load]["sources"][key] != value:
+                    raise ReportError(f"{load} report reads {key} {reports[load]['sources'][key]}, "
+                                      f"full-load report {value}")
     except ReportError as error:
         print(f"power ratio: {error}", file=sys.stderr)
         return 2
 
     full = reports["full"]["stdcell"]
-    lines = ["Standard-cell power at placement, typical corner (1.20 V, 25 C), ideal clocks.",
-             "Every figure is an estimate from placement parasitics.", ""]
+    lines = stage["title"] + [""]
+    lines += [f"{key}: {value}" for key, value in reports["full"]["sources"].items()]
+    lines.append("")
 
-    rows = [("load", "run", "window (ns)", "pins annotated", "standard cells (mW)", "macros (mW)", "basis")]
+    rows = [("load", "run", "window (ns)", "pins annotated", "standard cells (mW)", "of which clock (mW)",
+             "macros (mW)", "basis")]
     for load, report in reports.items():
-        rows.append((load, report["run"], report["window"], report["pins"],
-                     f"{report['stdcell']:.3f}", f"{report['macro']:.3f}", BASIS))
+        rows.append((load, report["run"], report["window"], report["pins"], f"{report['stdcell']:.3f}",
+                     f"{report['clock']:.3f}", f"{report['macro']:.3f}", stage["basis"]))
     lines += table(rows)
     lines.append("")
 
@@ -104,7 +137,7 @@ def main():
         passed = ratio <= limit
         missed += not passed
         rows.append((f"{load}/full", f"{100.0 * ratio:.1f}%", f"at most {100.0 * limit:.0f}%",
-                     "pass" if passed else "MISS", BASIS))
+                     "pass" if passed else "MISS", stage["basis"]))
     lines += table(rows)
 
     text = "\n".join(lines) + "\n"
