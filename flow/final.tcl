@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/route_settings.tcl
 
-open_route_db $route_dir/8_detail_route.odb
+open_route_db $route_dir/9_eco.odb
 read_route_constraints
 
 # CHECKS

@@ -19,6 +19,8 @@ export ROUTE_START ROUTE_DIR ROUTE_IDEAL_CLOCKS ROUTE_THREADS VIEWS_DIR
 
 GROUTE_DB  := $(ROUTE_DIR)/7_global_route.odb
 DROUTE_DB  := $(ROUTE_DIR)/8_detail_route.odb
+ECO_DB     := $(ROUTE_DIR)/9_eco.odb
+ECO_REPORT := $(ROUTE_DIR)/reports/eco.rpt
 FINAL_DB   := $(ROUTE_DIR)/final.odb
 FINAL_DEF  := $(ROUTE_DIR)/final.def
 FINAL_V    := $(ROUTE_DIR)/final.v
@@ -42,11 +44,12 @@ ROUTE_STAMP = $(ROUTE_DIR)/$(1).hash
 # $(1) command, $(2) script, $(3) log name
 route_step = mkdir -p $(ROUTE_LOG) && $(1) $(FLOW_DIR)/$(2) > $(ROUTE_LOG)/$(3).log 2>&1 || { tail -n 25 $(ROUTE_LOG)/$(3).log; exit 1; }
 
-.PHONY: global_route detail_route final extract gds views route route_check route_drc clean_route
+.PHONY: global_route detail_route eco final extract gds views route route_check route_drc clean_route
 
 # STAGES
 global_route: $(GROUTE_DB)
 detail_route: $(DROUTE_DB)
+eco: $(ECO_DB)
 final: $(FINAL_DB)
 extract: $(FINAL_SPEF)
 gds: $(FINAL_GDS)
@@ -65,8 +68,17 @@ $(call ROUTE_STAMP,8_detail_route): $(GROUTE_DB) FORCE
 $(DROUTE_DB): $(call ROUTE_STAMP,8_detail_route)
 	$(call route_step,$(LAYOUT),detail_route.tcl,8_detail_route)
 
-$(call ROUTE_STAMP,final): $(DROUTE_DB) FORCE
-	$(call hash_stamp,$(DROUTE_DB) $(FLOW_DIR)/final.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+# ECO
+# Repairs the slew, capacitance and fanout limits and failing setup on the
+# extracted routed design, and routes the changed nets again.
+$(call ROUTE_STAMP,9_eco): $(DROUTE_DB) FORCE
+	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+
+$(ECO_DB) $(ECO_REPORT) &: $(call ROUTE_STAMP,9_eco)
+	$(call route_step,$(LAYOUT),eco.tcl,9_eco)
+
+$(call ROUTE_STAMP,final): $(ECO_DB) FORCE
+	$(call hash_stamp,$(ECO_DB) $(FLOW_DIR)/final.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(call ROUTE_STAMP,final)
 	$(call route_step,$(LAYOUT),final.tcl,final)
@@ -132,6 +144,6 @@ route_drc: $(FINAL_GDS)
 	$(SIGNOFF) --only drc --out $(BUILD)/route/signoff_drc
 
 clean_route:
-	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(FINAL_GDS) \
-	    $(foreach stage,7_global_route 8_detail_route final extract gds views,$(call ROUTE_STAMP,$(stage))) \
+	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(ECO_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(FINAL_GDS) \
+	    $(foreach stage,7_global_route 8_detail_route 9_eco final extract gds views,$(call ROUTE_STAMP,$(stage))) \
 	    $(VIEW_SDC) $(VIEWS_DIR)

@@ -33,6 +33,17 @@ foreach share $pixel_stage_share pattern $pixel_stage_cells index {1 2} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside its pin, held from
+# the later timing repairs, which would otherwise take some of them out.
+buffer_ports -inputs -outputs
+set port_buffers [get_cells -quiet {input* output*}]
+if {[llength $port_buffers] == 0} {
+    error "buffer_ports added no buffer"
+}
+set_dont_touch $port_buffers
+puts "Port buffers: [llength $port_buffers]"
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

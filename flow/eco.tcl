@@ -1,0 +1,406 @@
+source $::env(FLOW_DIR)/route_settings.tcl
+
+# LIBRARIES AND DATABASE
+# Slow first, so that reports without a corner name read it
+define_corners slow typ fast
+foreach lef [list $tech_lef $cell_lef] {
+    read_lef $lef
+}
+foreach master $sram_masters {
+    read_lef [macro_lef $master]
+}
+foreach corner {slow typ fast} {
+    foreach lib [set ${corner}_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $route_dir/8_detail_route.odb
+read_route_constraints
+
+# SHARED STEPS
+# The platform's rules are nominal. The slow and fast corners scale the
+# extracted capacitance by 1.12 and 0.88 through the SPEF unit, as the
+# sign-off extraction does, so the limits are judged on the same loads.
+set cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::rc_rules
+    set nominal $::route_dir/$name.spef
+    write_spef $nominal
+    dict for {corner scale} $::cap_scale {
+        set copy $::route_dir/${name}_$corner.spef
+        set source [open $nominal]
+        set scaled [open $copy w]
+        set unit_found 0
+        while {[gets $source line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+([\d.eE+-]+)\s+(\S+)} $line -> value unit]} {
+                puts $scaled "*C_UNIT [expr {$value * $scale}] $unit"
+                set unit_found 1
+                break
+            }
+            puts $scaled $line
+        }
+        fcopy $source $scaled
+        close $source
+        close $scaled
+        if {!$unit_found} {
+            error "no capacitance unit in $nominal"
+        }
+        read_spef -corner $corner $copy
+        file delete $copy
+    }
+    file delete $nominal
+}
+
+# Writes the limit checks of each corner and returns the failing pins of
+# each, by corner and kind
+proc limit_checks {name} {
+    set found [dict create]
+    foreach corner {slow typ fast} {
+        set report $::route_reports/${name}_limits_$corner.rpt
+        report_check_types -max_slew -max_capacitance -max_fanout -violators \
+            -corner $corner -digits 3 > $report
+        set pins [dict create slew {} capacitance {} fanout {}]
+        set kind ""
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[regexp {^max (slew|capacitance|fanout)} $line -> heading]} {
+                set kind $heading
+            } elseif {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && $kind ne ""} {
+                if {$pin ni [dict get $pins $kind]} {
+                    dict lappend pins $kind $pin
+                }
+            }
+        }
+        close $file
+        dict set found $corner $pins
+    }
+    return $found
+}
+
+proc count_violations {limits} {
+    set count 0
+    dict for {corner kinds} $limits {
+        dict for {kind pins} $kinds {
+            incr count [llength $pins]
+        }
+    }
+    return $count
+}
+
+proc worst_slacks {} {
+    set slacks [dict create]
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            set worst ""
+            foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1] {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            dict set slacks $corner $side [format %.3f $worst]
+        }
+    }
+    return $slacks
+}
+
+proc cell_snapshot {} {
+    set cells [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_fill_* $master]} {
+            continue
+        }
+        dict set cells [$inst getName] [list $master {*}[$inst getLocation]]
+    }
+    return $cells
+}
+
+proc net_snapshot {} {
+    set nets [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return $nets
+}
+
+proc count_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return $markers
+}
+
+proc route_eco {report} {
+    set_thread_count $::env(ROUTE_THREADS)
+    detailed_route \
+        -bottom_routing_layer $::route_bottom_layer \
+        -top_routing_layer $::route_top_layer \
+        -or_seed 1 \
+        -droute_end_iter $::route_end_iterations \
+        -output_drc $report \
+        -verbose 1
+    set_thread_count $::env(LAYOUT_THREADS)
+    return [count_markers $report]
+}
+
+# BEFORE
+read_extracted 9_eco_before
+set before_limits [limit_checks eco_before]
+set before_slacks [worst_slacks]
+set before_cells [cell_snapshot]
+set before_nets [net_snapshot]
+
+# Each failing pin with what drives and loads its net, to show the cause
+set causes {}
+dict for {corner kinds} $before_limits {
+    dict for {kind pins} $kinds {
+        foreach pin $pins {
+            set net [get_nets -of_objects [get_pins $pin]]
+            set db_net [odb::dbBlock_findNet [ord::get_db_block] [get_property $net full_name]]
+            set driver ""
+            set loads 0
+            set diodes 0
+            foreach iterm [$db_net getITerms] {
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[$iterm isOutputSignal]} {
+                    set driver $master
+                } elseif {$master eq $antenna_cell} {
+                    incr diodes
+                } else {
+                    incr loads
+                }
+            }
+            set wire [$db_net getWire]
+            set length [expr {$wire eq "NULL" ? 0.0 : [microns [$wire getLength]]}]
+            lappend causes [format "%-6s %-12s %-56s %-22s %5d %6d %9.1f" \
+                $corner $kind $pin $driver $loads $diodes $length]
+        }
+    }
+}
+
+# REPAIR
+# Fill comes out so that new cells find room beside their nets. Only the
+# plain fill is taken, since remove_fillers also takes the decap cells that
+# the router placed.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
+
+# Rounds of repair and route. The repair sizes new buffers from estimated
+# wires, and a routed wire can come out longer, so a round that leaves a
+# limit violation is followed by another on the new extraction, up to three.
+set eco_rounds 3
+set eco_hold_margin 0.05
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set touched [dict create]
+set left [count_violations $before_limits]
+for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr round} {
+    set round_cells [cell_snapshot]
+    set round_nets [net_snapshot]
+
+    # Every placed cell is locked before the repair, which would otherwise
+    # make room for a larger cell by moving its neighbours. Only the new
+    # cells are then left to the legalizer.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.0
+
+    # Hold gets one delay cell ahead of each endpoint that misses the margin
+    # at the fast corner. The general hold repair also pads paths that
+    # already meet it. The margin covers the sign-off extraction, which read
+    # the worst hold path of this block about 35 ps shorter than this one.
+    set hold_pins {}
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
+            -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        if {![$pin is_top_level_port]} {
+            lappend hold_pins [get_full_name $pin]
+        }
+    }
+    foreach pin $hold_pins {
+        insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $pin] \
+            -buffer_name eco_hold -net_name eco_hold
+    }
+
+    # LEGALIZATION
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # ROUTE
+    # Nets whose pins changed or moved lose their wires and are routed afresh.
+    set round_touched [dict create]
+    dict for {name pins} [net_snapshot] {
+        if {![dict exists $round_nets $name] || [dict get $round_nets $name] ne $pins} {
+            dict set round_touched $name 1
+        }
+    }
+    dict for {name entry} [cell_snapshot] {
+        if {[dict exists $round_cells $name] && [dict get $round_cells $name] eq $entry} {
+            continue
+        }
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set round_touched [$net getName] 1
+            }
+        }
+    }
+    foreach name [dict keys $round_touched] {
+        set wire [[[ord::get_db_block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set touched [dict merge $touched $round_touched]
+    global_route -end_incremental
+    set markers [route_eco $route_reports/eco_route_drc.rpt]
+
+    # ANTENNAS
+    set antenna_nets [check_antennas -report_file $route_reports/antenna_eco.rpt]
+    if {$antenna_nets > 0} {
+        repair_antennas $antenna_cell -ratio_margin $antenna_margin
+        set markers [route_eco $route_reports/eco_route_drc.rpt]
+        set antenna_nets [check_antennas -report_file $route_reports/antenna_eco.rpt]
+    }
+
+    # The router leaves its patches in the database through this
+    # extraction, so the round needs no save ahead of it.
+    read_extracted 9_eco_round
+    set left [count_violations [limit_checks eco_round]]
+    puts "ECO round $round: $left limit violations, $markers router markers, $antenna_nets antenna nets"
+}
+set rounds [expr {$round - 1}]
+
+# FILL
+filler_placement $fill_cells
+global_connect
+check_placement -verbose -report_file_name $route_reports/eco_placement.rpt
+
+# CHECKS
+file delete $route_reports/eco_drc.rpt
+drt::check_drc -output_file $route_reports/eco_drc.rpt
+if {![file exists $route_reports/eco_drc.rpt]} {
+    error "the router's checker wrote no report"
+}
+set checker_markers [count_markers $route_reports/eco_drc.rpt]
+puts "ECO: router $markers markers, checker $checker_markers markers, $antenna_nets antenna nets"
+if {$markers > 0 || $checker_markers > 0 || $antenna_nets > 0} {
+    save_route_stage 9_eco_failed
+    error "the ECO route left $markers router markers, $checker_markers checker markers and $antenna_nets antenna nets"
+}
+
+# The database goes out before the extraction below.
+save_route_stage 9_eco
+
+# AFTER
+read_extracted 9_eco_after
+set after_limits [limit_checks eco_after]
+set after_slacks [worst_slacks]
+set after_cells [cell_snapshot]
+
+# CHANGES
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+set added_masters [dict create]
+set removed_masters [dict create]
+dict for {name entry} $after_cells {
+    if {![dict exists $before_cells $name]} {
+        dict incr counts added
+        dict incr added_masters [lindex $entry 0]
+        continue
+    }
+    set old [dict get $before_cells $name]
+    if {[lindex $old 0] ne [lindex $entry 0]} {
+        dict incr counts resized
+    }
+    if {[lrange $old 1 2] ne [lrange $entry 1 2]} {
+        dict incr counts moved
+    }
+}
+dict for {name entry} $before_cells {
+    if {![dict exists $after_cells $name]} {
+        dict incr counts removed
+        dict incr removed_masters [lindex $entry 0]
+    }
+}
+
+# REPORT
+set report [open $route_reports/eco.rpt w]
+puts $report "ECO on 8_detail_route.odb, mode func, extracted parasitics"
+puts $report "(capacitance x1.12 slow, x1.0 typ, x0.88 fast), propagated clocks"
+puts $report ""
+puts $report "Limit violations, pins"
+puts $report [format "%-8s %-12s %8s %8s" corner kind before after]
+foreach corner {slow typ fast} {
+    foreach kind {slew capacitance fanout} {
+        puts $report [format "%-8s %-12s %8d %8d" $corner $kind \
+            [llength [dict get $before_limits $corner $kind]] \
+            [llength [dict get $after_limits $corner $kind]]]
+    }
+}
+puts $report ""
+puts $report "Worst slack, ns"
+puts $report [format "%-8s %-6s %8s %8s" corner check before after]
+foreach corner {slow fast} {
+    foreach {side check} {max setup min hold} {
+        puts $report [format "%-8s %-6s %8s %8s" $corner $check \
+            [dict get $before_slacks $corner $side] [dict get $after_slacks $corner $side]]
+    }
+}
+puts $report ""
+puts $report "Cells"
+dict for {kind count} $counts {
+    puts $report [format "%-8s %6d" $kind $count]
+}
+puts $report [format "%-8s %6d" nets [dict size $touched]]
+puts $report ""
+puts $report "Added:   [lsort -stride 2 $added_masters]"
+puts $report "Removed: [lsort -stride 2 $removed_masters]"
+puts $report ""
+puts $report "Rounds: $rounds"
+puts $report "Route: $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets"
+puts $report ""
+puts $report "Failing pins before the ECO"
+puts $report [format "%-6s %-12s %-56s %-22s %5s %6s %9s" corner kind pin driver loads diodes wire_um]
+foreach line $causes {
+    puts $report $line
+}
+close $report
+puts "ECO: $counts"
+
+# A stage that leaves a limit violation keeps its database under another
+# name, so make does not take it for a finished stage.
+set left [count_violations $after_limits]
+if {$left > 0} {
+    file rename -force $route_dir/9_eco.odb $route_dir/9_eco_failed.odb
+    error "$left slew, capacitance or fanout violations left after the ECO, see $route_reports/eco.rpt"
+}
