@@ -17,6 +17,10 @@ foreach corner {slow typ fast} {
 read_db $route_dir/8_detail_route.odb
 read_route_constraints
 
+# The ECO aims 5% inside the library's slew limit, because sign-off's
+# extraction reads a few long nets up to 2% slower than this one.
+set_max_transition [expr {2.507 * 0.95}] [current_design]
+
 # SHARED STEPS
 # The platform's rules are nominal. The slow and fast corners scale the
 # extracted capacitance by 1.12 and 0.88 through the SPEF unit, as the

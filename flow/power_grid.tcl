@@ -19,7 +19,8 @@ add_pdn_stripe -grid core -layer Metal5 -width $m5_strap_width -pitch $m5_strap_
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_strap_width -pitch $tm1_strap_pitch -offset $tm1_strap_offset \
     -extend_to_boundary
 # A via along the whole length of a rail under its strap would wall off
-# Metal2 to Metal4 for vertical routes, so each overlap gets a short one.
+# Metal2 to Metal4 for vertical routes. pdngen makes one short via for each
+# such overlap, and the rail stacks below add the rest.
 add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 2 -max_rows 1
 # The wide TopMetal1 straps take their rails through stacks no wider than
 # the Metal5 ones, so that Metal2 to Metal4 stay open under them.
@@ -37,10 +38,92 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# RAIL STACKS UNDER METAL5
+# Rails under a Metal5 strap of their own net get the stack of their
+# neighbours at every TopMetal1 strap of the net. pdngen gives such a rail
+# only the one short via above, so it would be fed along Metal1 over half
+# the die.
+set tech [ord::get_db_tech]
+set m1 [$tech findLayer Metal1]
+set m5 [$tech findLayer Metal5]
+set tm1 [$tech findLayer TopMetal1]
+set stack_layers {Metal1 Metal2 Metal3 Metal4}
+set m5_width [dbu $m5_strap_width]
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set rails {}
+    set covers {}
+    set columns {}
+    set uses {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [[$via getBottomLayer] getName] in $stack_layers} {
+                    dict incr uses $via
+                }
+                continue
+            }
+            set layer [$box getTechLayer]
+            set horizontal [expr {[$box getDX] > [$box getDY]}]
+            if {$layer eq $m1 && $horizontal} {
+                lappend rails $box
+            } elseif {$layer eq $m5 && $horizontal && [$box getDY] == $m5_width} {
+                lappend covers $box
+            } elseif {$layer eq $tm1 && !$horizontal} {
+                lappend columns [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+
+    # The via that pdngen used most on each cut layer
+    set stack {}
+    foreach layer_name $stack_layers {
+        set best ""
+        dict for {via count} $uses {
+            if {[[$via getBottomLayer] getName] eq $layer_name && ($best eq "" || $count > $most)} {
+                set best $via
+                set most $count
+            }
+        }
+        if {$best eq ""} {
+            error "no $layer_name stack via on $net_name"
+        }
+        lappend stack $best
+    }
+    set reach [expr {[[[lindex $stack 0] getBBox] getDX] / 2}]
+
+    set wire [odb::dbSWire_create $net ROUTED]
+    set added 0
+    foreach rail $rails {
+        set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+        foreach cover $covers {
+            if {[$cover yMin] > [$rail yMin] || [$cover yMax] < [$rail yMax]} {
+                continue
+            }
+            set left [expr {max([$rail xMin], [$cover xMin]) + $reach}]
+            set right [expr {min([$rail xMax], [$cover xMax]) - $reach}]
+            foreach x $columns {
+                if {$x < $left || $x > $right} {
+                    continue
+                }
+                foreach via $stack {
+                    odb::dbSBox_create $wire $via $x $y STRIPE
+                }
+                incr added
+            }
+        }
+    }
+    if {$added == 0} {
+        error "no rail of $net_name lies under a Metal5 strap"
+    }
+    puts "Grid: $added stacks on $net_name rails under Metal5 straps"
+}
+
 # SUPPLY PINS
 # Each rail is fed only at six TopMetal1 taps, three on the north edge and
 # three on the south edge, at one sixth, one half and five sixths of the width.
-set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] - [$die xMin]}]
 set depth [dbu $tap_depth]

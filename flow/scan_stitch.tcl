@@ -192,7 +192,13 @@ set link_total 0
 set link_count 0
 set link_longest 0
 dict for {chain insts} $chains {
-    set net [port_net "scan_in\[$chain\]"]
+    # Each scan input gets a buffer of its own beside its pin.
+    set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+    lassign [port_location "scan_in\[$chain\]"] x y
+    place_at $in_buffer $x [expr {$y + [dbu $macro_halo]}]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    set net [odb::dbNet_create $block scan_in_buffered_$chain]
+    [$in_buffer findITerm X] connect $net
     set previous_domain ""
     set previous ""
     set names {}

@@ -84,9 +84,10 @@ set rail_width         0.44
 set m5_strap_width     2.2
 # Metal5 straps lie on rails of their own net. The pitch is therefore an
 # even number of rows with an odd number between VDD and VSS, and the first
-# VDD strap is centred on the fifth row edge.
+# VDD strap is centred on the fifth row edge. pdngen takes the offset to the
+# strap centre, not to its edge.
 set m5_strap_pitch     68.04
-set m5_strap_offset    17.8
+set m5_strap_offset    18.9
 set tm1_strap_width    14.0
 set tm1_strap_pitch    40.0     ;# both nets within any row piece beside the centre gap
 set tm1_strap_offset   13.6
