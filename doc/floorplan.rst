@@ -197,9 +197,15 @@ Power grid
 ----------
 
 * Metal1 rails in the standard-cell rows.
-* Metal5 straps east to west. Over each macro they cross its Metal4 supply
-  pins, and their pitch leaves tracks for the pixel bus.
-* TopMetal1 straps north to south.
+* Metal5 straps east to west, 2.2 um wide at a pitch of 68.04 um for each
+  net, each centred on a rail of its own net. Over each macro a grid of its
+  own crosses the Metal4 supply pins at a 25 um pitch. The pitch leaves
+  tracks for the pixel bus.
+* TopMetal1 straps north to south, 14 um wide at a pitch of 40 um.
+* Every rail is joined to the TopMetal1 straps of its net by a four-column
+  stack under each strap. A rail that lies under a Metal5 strap gets the
+  same stack, through the strap; without it such a rail was fed at a single
+  point and set the drop (run R2).
 
 The chip feeds each rail (``VDD``, ``VSS``) at six taps on TopMetal1, three on
 the north edge and three on the south, at one sixth, one half and five sixths
@@ -210,8 +216,8 @@ The limit is a static drop of 2% of the supply at 1.25 times full-load power.
 Static drop scales with current, so this is 2% / 1.25 = 1.6% at full load,
 or 19.2 mV per rail at the typical corner (1.20 V). The constant banks,
 which each read every third cycle at full load, make the expected hot spot.
-Our estimate is a drop under 5 mV from six taps, to be replaced by the drop
-analysis at full-load power.
+The plan's estimate was a drop under 5 mV from six taps; the sign-off drop
+analysis at full-load power is in the run records.
 
 Power targets
 -------------
