@@ -84,7 +84,7 @@ reason = "the control port ignores AXI protection, as the interface document sta
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan adds after the floorplan and global placement: every flop swapped for sg13g2_sdfrbpq_1, 20 chains stitched by location through the scan_in buffers, one lock-up latch where chain 0 leaves the ctrl_clk flops, and a buffer tree on scan_en"
 
 [power]
 mode = "func"
@@ -105,16 +105,13 @@ extra_rules = false
 
 # OUTLINE, FROZEN WITH THE RTL
 # The die plan's slot: core 2,913.60 x 1,459.08 um at 53% utilization
-# (width raised to the bank rows), die 2,927.04 x 1,474.20 um.
+# (width raised to the bank rows), die 2,927.04 x 1,474.20 um. Sign-off
+# measures the core height over the rows, which stop at the macro rows
+# along the north and south edges, so the height is held at the die.
 [[goal]]
 figure = "core_width_um"
 min = 2913.5
 max = 2913.7
-
-[[goal]]
-figure = "core_height_um"
-min = 1459.0
-max = 1459.2
 
 [[goal]]
 figure = "die_width_um"
