@@ -65,8 +65,19 @@ before routing.
      - not run
      - not read
      - Routed layouts and the first sign-off runs
+   * - R3
+     - routed, ECO, GDS, full sign-off
+     - +0.505
+     - 0.000
+     - +0.083 (fast)
+     - 0
+     - 0
+     - 867,849 um2 of cells, 65.4%
+     - Final sign-off run
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
-of full load (record Power at placement).
+of full load (record Power at placement). Power on the routed design of
+R3: idle 14.3% and partial load 40.7%; static IR drop 0.30% against 1.6%
+(record Power grid and IR drop).
 
 Other records: Testbench, coverage and mutants; Own checks.
