@@ -124,7 +124,9 @@ Faults and fixes
        placement, before the outline is frozen, and an overrun is removed at
        its source, never by adding load at full rate.
      - power runs at placement (idle, partial and full load, with the
-       activity of ``idle``, ``partial`` and ``workload``)
+       activity of ``idle``, ``partial`` and ``workload``): 7.7% and 35.6%
+       (run W1, estimates); the same runs on the routed design: 14.3% and
+       40.7% (run R3)
    * - R9
      - Every north-south net must pass bank row A through two 30 um
        channels, 248 raw Metal2 and Metal4 tracks (149 after the usual
@@ -135,6 +137,7 @@ Faults and fixes
        column. Broadcast and products run along the spine, and no
        north-south bus crosses a bank row.
      - global-route overflow and congestion map of the first placement
+       (0 at P2), and of every routed run (0 at R1 to R3)
    * - R10
      - After BIST, or after a core reset alone, the fit engine restarts on
        lost tables. RUN lives in the control domain and stays 1, so the
