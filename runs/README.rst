@@ -74,6 +74,15 @@ before routing.
      - 0
      - 867,849 um2 of cells, 65.4%
      - Final sign-off run
+   * - R4
+     - R3 under the corrected goals, full sign-off: SIGNOFF OPEN
+     - +0.505
+     - 0.000
+     - +0.083 (fast)
+     - 0
+     - 0
+     - as R3
+     - Final sign-off run
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
 of full load (record Power at placement). Power on the routed design of

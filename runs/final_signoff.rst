@@ -15,7 +15,31 @@ measures the core over the rows (1,288.98 um), which stop at the macro
 rows along the north and south edges; the outline is now held by the die's
 width and height and the core width, and ``--only design,bench,placement,goals``
 then passed 8 of 8 goals. R4 is the same layout under the corrected
-configuration (see below).
+configuration.
+
+R4 (``signoff run signoff/saffron_roi.toml`` at commit ``0bb46c3``, 27
+minutes) ends::
+
+    PASS  slack        63 of 63 items passed, 303 s
+    PASS  ir           2 of 2 items passed, 1059 s
+    PASS  lvs          12 of 12 items passed, 1456 s
+    PASS  drc          3 of 3 items passed, 1508 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF OPEN saffron_roi (not signed off): 29 passed; open: mutants;
+      not applicable: frozen, rebuilt, levels, faults
+
+So every check passes but the mutants, which stand in ``signoff/pending``,
+and the block is not signed off. Its figures equal R3's.
+
+Worst paths at the slow corner in ``func`` (R4), by path group::
+
+    clk           u_fit_seq.geo_addr[0] -> u_fit_seq.mack_rdata[13]       +0.505 ns
+    asynchronous  u_core_reset.sync_second -> u_in_buffer ... rd_data[12] +1.158 ns
+    ctrl_clk      u_core_reset.sync_second -> u_ctrl_regs.axi_rdata[11]   +1.250 ns
+
+The worst ``clk`` path is the geometry read answer in the memory-access
+path; the lane arithmetic is no longer among the worst.
 
 Excerpt of R3::
 
