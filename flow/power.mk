@@ -51,7 +51,7 @@ POWER_FILES     := $(POWER_DIR)/gate.f
 power_step = $(1) > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 power_env  = FLOW_DIR=$(POWER_FLOW_DIR) LAYOUT_DIR=$(LAYOUT_DIR) LANES=$(LANES) LAYOUT_THREADS=$(LAYOUT_THREADS) SDC_FUNC=$(SDC_FUNC)
 
-.PHONY: power power_netlist power_routed clean_power clean_power_routed
+.PHONY: power power_netlist power_routed power_breakdown clean_power clean_power_routed
 .SECONDARY: $(POWER_LOGS) $(POWER_DUMPS) $(ROUTED_LOGS) $(ROUTED_DUMPS)
 
 # STAGES
@@ -114,6 +114,19 @@ $(ROUTED_TABLE): $(ROUTED_REPORTS) $(POWER_FLOW_DIR)/power_ratio.py
 	python3 $(POWER_FLOW_DIR)/power_ratio.py --stage routed --idle $(ROUTED_DIR)/idle.rpt \
 	    --partial $(ROUTED_DIR)/partial.rpt --full $(ROUTED_DIR)/workload.rpt --out $@ || { rm -f $@; exit 1; }
 
+# BREAKDOWN
+# The routed runs' power split by source: clock tree above and below the
+# gates, pixel stage flops, stream repeaters by leg, and every stream net.
+ROUTED_BREAKDOWNS := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run)_breakdown.tsv)
+
+power_breakdown: $(ROUTED_BREAKDOWNS)
+	@sed -n '1,/^total/p' $(ROUTED_DIR)/idle_breakdown.tsv
+
+$(ROUTED_BREAKDOWNS): $(ROUTED_DIR)/%_breakdown.tsv: $(ROUTED_DIR)/%.rpt $(POWER_FLOW_DIR)/power_breakdown.tcl
+	$(power_env) POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) POWER_RUN=$* RUN_LOG=$(ROUTED_DIR)/$*.log \
+	    ACTIVITY_FILE=$(ROUTED_DIR)/$*.vcd ACTIVITY_SCOPE=$(POWER_SCOPE) BREAKDOWN_REPORT=$@ \
+	    $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power_breakdown.tcl,$(ROUTED_DIR)/$*_breakdown.log)
+
 # CLEAN
 clean_power:
 	rm -f $(POWER_STAMP) $(POWER_NETLIST) $(POWER_FILES) $(POWER_LOGS) $(POWER_DUMPS) $(POWER_REPORTS) $(POWER_TABLE) \
@@ -121,4 +134,4 @@ clean_power:
 
 clean_power_routed:
 	rm -f $(ROUTED_STAMP) $(ROUTED_FILES) $(ROUTED_LOGS) $(ROUTED_DUMPS) $(ROUTED_REPORTS) $(ROUTED_TABLE) \
-	    $(ROUTED_DIR)/*_power.log
+	    $(ROUTED_DIR)/*_power.log $(ROUTED_DIR)/*_breakdown.tsv $(ROUTED_DIR)/*_breakdown.log
