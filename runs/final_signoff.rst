@@ -1,6 +1,10 @@
 Final sign-off run
 ==================
 
+This record covers the first full sign-off runs, R3 and R4. The released
+layouts and their sign-off runs (R11 and R12 for release 1.0) are in the
+closure record, and the clean rebuilds in the clean-rebuild record.
+
 R3 is the layout that the flow builds at the commit that joins every
 strapped rail to its Metal5 strap (``32fa128``): the frozen RTL, the pixel
 stages fenced at one third and two thirds, every port and scan input

@@ -157,4 +157,3 @@ Open and unchecked
 * Each fault run plants one bit and one coupling pair in one instance of
   its master. The other instances rely on the shared compare paths, and the
   bench cannot tell which macro failed, since BIST gives one flag.
-* The README's mutants row and status still give B1's 25 of 30.
