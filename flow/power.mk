@@ -119,8 +119,13 @@ $(ROUTED_TABLE): $(ROUTED_REPORTS) $(POWER_FLOW_DIR)/power_ratio.py
 # gates, pixel stage flops, stream repeaters by leg, and every stream net.
 ROUTED_BREAKDOWNS := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run)_breakdown.tsv)
 
-power_breakdown: $(ROUTED_BREAKDOWNS)
+STREAM_LAYERS := $(ROUTED_DIR)/idle_stream_layers.txt
+
+power_breakdown: $(ROUTED_BREAKDOWNS) $(STREAM_LAYERS)
 	@sed -n '1,/^total/p' $(ROUTED_DIR)/idle_breakdown.tsv
+
+$(STREAM_LAYERS): $(ROUTED_DIR)/idle_breakdown.tsv $(LAYOUT_DIR)/final.def $(POWER_FLOW_DIR)/stream_layers.py
+	python3 $(POWER_FLOW_DIR)/stream_layers.py --breakdown $< --def $(LAYOUT_DIR)/final.def --out $@
 
 $(ROUTED_BREAKDOWNS): $(ROUTED_DIR)/%_breakdown.tsv: $(ROUTED_DIR)/%.rpt $(POWER_FLOW_DIR)/power_breakdown.tcl
 	$(power_env) POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) POWER_RUN=$* RUN_LOG=$(ROUTED_DIR)/$*.log \
@@ -134,4 +139,4 @@ clean_power:
 
 clean_power_routed:
 	rm -f $(ROUTED_STAMP) $(ROUTED_FILES) $(ROUTED_LOGS) $(ROUTED_DUMPS) $(ROUTED_REPORTS) $(ROUTED_TABLE) \
-	    $(ROUTED_DIR)/*_power.log $(ROUTED_DIR)/*_breakdown.tsv $(ROUTED_DIR)/*_breakdown.log
+	    $(ROUTED_DIR)/*_power.log $(ROUTED_DIR)/*_breakdown.tsv $(ROUTED_DIR)/*_breakdown.log $(STREAM_LAYERS)
