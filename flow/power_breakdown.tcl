@@ -19,7 +19,12 @@ foreach master $sram_masters {
 read_db $::env(POWER_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
-read_spef $::env(POWER_SPEF)
+if {$::env(POWER_SPEF) ne ""} {
+    read_spef $::env(POWER_SPEF)
+} else {
+    set_wire_values
+    estimate_parasitics -placement
+}
 
 # WINDOW AND ACTIVITY
 set run $::env(POWER_RUN)
