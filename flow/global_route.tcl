@@ -103,10 +103,15 @@ proc space_pixel_nets {} {
 
 # ROUTE AND REPAIR
 # The repair moves the critical nets, and the route after it can lengthen
-# them again, so a second round is needed to close.
+# them again, so a second round is needed to close. Further rounds, up to
+# four, are run only where the last leaves an overflow, which has been one
+# or two tracks at a few spots.
 space_pixel_nets
 route_design
-foreach round {1 2} {
+foreach round {1 2 3 4} {
+    if {$round > 2 && $overflow == 0} {
+        break
+    }
     repair_design_timing
     space_pixel_nets
     set overflow [route_design]
