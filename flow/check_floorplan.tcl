@@ -363,11 +363,13 @@ if {[string match {[4-9]_*} $stage] || [info exists ::env(CHECK_DEF)]} {
 }
 
 # SCAN
+# Spare flops stay out of the chains until a metal fix uses them.
 if {$stage ne "1_floorplan"} {
     set plain 0
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_s?df} $master] && ![string match $scan_family $master]} {
+        if {[regexp {^sg13g2_s?df} $master] && ![string match $scan_family $master]
+                && ![string match spare_* [$inst getName]]} {
             incr plain
         }
     }

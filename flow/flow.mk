@@ -24,6 +24,8 @@ SCAN_DB   := $(LAYOUT_DIR)/2_scan.odb
 GRID_DB   := $(LAYOUT_DIR)/3_power_grid.odb
 GLOBAL_DB := $(LAYOUT_DIR)/4_global_place.odb
 STITCH_DB := $(LAYOUT_DIR)/4_scan_stitch.odb
+SPARES_DB := $(LAYOUT_DIR)/4_spares.odb
+SPARES_REPORT := $(LAYOUT_DIR)/reports/spares.txt
 DETAIL_DB := $(LAYOUT_DIR)/5_detail_place.odb
 PLACED    := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
@@ -42,7 +44,7 @@ run_step = $(1) $(FLOW_DIR)/$(2) > $(LAYOUT_LOG)/$(3).log 2>&1 || { tail -n 25 $
 run_check = CHECK_STAGE=$(1) $(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl > $(LAYOUT_LOG)/$(1)_check.log 2>&1 \
     || { grep -E '^(MISS|Check)' $(LAYOUT_LOG)/$(1)_check.log; tail -n 5 $(LAYOUT_LOG)/$(1)_check.log; $(if $(2),rm -f $(2);) exit 1; }
 
-.PHONY: floorplan scan_swap power_grid global_place scan_stitch detail_place place \
+.PHONY: floorplan scan_swap power_grid global_place scan_stitch spares detail_place place \
         floorplan_check place_check place_timing place_picture clean_layout \
         cts cts_check cts_timing
 
@@ -52,6 +54,7 @@ scan_swap: $(SCAN_DB)
 power_grid: $(GRID_DB)
 global_place: $(GLOBAL_DB)
 scan_stitch: $(STITCH_DB)
+spares: $(SPARES_DB)
 detail_place: $(PLACED)
 place: place_check place_timing place_picture
 cts: cts_check cts_timing
@@ -97,8 +100,16 @@ $(call STAMP,4_scan_stitch): $(GLOBAL_DB) FORCE
 $(STITCH_DB) $(SCAN_REPORT) &: $(call STAMP,4_scan_stitch)
 	$(call run_step,$(LAYOUT),scan_stitch.tcl,4_scan_stitch)
 
-$(call STAMP,5_detail_place): $(STITCH_DB) FORCE
-	$(call hash_stamp,$(STITCH_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+# Spare cells for metal-only fixes, after the chains are stitched, so that
+# no chain takes a spare flop
+$(call STAMP,4_spares): $(STITCH_DB) FORCE
+	$(call hash_stamp,$(STITCH_DB) $(FLOW_DIR)/spares.tcl $(SETTINGS),$(LAYOUT_VERSION))
+
+$(SPARES_DB) $(SPARES_REPORT) &: $(call STAMP,4_spares)
+	$(call run_step,$(LAYOUT),spares.tcl,4_spares)
+
+$(call STAMP,5_detail_place): $(SPARES_DB) FORCE
+	$(call hash_stamp,$(SPARES_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
 
 $(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
 	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
