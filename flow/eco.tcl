@@ -375,6 +375,13 @@ if {$markers > 0 || $checker_markers > 0 || $antenna_nets > 0} {
     error "the ECO route left $markers router markers, $checker_markers checker markers and $antenna_nets antenna nets"
 }
 
+# SPARES
+set misses [spare_misses]
+if {[llength $misses] > 0} {
+    save_route_stage 9_eco_failed
+    error "[llength $misses] spare cells lost or changed: [join [lrange $misses 0 9] {, }]"
+}
+
 # The database goes out before the extraction below.
 save_route_stage 9_eco
 

@@ -83,16 +83,19 @@ $(DROUTE_DB): $(call ROUTE_STAMP,8_detail_route)
 # Repairs the slew, capacitance and fanout limits and failing setup on the
 # extracted routed design, and routes the changed nets again.
 $(call ROUTE_STAMP,9_eco): $(DROUTE_DB) FORCE
-	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
+	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(SPARES_REPORT) $(ROUTE_SETTINGS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(ECO_DB) $(ECO_REPORT) &: $(call ROUTE_STAMP,9_eco)
 	$(call route_step,EXTRACTOR="$(OPENROAD)" $(LAYOUT),eco.tcl,9_eco)
 
+# The final DEF must hold every spare of the spares stage.
 $(call ROUTE_STAMP,final): $(ECO_DB) FORCE
-	$(call hash_stamp,$(ECO_DB) $(FLOW_DIR)/final.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(ECO_DB) $(FLOW_DIR)/final.tcl $(FLOW_DIR)/spare_list.py $(SPARES_REPORT) $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) &: $(call ROUTE_STAMP,final)
 	$(call route_step,$(LAYOUT),final.tcl,final)
+	$(PYTHON_EXE) $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) \
+	    || { rm -f $(FINAL_DB) $(FINAL_DEF) $(FINAL_V); exit 1; }
 
 # EXTRACTION
 # Each a session of its own, after the database and the DEF are written.

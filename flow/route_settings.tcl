@@ -89,6 +89,34 @@ proc count_registers {} {
     return $count
 }
 
+# Every cell of the spares stage's list must still be in the block, with
+# its master. Returns the problems found.
+proc spare_misses {} {
+    set list $::report_dir/spares.txt
+    if {![file readable $list]} {
+        return [list "no spare list $list"]
+    }
+    set stream [open $list]
+    set lines [lrange [split [string trimright [read $stream] \n] \n] 1 end]
+    close $stream
+    if {[llength $lines] == 0} {
+        return [list "$list lists no spare"]
+    }
+    set block [ord::get_db_block]
+    set misses {}
+    foreach line $lines {
+        lassign [split $line \t] name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend misses "$name is missing"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+            lappend misses "$name is [[$inst getMaster] getName], not $master"
+        }
+    }
+    puts "Spares: [expr {[llength $lines] - [llength $misses]}] of [llength $lines] kept"
+    return $misses
+}
+
 proc save_route_stage {name} {
     write_db $::route_dir/$name.odb
 }

@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import os
+import re
+import sys
+
+SPARE_PREFIX = "spare_"
+EXPECT_HEADER = ["name", "master", "unit", "x_um", "y_um"]
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)", re.DOTALL)
+PLACEMENT = re.compile(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(N|S|E|W|FN|FS|FE|FW)\b")
+
+
+class SpareListError(Exception):
+    pass
+
+
+# DEF READING
+# Returns the distance unit and the components as (line, name, master,
+# rest of the statement). A statement may run over several lines.
+def read_components(path):
+    scale = None
+    declared = None
+    components = []
+    statement = []
+    start = 0
+    with open(path, encoding="utf-8") as source:
+        for number, line in enumerate(source, 1):
+            text = line.strip()
+            if declared is None:
+                units = re.fullmatch(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text)
+                if units:
+                    scale = int(units.group(1))
+                section = re.fullmatch(r"COMPONENTS\s+(\d+)\s*;", text)
+                if section:
+                    declared = int(section.group(1))
+                continue
+            if re.fullmatch(r"END\s+COMPONENTS", text):
+                if statement:
+                    raise SpareListError(f"{path}, line {start}: component statement without its ';'")
+                break
+            if not text:
+                continue
+            if not statement:
+                start = number
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            match = COMPONENT.fullmatch(" ".join(statement)[:-1].strip())
+            if not match:
+                raise SpareListError(f"{path}, line {start}: cannot read the component '{' '.join(statement)[:80]}'")
+            components.append((start, match.group(1), match.group(2), match.group(3)))
+            statement = []
+        else:
+            raise SpareListError(f"{path}: no COMPONENTS section" if declared is None
+                                 else f"{path}: COMPONENTS has no END")
+    if scale is None:
+        raise SpareListError(f"{path}: no UNITS DISTANCE MICRONS ahead of COMPONENTS")
+    if len(components) != declared:
+        raise SpareListError(f"{path}: COMPONENTS says {declared}, the section holds {len(components)}")
+    return scale, components
+
+
+def read_spares(path):
+    scale, components = read_components(path)
+    spares = []
+    for line, name, master, rest in components:
+        if not name.startswith(SPARE_PREFIX):
+            continue
+        place = PLACEMENT.search(rest)
+        if not place:
+            raise SpareListError(f"{path}, line {line}: spare {name} has no placement")
+        spares.append({
+            "name": name,
+            "master": master,
+            "x": int(place.group(1)) / scale,
+            "y": int(place.group(2)) / scale,
+            "orientation": place.group(3),
+        })
+    if not spares:
+        raise SpareListError(f"{path}: no component named {SPARE_PREFIX}*")
+    return spares
+
+
+# LIST OF THE SPARES STAGE
+def read_expected(path):
+    expected = {}
+    with open(path, encoding="utf-8") as source:
+        header = source.readline().rstrip("\n").split("\t")
+        if header != EXPECT_HEADER:
+            raise SpareListError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(source, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(EXPECT_HEADER) or not fields[0].startswith(SPARE_PREFIX):
+                raise SpareListError(f"{path}, line {number}: cannot read '{line.strip()[:80]}'")
+            expected[fields[0]] = fields[1]
+    if not expected:
+        raise SpareListError(f"{path} lists no spare")
+    return expected
+
+
+def compare(spares, expected, def_path):
+    found = {spare["name"]: spare["master"] for spare in spares}
+    missing = sorted(set(expected) - set(found))
+    extra = sorted(set(found) - set(expected))
+    changed = sorted(name for name in set(found) & set(expected) if found[name] != expected[name])
+    problems = []
+    if missing:
+        problems.append(f"{len(missing)} spares missing ({', '.join(missing[:5])})")
+    if extra:
+        problems.append(f"{len(extra)} spare names that the spares stage did not make ({', '.join(extra[:5])})")
+    if changed:
+        problems.append(f"{len(changed)} spares of another master ({', '.join(changed[:5])})")
+    if problems:
+        raise SpareListError(f"{def_path}: " + "; ".join(problems))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="List the spare cells of the block from its DEF.")
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--expect", help="list of the spares stage, whose every cell must be in the DEF")
+    parser.add_argument("--out", help="spare list to write, as TSV")
+    args = parser.parse_args()
+
+    try:
+        spares = read_spares(args.def_path)
+        if args.expect:
+            compare(spares, read_expected(args.expect), args.def_path)
+    except (OSError, SpareListError) as error:
+        print(f"SPARE LIST FAIL: {error}", file=sys.stderr)
+        return 1
+
+    spares.sort(key=lambda spare: spare["name"])
+    if args.out:
+        lines = ["name\tcell\tx_um\ty_um\torientation"]
+        lines += [f"{spare['name']}\t{spare['master']}\t{spare['x']:.3f}\t{spare['y']:.3f}\t{spare['orientation']}"
+                  for spare in spares]
+        with open(args.out + ".new", "w", encoding="utf-8") as target:
+            target.write("\n".join(lines) + "\n")
+        os.replace(args.out + ".new", args.out)
+
+    masters = collections.Counter(spare["master"] for spare in spares)
+    clusters = {spare["name"].split("_")[1] for spare in spares}
+    print(f"Spare list: {len(spares)} spares in {len(clusters)} clusters, "
+          + ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))
+          + (f", written to {args.out}" if args.out else ""))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
