@@ -14,6 +14,7 @@ RULES = [
     ("fill", r"sg13g2_(fill|decap)_\w+", r".*", ""),
     ("macro", r"RM_IHPSG13_\w+", r".*", ""),
     ("antenna", r"sg13g2_antennanp", r".*", ""),
+    ("spare", r"sg13g2_\w+", r"spare_c\d+_\w+", ""),
     ("tie", r"sg13g2_tie(hi|lo)", r".*", ""),
     ("lockup", r"sg13g2_dllrq_\d+", r"scan_lockup_\d+", ""),
     ("flop", r"sg13g2_s?dfrbpq_\d+", r".*", ""),
@@ -49,12 +50,13 @@ TITLES = {
     "antenna": "antenna diodes",
     "tie": "tie cells",
     "lockup": "lock-up latch",
+    "spare": "spare cells and their ties",
     "other": "other",
     "fill": "fill and decap",
     "macro": "SRAM macros",
 }
 CELL_CLASSES = ["logic", "synth_buffer", "rebuilt", "flop", "clock", "hold", "setup",
-                "electrical", "scan_enable", "reset", "port", "antenna", "tie", "lockup", "other"]
+                "electrical", "scan_enable", "reset", "port", "antenna", "tie", "lockup", "spare", "other"]
 APART = ["fill", "macro"]
 
 
