@@ -15,8 +15,8 @@ set block [ord::get_db_block]
 
 # NETWORKS
 # Cells on the clock nets (through buffers, inverters and clock gates) and
-# on the scan enable fan-out (through buffers) are marked, since their names
-# alone do not say which repair put a buffer there.
+# on the scan enable fan-out (through buffers and inverters) are marked,
+# since their names alone do not say which repair put a buffer there.
 proc fanout_cells {ports through} {
     set found [dict create]
     set queue {}
@@ -53,7 +53,7 @@ proc fanout_cells {ports through} {
 }
 
 set clock_cells [fanout_cells {clk ctrl_clk} {^sg13g2_(buf|inv|slgcp|lgcp)_}]
-set enable_cells [fanout_cells {scan_en} {^sg13g2_(buf|dlygate)}]
+set enable_cells [fanout_cells {scan_en} {^sg13g2_(buf|inv|dlygate)}]
 
 # Buffers and inverters that feed only reset pins, found from the flops
 # upward
