@@ -351,3 +351,172 @@ integration notes, sections Resets and Test modes. The pixel input has the
 tightest figure. Its first register stage sits one third of the way across,
 so each of the three wire spans of the corridor is about 980 um of Metal5
 at relaxed spacing.
+
+Spare cells
+-----------
+
+Spare gates and flops are placed so that a functional fix after tape-out
+can be made in metal alone. They are added in a stage of their own
+(``4_spares``), after global placement and after the scan chains are
+stitched, and detailed placement legalizes them with the rest of the
+cells. Every spare and its tie cells carry names that begin with
+``spare_`` and the cluster number (``spare_c07_nand2_1``,
+``spare_c07_tielo_0``).
+
+We size the spares from the logic cells of the stitched placement, that
+is the cells that synthesis made, less its buffers and tie cells. A spare
+share of 1% to 2% of the logic is usual, and we take the middle of that
+range. A cluster holds 20 gates, so the count follows as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - logic cells at the stitched placement
+     - 34,098
+   * - spare share
+     - 1.5%, 511 gates
+   * - gates per cluster
+     - 20
+   * - clusters
+     - 26 (511 / 20, rounded)
+   * - spare gates
+     - 520, 1.52% of the logic
+   * - tie cells
+     - 182
+   * - spare area, ties included
+     - 8,303 um\ :sup:`2`, 1.0% of the cell area
+
+Each cluster has the same mix. Fixes need inverters and two-input gates
+most often, so those come three to a cluster. The complex gates, the
+multiplexers and the buffers serve wider fixes and longer wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - inputs held
+     - in all
+   * - ``sg13g2_dfrbpq_1``
+     - 2
+     - low
+     - 52
+   * - ``sg13g2_nand2_1``
+     - 3
+     - low
+     - 78
+   * - ``sg13g2_nor2_1``
+     - 3
+     - high
+     - 78
+   * - ``sg13g2_inv_1``
+     - 3
+     - low
+     - 78
+   * - ``sg13g2_a21o_1``
+     - 1
+     - high
+     - 26
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - low
+     - 26
+   * - ``sg13g2_o21ai_1``
+     - 2
+     - low
+     - 52
+   * - ``sg13g2_mux2_1``
+     - 2
+     - low
+     - 52
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+     - 26
+   * - ``sg13g2_buf_2``
+     - 2
+     - high
+     - 52
+   * - ``sg13g2_tielo``
+     - 5
+     -
+     - 130
+   * - ``sg13g2_tiehi``
+     - 2
+     -
+     - 52
+
+Every input of a spare is tied, and every output is left without a net.
+All inputs of one cell take the same value, the one at which the typical
+Liberty gives the cell the lower leakage. The saving is at most 0.12 nW a
+cell and 24 nW over all spares, so this only settles the choice. A cluster
+then has 33 inputs held low and 11 held high, and with the Liberty fanout
+limit of 8 it needs five ``sg13g2_tielo`` and two ``sg13g2_tiehi``.
+
+The spare flops are the plain ``sg13g2_dfrbpq_1``, which the flow's
+synthesis may also use. Their data, clock and reset inputs are all tied
+low, so they stay in reset. They are not clocked, which costs no clock
+power and adds no load to the clock trees. A fix that uses one connects
+its clock pin to a nearby leaf of the clock branch that it needs.
+
+Placement
+~~~~~~~~~
+
+Eight clusters sit with the units where fixes are most likely. A unit is
+found by the names of its registers, and its registers are cut in two
+halves along their longer extent. Each half gets a cluster at the register
+nearest its centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - instances
+     - clusters
+   * - control registers
+     - ``u_ctrl_regs``
+     - 2
+   * - BIST controller
+     - ``u_mbist``
+     - 2
+   * - sequencer
+     - ``u_fit_seq``
+     - 2
+   * - ROI path
+     - ``u_roi_sizer``, ``u_roi_format``, ``u_out_buffer.u_roi_tx``
+     - 2
+
+The other 18 clusters follow the logic density. They are k-means centres
+over the logic cells, with the eight unit clusters held fixed, so they
+settle where the mean distance from a logic cell to its nearest cluster is
+least. Each centre starts where the logic is far from every cluster so
+far, which gives the input band its own clusters although its logic is
+sparse. A cluster point is then moved onto the nearest logic cell outside
+the pixel stage fences, so that it lies in a row. On the first layout with
+spares a logic cell was 90 um from its nearest cluster on average and
+256 um at most, and detailed placement moved no spare more than 22 um
+from its cluster point.
+
+Seeded from the densest bins instead, the same rounds spread the clusters
+slightly worse (282 um at most), and that layout left one track of
+global-route overflow at the west edge of the first pixel stage fence,
+far from any spare. The routing margin at the fence edges is therefore
+thin, and a change of placement elsewhere can bring the overflow back.
+
+Repairs and scan
+~~~~~~~~~~~~~~~~
+
+The combinational spares, their tie cells and the tie nets are marked
+dont-touch, so that no later repair removes, resizes or buffers them. The
+spare flops stay free, because the clock tree builder stops on a
+dont-touch flop. The ECO stage and the final DEF are checked against the
+list of the spares stage, and either fails when a spare is missing or has
+another master.
+
+The chains are stitched before the spares exist, so no spare flop is in a
+chain, and the placement check does not count them as flops without a scan
+input. The price is test coverage. The spares are not tested by scan until
+a fix uses them, and a flop that a metal fix brings into use is not in any
+chain, so its state can be neither loaded nor observed by the tester.

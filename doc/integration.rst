@@ -15,8 +15,9 @@ Views
 
 ``make handoff`` collects the views of the final layout in the hand-off
 folder and writes the SHA-256 of every file into its manifest
-(``MANIFEST.sha256``). The folder also holds the scan chain definition and
-the three routed power reports with their activity dumps.
+(``MANIFEST.sha256``). The folder also holds the scan chain definition,
+the spare cell list and the three routed power reports with their activity
+dumps.
 
 .. list-table::
    :header-rows: 1
@@ -435,6 +436,66 @@ Unless a pattern generator is installed, stuck-at coverage is not
 measured. None is installed here, so the block is handed off with its
 chains checked for shift and no test patterns or coverage figure.
 
+Metal-only changes
+------------------
+
+The block carries 26 clusters of spare cells for functional fixes that
+change metal alone. Each cluster holds 20 gates (two reset flops, NAND2,
+NOR2, inverters, AND-OR, OR-AND, multiplexers, XOR2 and buffers) and the
+tie cells that hold their inputs. The clusters sit with the control
+registers, the BIST controller, the sequencer and the ROI path, and the
+rest follow the logic density. The Saffron-ROI floorplan notes derive the
+count and the mix in section Spare cells.
+
+The spare list of the hand-off folder (``saffron_roi_spares.txt``) is
+written from the final DEF by ``make spare_list``. It fails when the DEF
+is missing, holds no spare, has a component line that it cannot read, or
+lacks a spare that the layout made. We saw it fail on a scratch copy of
+the final DEF without the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``name``
+     - instance, ``spare_c<cluster>_<kind>_<index>``, tie cells
+       ``spare_c<cluster>_tielo_<index>`` and ``spare_c<cluster>_tiehi_<index>``
+   * - ``cell``
+     - master
+   * - ``x_um``, ``y_um``
+     - lower-left corner of the placed cell, as in the DEF
+   * - ``orientation``
+     - DEF orientation
+
+A fix is made as follows:
+
+#. Write the change in the RTL and work out the gates that it needs.
+#. For each gate, take the nearest spare of that kind from the list.
+#. Cut each input that the fix uses from its tie net at the spare's pin.
+   The tie cell stays and holds the other pins.
+#. Route the new inputs and the output in metal. The output pin of a spare
+   has no net, so the output needs no cut.
+#. For a flop, also cut ``D``, ``CLK`` and ``RESET_B`` from the tie net,
+   connect ``RESET_B`` to the synchronized reset of its domain, and connect
+   ``CLK`` to a nearby leaf of the right clock branch (``clk`` or
+   ``ctrl_clk``). A leaf may drive at most eight pins (the Liberty fanout
+   limit), so the flop joins a leaf that drives fewer.
+#. Prove the changed netlist equal to the changed RTL, and time it again
+   at both corners with propagated clocks.
+
+Only the metal and via layers change, from Metal1 up. The base layers up
+to and including the contacts stay as they are. The hand-off views
+(netlist, SPEF, Liberty, abstract and GDS) are written again from the
+changed layout, and the spare list is written again with them. A used
+spare keeps its name and stays in the list, so each fix records the spares
+that it took.
+
+The spare flops are not clocked and are not in the scan chains, which were
+stitched before the spares were placed. A flop that a fix brings into use
+is therefore not in a chain, and the tester can neither load nor observe
+it. The spares themselves are not tested by scan until they are used.
+
 Known weaknesses
 ----------------
 
@@ -452,6 +513,8 @@ Known weaknesses
 * Stuck-at coverage is not measured, because no pattern generator is
   installed.
 * The Liberty views are of mode ``func`` only.
+* The 520 spare gates, flops included, are not tested until a fix uses
+  them, and a spare flop that a fix uses is on no scan chain.
 * The mutants check catches 26 of 30 (86.7%) against at least 85% (run B2).
   That the four survivors change no output rests on bench runs, not on a
   proof. The open items of sign-off (``signoff/pending``) hold no row.
