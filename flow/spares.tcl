@@ -42,6 +42,8 @@ foreach inst [$block getInsts] {
         lappend logic_cells $inst
     }
 }
+
+# CLUSTER COUNT
 set cluster_size 0
 foreach {kind master count tie} $spare_mix {
     incr cluster_size $count
