@@ -194,24 +194,11 @@ through the ``clock_gate`` wrapper (``sg13g2_slgcp_1``). A register group
 inside a unit gets its own gate only where the power runs show a saving.
 ``test_mode`` or ``scan_en`` forces every gate open.
 
-The gate cells sit in one block just inside the core above their clock pin,
-three to a row: the 16 ``clk`` gates in the centre gap of the south macro
-row, the ``ctrl_regs`` gate above ``ctrl_clk``. In idle every gate is closed,
-so only the tree above the gates toggles, and with the gates at the pin
-that part is short. Each gate then drives the whole branch of its unit from
-the pin. The gates are held in place through global placement and again
-before the tree is built, because the tree builder otherwise moves a gate
-towards its registers. With each gate beside its unit (release 1.0) the tree
-above the gates drew 0.40 mW of the 5.26 mW idle figure.
-
 ``pix_pass`` stays on the ungated clock, two stages of minimum flops, with
 stage one near one third and stage two near two thirds of the width. The
 root gates add insertion delay that the ungated pixel flops do not see, so
 the tree builder must balance the two groups to keep the port-register skew
-inside its limit. With the gates at the pin, the delay that balances a short
-gated branch is built ahead of its gate and toggles in idle. The register
-skew, the SRAM clock pins' window and the insertion delay are checked by
-the tree stage and again at sign-off.
+inside its limit.
 
 Each stage sits in a fence 250 um wide across the input band. Because the
 stream toggles at full rate in idle as well, its three legs of about a
