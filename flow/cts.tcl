@@ -10,18 +10,6 @@ set ::scan_en_free 1
 read_sdc $::env(SDC_FUNC)
 set_wire_values
 
-# CLOCK GATES HELD
-# The tree builder moves clock gates towards their registers. Ours sit at
-# the clock pins on purpose (see the placement stage), so they are held.
-set held_gates {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate_cell} {
-        $inst setPlacementStatus FIRM
-        lappend held_gates $inst
-    }
-}
-puts "Clock gates: [llength $held_gates] held in place"
-
 # CLOCK TREE
 # Clock gates are not copied, so that each unit keeps its one gate for the
 # equivalence check and sign-off.

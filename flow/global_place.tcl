@@ -30,48 +30,8 @@ foreach share $pixel_stage_share pattern $pixel_stage_cells index {1 2} {
     }
 }
 
-# CLOCK GATES AT THE CLOCK PINS
-# In idle every gate is closed, and only the tree above the gates toggles
-# with the pixel stages. The gates therefore sit in a block just inside the
-# core above their clock pin, so that this part of the tree is short and each
-# gate drives the whole branch of its unit. They are held through global
-# placement and legalized with the rest.
-set core [$block getCoreArea]
-set gates_by_pin [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate_cell} {
-        continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
-        error "clock gate [$inst getName] is not driven straight from a clock pin"
-    }
-    dict lappend gates_by_pin [[lindex [$net getBTerms] 0] getName] $inst
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-dict for {pin gates} $gates_by_pin {
-    set pin_x [expr {([[[$block findBTerm $pin] getBBox] xMin] + [[[$block findBTerm $pin] getBBox] xMax]) / 2}]
-    set width [[[lindex $gates 0] getMaster] getWidth]
-    set columns [expr {min([llength $gates], $clock_gate_columns)}]
-    set left [expr {$pin_x - $columns * ($width + [dbu $clock_gate_gap]) / 2}]
-    set index 0
-    foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $gates] {
-        set x [expr {$left + ($index % $columns) * ($width + [dbu $clock_gate_gap])}]
-        set y [expr {[$core yMin] + [dbu $clock_gate_offset] + ($index / $columns) * $row_height}]
-        $gate setLocation $x $y
-        $gate setPlacementStatus FIRM
-        incr index
-    }
-    puts "Clock gates: $index placed above pin $pin"
-}
-
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
-foreach gates [dict values $gates_by_pin] {
-    foreach gate $gates {
-        $gate setPlacementStatus PLACED
-    }
-}
 
 # PORT BUFFERS
 # Every switching port gets a buffer of its own beside its pin, held from

@@ -117,12 +117,6 @@ set tie_high           sg13g2_tiehi
 set scan_enable_buffer sg13g2_buf_8
 set sync_first_stages  {*u_core_reset.sync_first* *u_ctrl_reset.sync_first* *u_mbist.func_first*}
 
-# CLOCK GATES
-set clock_gate_cell    sg13g2_slgcp_1
-set clock_gate_columns 3
-set clock_gate_gap     1.92     ;# between neighbouring gates, four sites
-set clock_gate_offset  11.34    ;# core edge to the first row of gates, three rows
-
 # CLOCK TREE
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer  sg13g2_buf_16
