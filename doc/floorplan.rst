@@ -163,8 +163,8 @@ Pins
      - control port, ``ctrl_clk``, ``ctrl_rst_n``, test ports
 
 The west 600 um of the south edge carries 122 control-port and control-clock
-pins and 5 + 2 x ``SCAN_CHAINS`` test pins. That is 175 pins at the default
-of 24 chains, a pitch of about 3.4 um.
+pins and 5 + 2 x 20 test pins for the 20 scan chains. That is 167 pins, a
+pitch of about 3.6 um.
 
 Clocking
 --------
