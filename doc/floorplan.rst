@@ -386,7 +386,8 @@ range. A cluster holds 20 gates, so the count follows as below.
    * - tie cells
      - 182
    * - spare area, ties included
-     - 8,303 um\ :sup:`2`, 1.0% of the cell area
+     - 8,303 um\ :sup:`2`, 1.0% of the routed cell area of release 1.0
+       (827,227 um\ :sup:`2`)
 
 Each cluster has the same mix. Fixes need inverters and two-input gates
 most often, so those come three to a cluster. The complex gates, the
