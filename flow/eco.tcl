@@ -155,6 +155,95 @@ proc worst_slacks {} {
     return $slacks
 }
 
+# CLOCK SKEW
+# Rising clock arrival at a pin at the slow corner, midway between early
+# and late
+proc slow_arrival {pin clock} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return {}
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Register clock pins of a clock with their arrivals, earliest first
+proc register_arrivals {clock} {
+    set rows {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set master [get_property [$pin instance] ref_name]
+        if {$master in $::sram_masters || [string match *lgcp* $master]} {
+            continue
+        }
+        set time [slow_arrival $pin $clock]
+        if {$time eq ""} {
+            error "no arrival of $clock at [get_full_name $pin]"
+        }
+        lappend rows [list $time $pin]
+    }
+    return [lsort -real -index 0 $rows]
+}
+
+# Buffers on the clock path to a pin, each with its stage delay, from the
+# leaf back to the port
+proc clock_path_buffers {pin clock} {
+    set stages {}
+    while {1} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match *lgcp* $master]} {
+            set input [get_pins [get_full_name $cell]/CLK]
+        } else {
+            set input [get_pins [get_full_name $cell]/A]
+        }
+        if {[regexp {^sg13g2_buf_} $master]} {
+            lappend stages [list [expr {[slow_arrival $driver $clock] - [slow_arrival $input $clock]}] $cell]
+        }
+        set pin $input
+    }
+    return $stages
+}
+
+# Sizes up the slowest buffer on the latest register's clock path, a step
+# at a time, until the register skew is inside the target
+proc even_clock_skew {clock target steps} {
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set sized {}
+    for {set step 0} {$step < $steps} {incr step} {
+        set arrivals [register_arrivals $clock]
+        set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+        if {$skew <= $target} {
+            break
+        }
+        # A larger leaf loads its parent and delays its sibling leaves, so
+        # the branch buffers are tried first, the slowest stage first.
+        set resized ""
+        set stages [clock_path_buffers [lindex $arrivals end 1] $clock]
+        set candidates [concat [lsort -real -decreasing -index 0 [lrange $stages 1 end]] [lrange $stages 0 0]]
+        foreach stage $candidates {
+            set cell [lindex $stage 1]
+            set index [lsearch -exact $sizes [get_property $cell ref_name]]
+            if {$index >= 0 && $index < [llength $sizes] - 1} {
+                replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+                [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus PLACED
+                set resized [format "%s to %s (skew %.3f ns)" [get_full_name $cell] [lindex $sizes [expr {$index + 1}]] $skew]
+                break
+            }
+        }
+        if {$resized eq ""} {
+            break
+        }
+        lappend sized $resized
+    }
+    set arrivals [register_arrivals $clock]
+    return [list [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] $sized]
+}
+
 proc cell_snapshot {} {
     set cells [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -263,6 +352,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set eco_rounds 3
 set eco_hold_margin 0.05
 set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_skew_target [expr {$tree_skew_limit - 0.03}]
+set eco_skew_steps 12
 set touched [dict create]
 set left [count_violations $before_limits]
 for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr round} {
@@ -288,6 +379,19 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
             -buffer_name eco_sram -net_name eco_sram
     }
     repair_timing -setup -setup_margin 0.0
+
+    # The tree is balanced on estimated wires. A branch whose routed nets
+    # pass round the macro rows comes out slower, and its far registers
+    # arrive late (the const_store branch on T20, 0.23 ns after the mean at
+    # the slow corner). Its buffers are sized up, on the latest register's
+    # path first, before hold is repaired on the new clock.
+    if {$round == 1} {
+        lassign [even_clock_skew clk $eco_skew_target $eco_skew_steps] skew_after sized_buffers
+        puts [format "ECO: clock skew %.3f ns after sizing up %d buffers" $skew_after [llength $sized_buffers]]
+        foreach line $sized_buffers {
+            puts "ECO: clock buffer $line"
+        }
+    }
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
     # at the fast corner. The general hold repair also pads paths that
@@ -450,6 +554,7 @@ puts $report "Added:   [lsort -stride 2 $added_masters]"
 puts $report "Removed: [lsort -stride 2 $removed_masters]"
 puts $report ""
 puts $report "Rounds: $rounds"
+puts $report [format "Clock skew of clk at the slow corner after sizing: %.3f ns, %d buffers sized up" $skew_after [llength $sized_buffers]]
 puts $report "Route: $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets"
 puts $report ""
 puts $report "Failing pins before the ECO"
