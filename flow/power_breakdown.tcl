@@ -239,12 +239,16 @@ foreach inst [$block getInsts] {
 # POWER BY CLASS
 set totals [dict create]
 set counts [dict create]
+set busy_logic {}
 dict for {name group} $class {
     set inst [sta::find_instance $name]
     if {$inst eq "NULL" || $inst eq ""} {
         continue
     }
     lassign [sta::instance_power $inst $corner] internal switching leakage total
+    if {$group eq "other_logic" && $internal + $switching > 1e-6} {
+        lappend busy_logic [list [expr {$internal + $switching}] $name]
+    }
     if {![dict exists $totals $group]} {
         dict set totals $group {internal 0.0 switching 0.0 leakage 0.0}
     }
@@ -292,6 +296,14 @@ puts $out ""
 puts $out "# ungated sink\tmaster"
 foreach name [lsort [dict keys $ungated_sinks]] {
     puts $out [format "%s\t%s" $name [[[$block findInst $name] getMaster] getName]]
+}
+
+# Other logic that switches over 1 uW, the largest first
+puts $out ""
+puts $out "# switching logic\tmaster\tmw"
+foreach entry [lrange [lsort -real -decreasing -index 0 $busy_logic] 0 29] {
+    lassign $entry power name
+    puts $out [format "%s\t%s\t%.4f" $name [[[$block findInst $name] getMaster] getName] [expr {1e3 * $power}]]
 }
 
 # STREAM NETS
