@@ -176,3 +176,231 @@ What the breakdown says:
   because each gate sits beside its unit and the tree reaches all of them
   at full rate.
 * The repeaters are all ``buf_1``. Their own internal power is 0.17 mW.
+
+Trials
+------
+
+Each trial is routed and judged with the routed power runs (mW, typical
+corner) and the breakdown above. Skew is the register skew of ``clk`` at the
+slow corner, measured as the clock-tree check measures it (limit 0.30 ns).
+Trials T11 to T18 hold the clock gates at the clock pin; T15 on carry the
+spare cells (commit ``85b9b59``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - idle
+     - partial
+     - full
+     - ungated clock
+     - skew
+     - result
+   * - T10
+     - release 1.0
+     - 5.262
+     - 15.366
+     - 37.636
+     - 1.152
+     - 0.287
+     - reference
+   * - T12
+     - gates at the pin, not held; stream spacing x3 on Metal3 and Metal5,
+       x2 on Metal2 and Metal4
+     - 5.363
+     - 15.289
+     - 37.417
+     - 1.294
+     - not measured
+     - worse: the tree builder moved the gates back to their units, and the
+       fitted capacitance stayed at 0.104 (Metal3) and 0.119 fF/um (Metal5)
+   * - T13
+     - gates held at the pin, leaf buffers ``buf_4``
+     - 5.049
+     - 15.591
+     - 38.888
+     - 0.917
+     - not measured
+     - full load +3.3%, from the larger leaves of the gated branches
+   * - T11
+     - gates held at the pin
+     - 5.041
+     - 15.116
+     - 37.579
+     - 0.928
+     - 0.330
+     - skew over the target
+   * - T14
+     - T13 and each stage flop set in the row of its pixel pin
+     - 5.228
+     - 15.923
+     - 39.604
+     - 0.992
+     - not measured
+     - worse: the stream's vertical wire did not fall (Metal4 11.9, 15.9 and
+       11.7% of the legs) and leg 1 got 352 repeaters
+   * - T15
+     - T11 with the spare cells
+     - 5.257
+     - 15.272
+     - 37.576
+     - 1.030
+     - 0.305
+     - skew over the target; the pixel stages arrive 0.060 ns after the mean
+       at the fast corner, and hold repair put delay cells on leg 1
+       (0.22 mW in idle)
+   * - T17
+     - T15 with fences that admit other cells, so that clock leaves sit
+       among the stage flops
+     - 5.228
+     - 15.277
+     - 37.660
+     - 0.985
+     - 0.387
+     - skew over the target
+   * - T18
+     - T15 with the tree builder's skew bound at 0.10 ns
+     - 5.450
+     - 15.918
+     - 39.100
+     - 1.198
+     - 0.237
+     - the pixel stages 0.107 ns late at the slow corner, hold cells again
+   * - T20
+     - gates beside their units (as 1.0) with the spare cells
+     - 5.173
+     - 15.189
+     - 37.296
+     - 1.052
+     - 0.314
+     - skew over the target, at the far leaves of one 180 fF branch net of
+       ``const_store``
+   * - T19
+     - T20 without ``buf_16`` in the tree, root ``buf_8``
+     - 5.544
+     - 15.991
+     - 39.186
+     - 1.416
+     - not measured
+     - worse
+   * - T21
+     - T20 with the tree builder's skew bound at 0.10 ns
+     - 5.533
+     - 16.159
+     - 39.468
+     - 1.423
+     - 0.319
+     - worse, and the skew still over the target
+   * - T23
+     - T20 with at most 200 um between tree cells
+     - 7.168
+     - 17.995
+     - 41.464
+     - 2.986
+     - 0.268
+     - insertion delay 2.71 ns at the slow corner, over 2.5 ns, and idle
+       16.9% of full load
+   * - T24
+     - T20 with the skew step in the ECO (commit ``9282b37``)
+     - 5.158
+     - 15.196
+     - 37.353
+     - 1.037
+     - 0.226
+     - released as 1.1
+
+Two trials stopped before routing. At the tree stage, a tree of ``buf_2``
+and ``buf_4`` alone reached 2.55 to 2.65 ns of insertion delay (limit
+2.5 ns), and without ``buf_16`` the ungated clock fell only from 0.915 to
+0.859 mW in the placement estimate. On T20 we also tried sizing up every
+clock leaf whose registers arrived over 0.12 ns after the mean (63 leaves of
+the ``const_store`` branch). The skew did not move (0.325 ns), because the
+delay is in the 393 um branch net that feeds those leaves, and the larger
+leaves load it more. The router's own repair of a routed tree, run in the
+ECO on T20 (T22), undid its only round, which had taken the skew from
+0.358 to 0.435 ns in its own measure.
+
+Release 1.1 layout
+------------------
+
+T24 is T20, the gates beside their units as in release 1.0 and the spare
+cells, with one more step in the ECO. The const_store branch on T20 ran
+round the macro rows once routed, and its far registers arrived 0.23 ns
+after the mean. The ECO now sizes up, a step at a time, the slowest branch
+buffer on the latest register's clock path, until the skew is 0.03 ns
+inside the target. On T20 it sized 12 buffers of that branch, and the
+clock-tree check reads 0.226, 0.209 and 0.196 ns at the slow, typical and
+fast corners.
+
+.. list-table:: Breakdown of the routed ``idle`` run, mW
+   :header-rows: 1
+
+   * - class
+     - T10
+     - T24
+   * - clock tree above the gates
+     - 0.404
+     - 0.342
+   * - pixel stages' clock branch
+     - 0.577
+     - 0.564
+   * - other ungated clock
+     - 0.142
+     - 0.103
+   * - clock gates
+     - 0.028
+     - 0.028
+   * - stage flops, one and two
+     - 2.234
+     - 2.235
+   * - stream repeaters, three legs
+     - 1.842
+     - 1.853
+   * - spare cells (leakage only, not clocked)
+     - none
+     - 0.0001
+   * - the rest
+     - 0.034
+     - 0.033
+   * - standard cells
+     - 5.262
+     - 5.158
+
+The stream on T24 has 17.83, 20.43 and 16.78 pF of wire on its three legs,
+as on T10, with the same fitted capacitance per micron (Metal3 0.107,
+Metal5 0.119 fF/um). The 0.10 mW gained comes from the ungated clock, and
+it is within the spread of the trials with the same settings: T15, T20 and
+T24 differ only in the placement that the spare cells moved, and their
+ungated clock reads 1.030 to 1.052 mW.
+
+What limits idle power
+----------------------
+
+Idle power on T24 is 5.158 mW, 13.8% of full load, against the release's
+aim of 4.74 mW and 13.0%. The three levers the breakdown pointed to were
+each tried:
+
+* The clock gates at the clock pin (T11 to T18) cut the tree above them by
+  up to 0.22 mW. The branches then all start at the pin, the short ones are
+  balanced with buffers ahead of their gates, and after routing the register
+  skew came out at 0.305 to 0.387 ns against 0.30 ns. The pixel stages also
+  came out up to 0.135 ns after the mean arrival, and hold repair then put
+  delay cells on the pixel input leg, which runs at full rate in idle. This
+  is the risk that the specification names for gates near the root.
+* The stream's wire (T12, T14). Spacing beyond double did not change the
+  extracted capacitance per micron, so the neighbours are no longer what
+  sets it. Metal3 reads slightly below Metal5 (0.104 and 0.119 fF/um), a
+  gain of about 0.1 mW at most if every horizontal run could move to
+  Metal3, where the 119 um band has 283 tracks for 258 double-spaced runs.
+  Setting each stage flop in its pin's row did not shorten the vertical
+  jogs, which come from layer changes and detours, not from the order of
+  the bits.
+* The stage flops' cell. All scan flops of the library draw the same
+  clock-pin energy, and the stage flops must stay in the scan chains.
+
+What remains is set by the design. The stream's 129 bits toggle on half the
+cycles over 2.9 mm (about 2.3 mW in wire and 0.16 mW in the 30 fF output
+loads), and its 258 flops take 1.4 mW of internal power. Together with the
+pixel clock branch that is 4.4 mW, 11.8% of full load, before any other
+clock.
