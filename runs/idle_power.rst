@@ -362,7 +362,7 @@ fast corners.
      - 0.0001
    * - the rest
      - 0.034
-     - 0.033
+     - 0.034
    * - standard cells
      - 5.262
      - 5.158
