@@ -183,8 +183,24 @@ Saffron-ROI integration notes ask for it as a chip-level check.
 Each clock gets its own tree from its pin. Port budgets count from the mean
 clock arrival at the registers, and registers on port paths must sit within
 500 ps of that mean, the limit for a block with macros. The tree builder
-is bounded by a maximum skew setting, because otherwise it trades skew for
-slack and the port registers drift apart.
+is bounded by a maximum skew of 0.15 ns, because otherwise it trades skew
+for slack and the port registers drift apart. Routing adds up to about
+0.15 ns more where a branch passes round the macro rows, so the ECO sizes
+up the branch buffers on the latest registers' clock paths until the
+register skew is 0.27 ns or less in its own measure. The clock-tree check
+then holds every register within 0.30 ns at the slow, typical and fast
+corners.
+
+Only ``pix_pass`` and the six synchronizer flops (``u_core_reset``,
+``u_ctrl_reset`` and ``u_mbist``'s functional-mode pair) are on the ungated
+clocks. The port registers of ``seg_rx``, ``out_buffer`` and ``ctrl_regs``
+sit behind their unit's gate, and each gate's enable is formed without its
+own gated clock: from ``seg_valid``, ``rx_valid`` and ``seg_ready`` for
+``seg_rx``, from the AXI valid signals and the port's state for
+``ctrl_regs``, with ``bist_mode`` for every unit that owns a macro, and
+from the controller's state for ``mbist``. A transfer in the first cycle after idle therefore
+opens its gate in that cycle, and the clock-gating checks at the gate
+inputs are part of sign-off's timing in every mode.
 
 Clock gating
 ------------

@@ -799,8 +799,11 @@ Clock trees
 ~~~~~~~~~~~
 
 Each clock has one tree. The unit clock gates sit near the root of their
-branches; ``pix_pass`` and the port registers are ungated. The trees are
-held to these targets at the slow, typical and fast corners:
+branches. ``pix_pass`` and the reset synchronizers are ungated. The port
+registers of ``seg_rx``, ``out_buffer`` and ``ctrl_regs`` sit behind their
+unit's gate, whose enable follows the port's valid signals in the same
+cycle. The trees are held to these targets at the slow, typical and fast
+corners:
 
 * skew over the registers' clock pins (clock gates and SRAMs aside) at most
   0.30 ns per clock;
