@@ -472,8 +472,11 @@ A fix is made as follows:
 
 #. Write the change in the RTL and work out the gates that it needs.
 #. For each gate, take the nearest spare of that kind from the list.
-#. Cut each input that the fix uses from its tie net at the spare's pin.
-   The tie cell stays and holds the other pins.
+#. Cut each input that the fix uses from its tie net at the spare's pin,
+   on the stub to that pin alone. One tie cell holds up to eight pins, so a
+   cut in the tie net's trunk would leave the pins beyond it floating. The
+   tie cell stays and holds the other pins, and the changed netlist is
+   checked for undriven inputs.
 #. Route the new inputs and the output in metal. The output pin of a spare
    has no net, so the output needs no cut.
 #. For a flop, also cut ``D``, ``CLK`` and ``RESET_B`` from the tie net,
@@ -494,7 +497,10 @@ that it took.
 The spare flops are not clocked and are not in the scan chains, which were
 stitched before the spares were placed. A flop that a fix brings into use
 is therefore not in a chain, and the tester can neither load nor observe
-it. The spares themselves are not tested by scan until they are used.
+it, so any scan patterns of the chip are generated again and lose the
+logic around it. Its clock leaf is not balanced for it, which the timing
+run of the last step must cover. The spares themselves are not tested by
+scan until they are used.
 
 Known weaknesses
 ----------------
