@@ -6,7 +6,10 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards) and recomputed its budgets from the kit's LEF and
 Liberty files. Only faults that could be shown with a failing case were kept.
-Rows R10 to R14 came from a second reading.
+Rows R10 to R14 came from a second reading. Rows R15 to R29 came from a
+reading of the plan of release 1.1, which had moved the clock gates to the
+clock pins and added spare cells, given only the specification and that
+plan.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -184,6 +187,140 @@ Faults and fixes
        from its own copy of RUN and its own drained state, and a granted
        access blocks pops until it is answered.
      - ``axi`` (RUN = 0 write with a segment in flight), ``hazards``
+   * - R15
+     - The plan of release 1.1 put every clock gate at its clock pin and
+       said nothing of the registers that must run while their gate is
+       closed. Should a reset synchronizer or the register that forms a
+       gate's enable sit behind that gate, a reset after a long idle never
+       reaches the core, and a segment or AXI request in the first cycle
+       after idle is lost.
+     - high
+     - The synchronizers are on the ungated clocks, and no enable is formed
+       from its own gated clock: ``seg_rx`` opens on ``seg_valid`` in the
+       same cycle, ``ctrl_regs`` on the AXI valid signals, ``mbist`` on its
+       state. The plan lists them, and the specification no longer calls the
+       port registers ungated.
+     - ``resets`` (each reset in mid-traffic, an access in the first cycle
+       after it), ``latency`` (isolated segments from idle), ``axi``;
+       clock-gating checks in sign-off's slack, run R15
+   * - R16
+     - With every gate at the pin, short branches are balanced by buffers
+       ahead of their gates and long ones by wire. The two scale apart
+       between corners, and the units share no clock path, so the register
+       skew can pass 0.30 ns and hold repair grows.
+     - high
+     - The gates went back beside their units after the trials read 0.330,
+       0.305 and 0.387 ns of skew (T11, T15, T17). The ECO now sizes up the
+       branch buffers on the latest registers' clock paths.
+     - clock-tree check on T24: 0.226, 0.209 and 0.196 ns at the slow,
+       typical and fast corners; idle-power record
+   * - R17
+     - A spare flop used by a metal-only fix has its clock tapped from the
+       nearest leaf, unbalanced, and it sits in no scan chain, so the
+       stored patterns lose the logic around it.
+     - high
+     - Accepted as the release asks: the spare flops stay out of the chains
+       and unclocked. The integration notes say that a flop fix takes its
+       clock from a leaf of the right branch with room under the fanout
+       limit, is timed again at both corners, and leaves that flop out of
+       scan, and that the patterns are generated again.
+     - integration notes, section Spare cells; listed as open in the README
+   * - R18
+     - With the gates at the pin, each enable travels back across the block
+       and is captured by a clock that arrives one insertion delay early.
+     - medium
+     - Withdrawn with R16. The enables are formed beside their gates.
+     - clock-gating checks in sign-off's slack, run R15
+   * - R19
+     - In ``bist`` no segment arrives, so ``in_buffer``'s gate could stay
+       closed while March C- reads its macros, and ``mbist``'s own enable
+       could sit behind its own gate.
+     - medium
+     - Every unit that owns a macro has ``bist_mode`` in its enable;
+       ``mbist`` opens on its state, whose register runs from reset.
+     - ``bist`` and the fault runs ``bist`` with ``+fault=ib``, ``bank`` and
+       ``ob``, each expecting ``mbist_fail``
+   * - R20
+     - The saving of the gates at the pin was not measured, and the balancing
+       buffers ahead of the gates toggle in idle.
+     - medium
+     - Measured: 0.22 mW at best (T11) and lost on the layouts with spares
+       (T15, T18), where the pixel stages came out late and hold repair put
+       delay cells on the pixel input leg.
+     - idle-power record, trials T11 to T18
+   * - R21
+     - Sixteen gated trunks and their enables all leave the centre gap of
+       the south row, where the bank-row channels are already full.
+     - medium
+     - Withdrawn with R16. Trials T11 and T14 had ended global routing with
+       one track over, and the routing stage now runs up to two more rounds
+       where an overflow is left.
+     - global-route overflow 0 on T24
+   * - R22
+     - The plan bounded the tree by an unstated skew setting and allowed
+       500 ps for port registers, looser than the specification's 0.30 ns
+       register skew.
+     - medium
+     - The plan states the tree builder's 0.15 ns, the ECO's skew step and
+       the 0.30 ns check at three corners. The 500 ps is sign-off's window
+       for a block with macros, and is judged there.
+     - clock-tree check; sign-off ``clocks``, run R15
+   * - R23
+     - A spare flop without ``dont_touch`` could be removed or resized by a
+       later repair.
+     - medium
+     - Left free as the release asks, since a ``dont_touch`` flop stops the
+       tree builder. The ECO and final stages fail when any spare is missing
+       or has another master.
+     - spare list at the final stage (702 of 702 on T24)
+   * - R24
+     - The unclocked spare flops could show up in sign-off's timing,
+       structure and equivalence checks, and their tied pins hold untestable
+       faults.
+     - medium
+     - Sign-off passes with the spares in place. Stuck-at coverage is not
+       measured in this project, so their faults are not counted. A fix
+       that uses spares needs its own equivalence run.
+     - sign-off run R15 (``structure``, ``equiv``, ``constrained``,
+       ``clocks``)
+   * - R25
+     - The gates were not held through detailed placement and repair, and a
+       spare cluster could land in the gate block.
+     - low
+     - Withdrawn with R16. Spare clusters avoid the pixel fences.
+     - floorplan check of each stage
+   * - R26
+     - A size-1 gate at the pin would drive its unit's whole branch, and the
+       clock pins' load grows.
+     - low
+     - Withdrawn with R16. Each gate drives its branch's first buffer beside
+       it, and the clock pins' capacitance is in the delivered Liberty
+       views.
+     - tree stage's checks; Liberty views in the hand-off
+   * - R27
+     - A spare's input freed by cutting a shared tie net could leave other
+       spare inputs on that net floating.
+     - low
+     - The integration notes say that only the stub to the spare's own pin
+       is cut, and that the changed netlist is checked for undriven inputs.
+     - sign-off ``structure`` on the changed netlist
+   * - R28
+     - Counts did not agree: the pin count assumed 24 scan chains, and the
+       spares' area share named no basis.
+     - low
+     - The plan gives 167 south pins for the 20 chains and the spares' share
+       of release 1.0's routed cell area.
+     - floorplan notes, sections Pins and Spare cells
+   * - R29
+     - No figure is given for the insertion delays of ``clk`` against
+       ``ctrl_clk``, though paths between the domains are timed as
+       synchronous.
+     - low
+     - The clock-tree check reports the mean arrival of ``clk`` after
+       ``ctrl_clk`` at each corner, and sign-off times the paths between
+       the domains with the 0.10 ns pin skew.
+     - clock-tree check on T24: +0.764, +0.503 and +0.349 ns; sign-off
+       slack, run R15
 
 Checked and found sound
 -----------------------

@@ -8,16 +8,16 @@ saffron_roi,bench_partial_end_ns,58739.1
 saffron_roi,bench_partial_start_ns,42105.5
 saffron_roi,bench_workload_end_ns,61225.8
 saffron_roi,bench_workload_start_ns,48722.4
-saffron_roi,cell_area_um2,827227
+saffron_roi,cell_area_um2,835110
 saffron_roi,core_area_um2,3.75557e+06
 saffron_roi,die_area_um2,4.31504e+06
 saffron_roi,excepted_endpoints,0
 saffron_roi,exceptions,9
-saffron_roi,hold_slack_ns,0.080565
+saffron_roi,hold_slack_ns,0.064317
 saffron_roi,lane_cycles_per_segment,59.9
 saffron_roi,period_ns,8.695
-saffron_roi,power_mw,61.5543
-saffron_roi,setup_slack_ns,0.449673
+saffron_roi,power_mw,61.2747
+saffron_roi,setup_slack_ns,0.525292
 saffron_roi,synth_cells,42890
 saffron_roi,timed_endpoints,56987
-saffron_roi,wire_length_um,4.09574e+06
+saffron_roi,wire_length_um,4.10293e+06
