@@ -377,3 +377,32 @@ within 0.7 ps of the working SDC in every mode at both corners::
 
     func_slow     0.449673  0.312017  0.449673  0.312573    -0.62 ps axi_araddr[3] setup
     func_fast     2.919608  0.097006  2.918931  0.097207    +0.68 ps pix_out_data[123] setup
+
+Views of T24 (release 1.1)
+--------------------------
+
+``make views_check`` on T24, the layout that R15 signed off, passes. Every
+port is within 10 ps of flat timing once the clock ports carry no driving
+cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - sign-off's budgets, view minus flat
+     - same, without a driver on the clock ports
+   * - slow
+     - -13.6 to +7.1 ps (48 input holds over 10 ps)
+     - -7.4 to +6.1 ps
+   * - fast
+     - -6.4 to +4.2 ps
+     - -5.3 to +4.7 ps
+
+As on T10, the slow-corner input holds over 10 ps with sign-off's budgets
+come from the driving cell on the clock ports. There are 48 of them here
+against 25 on T10, at up to 13.6 ps against 13.8 ps. The delivered SDC
+times T24 within 1.9 ps of the working SDC in every mode at both
+corners::
+
+    func_slow     0.525292  0.312947  0.525292  0.313100    +1.85 ps pix_out_data[31] setup
+    func_fast     2.862685  0.086479  2.864259  0.086479    -1.58 ps roi_data[48] setup
