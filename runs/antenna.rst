@@ -92,10 +92,15 @@ and T10, which R11 and R12 signed off, gave the same result::
 
     Strict antenna deck: 0 markers in build/antenna/antenna.lyrdb
 
+On T24, the layout of release 1.1 that R15 signed off, with 16 antenna
+diodes, the deck ran for 23 minutes on one thread::
+
+    Strict antenna deck: 0 markers in build/antenna/antenna.lyrdb
+
 Not checked
 -----------
 
-* The strict deck ran on C0, T6, T9 and T10. The trial layouts of record
+* The strict deck ran on C0, T6, T9, T10 and T24. The trial layouts of record
   Cell classes of the routed layout (C1, C3) and the other closure trials
   were not run through it.
 * We did not measure how close the largest ratios come to 200, since the

@@ -526,3 +526,80 @@ Not checked
 * The tie sharing and a rebuilt reset tree were not tried.
 * The ECO and ``final`` stages ran on every trial, but extraction, the GDS
   merge and the views did not.
+
+Release 1.1 (T24)
+-----------------
+
+``make cell_classes`` on T24 counts the spare cells and their tie cells as
+a class of their own, which the spares stage adds and no later stage
+changes. The scan enable tree is counted through the inverter pair that
+setup repair put ahead of its root, so its buffers no longer fall to
+electrical repair as on T10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - T10 cells
+     - T24 cells
+     - T24 um2
+   * - logic from synthesis
+     - 33,100
+     - 32,930
+     - 311,046
+   * - logic rebuilt by setup repair
+     - 840
+     - 1,074
+     - 10,320
+   * - synthesis buffers kept
+     - 21
+     - 21
+     - 152
+   * - scan flops
+     - 5,981
+     - 5,981
+     - 380,425
+   * - clock tree and 17 clock gates
+     - 1,584
+     - 1,554
+     - 20,240
+   * - hold buffers
+     - 1,869
+     - 1,915
+     - 21,619
+   * - setup repair buffers
+     - 6,153
+     - 6,375
+     - 46,792
+   * - electrical repair buffers
+     - 1,912
+     - 1,233
+     - 10,143
+   * - scan enable tree
+     - 1
+     - 790
+     - 7,078
+   * - reset tree
+     - 1,363
+     - 1,331
+     - 11,053
+   * - port buffers
+     - 591
+     - 591
+     - 4,536
+   * - antenna diodes, tie cells, lock-up latch
+     - 465
+     - 470
+     - 3,404
+   * - spare cells and their ties
+     -
+     - 702
+     - 8,303
+   * - cells
+     - 53,880
+     - 54,967
+     - 835,110
+
+The spares are 520 gates and 182 tie cells, 1.3% of the cells and 1.0% of
+the cell area. Their cost in the routed power runs is leakage alone,
+0.1 uW, because the spare flops are not clocked (idle-power record).
