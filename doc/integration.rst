@@ -505,14 +505,14 @@ scan until they are used.
 Known weaknesses
 ----------------
 
-* Idle standard-cell power is 14.0% of full load against the limit of 15%,
-  with 1.0 point to spare (routed power runs on T10). Most of it is the
-  pixel stream, which runs at full rate in idle.
+* Idle standard-cell power is 13.8% of full load against the limit of 15%,
+  with 1.2 points to spare (routed power runs on T24, release 1.1). Most of
+  it is the pixel stream, which runs at full rate in idle.
 * The equivalence of the final netlist with the RTL is not a full proof.
-  533 of 21,744 compare points rest on 20,000 random cycles (sign-off, R11).
-* The kit's extra DRC rules were left out by configuration, and the density
-  rules were not run (R11 and R12). The stricter antenna deck of the sign-off
-  notes is recorded in the antenna record.
+  531 of 21,744 compare points rest on 20,000 random cycles (sign-off, R15).
+* The kit's extra DRC rules run apart from the sign-off runs of a release
+  (runs E1 and E2), and the density rules were not run. The stricter
+  antenna deck of the sign-off notes is recorded in the antenna record.
 * The TopMetal1 straps alone cover 70% of the core, two nets of 14 um at a
   40 um pitch, which is the kit's maximum TopMetal1 density. The density
   rules were not run.
@@ -523,4 +523,4 @@ Known weaknesses
   them, and a spare flop that a fix uses is on no scan chain.
 * The mutants check catches 26 of 30 (86.7%) against at least 85% (run B2).
   That the four survivors change no output rests on bench runs, not on a
-  proof. The open items of sign-off (``signoff/pending``) hold no row.
+  proof. No item of sign-off is open.
