@@ -19,17 +19,34 @@ foreach line [split $sdc_text \n] {
     }
 }
 
+# The spare flops' clock pins are tied low until a fix uses them, so they
+# are the only unclocked register pins allowed.
 tee -variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops}
 set details {}
-set listing 0
+set unclocked_pins {}
+set unclocked_line ""
+set listing none
 foreach line [split $setup_text \n] {
-    if {[regexp -nocase {warning.*unconstrained endpoint|warning.*unclocked|warning.*combinational loop|warning.*generated clock} $line]} {
+    if {[regexp -nocase {warning.*unclocked} $line]} {
+        set unclocked_line $line
+        set listing unclocked
+    } elseif {[regexp -nocase {warning.*unconstrained endpoint|warning.*combinational loop|warning.*generated clock} $line]} {
         lappend misses "setup: $line"
-        set listing 1
-    } elseif {$listing && [string match " *" $line]} {
+        set listing other
+    } elseif {$listing eq "unclocked" && [string match " *" $line]} {
+        lappend unclocked_pins [string trim $line]
+    } elseif {$listing eq "other" && [string match " *" $line]} {
         lappend details "    [string trim $line]"
     } else {
-        set listing 0
+        set listing none
+    }
+}
+set spare_clock_pins [lsearch -all -inline -glob $unclocked_pins {spare_*_flop_*/CLK}]
+set other_unclocked [lsearch -all -inline -not -glob $unclocked_pins {spare_*_flop_*/CLK}]
+if {$unclocked_line ne "" && ([llength $other_unclocked] > 0 || [llength $unclocked_pins] == 0)} {
+    lappend misses "setup: $unclocked_line"
+    foreach pin $other_unclocked {
+        lappend details "    $pin"
     }
 }
 
@@ -43,6 +60,7 @@ puts $summary [format "worst setup slack %.3f ns" $setup]
 puts $summary [format "wns %.3f ns" [expr {min($setup, 0.0)}]]
 puts $summary [format "tns %.3f ns" $tns]
 puts $summary [format "worst hold slack %.3f ns" $hold]
+puts $summary "unclocked spare flops [llength $spare_clock_pins]"
 puts $summary "structural misses [llength $misses]"
 foreach line [concat $misses $details] {
     puts $summary $line
