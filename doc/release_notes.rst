@@ -1,6 +1,136 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.1
+-----------
+
+Release 1.1 lays the block out anew on the frozen RTL of release 1.0, with
+spare cells for metal-only fixes and an attempt to recover idle power. It
+is built from commit ``108318e``. Its layout is T24, signed off by R15
+(SIGNOFF PASS) and R16 (SIGNOFF PASS under ``--release``). A fresh clone of
+that commit rebuilt it with ``make signoff`` (R19, exit 0, every figure
+equal to R16's, the DEF and GDS equal byte for byte) and passed
+``--release`` on that build too (R20). A clone of the earlier commit
+``f44cae7``, which differs only in the placement timing check, did the same
+(R17, R18), and there ``make handoff`` reproduced the hand-off manifest and
+``make handoff_check`` passed. The kit's extra DRC rules found no marker on
+the GDS (E2).
+
+The testbench, its twelve runs and the test vectors are locked as released
+with 1.0, and the power runs keep 1.0's windows and activity. The open
+items of sign-off now stand in ``tb/pending``, which the lock holds.
+
+What changed
+~~~~~~~~~~~~
+
+* 26 clusters of spare cells, 520 gates (two reset flops, three NAND2,
+  three NOR2, three inverters, an AND-OR, an AND-OR-invert, two OR-AND-
+  invert, two multiplexers, an XOR2 and two buffers each) and 182 shared
+  tie cells, placed by logic density with two clusters each at the control
+  registers, the BIST controller, the sequencer and the ROI path. The
+  combinational spares are held from the repairs, the spare flops are left
+  free, unclocked and out of the scan chains. The hand-off folder gets the
+  spare list ``saffron_roi_spares.txt``.
+* The ECO sizes up the branch buffers on the latest registers' clock paths
+  until the register skew is back inside its target. Without it the spare
+  cells' shift of the placement took the skew to 0.314 ns (T20).
+* Global routing runs up to two more repair rounds where an overflow is
+  left.
+* The sign-off configuration is split so that the kit's extra DRC rules
+  run on their own (``signoff/saffron_roi_extra.toml``).
+* ``make power_breakdown`` splits each routed power run by source.
+* The placement timing check allows the spare flops' tied clock pins as
+  the only unclocked register pins.
+
+Idle power
+~~~~~~~~~~
+
+Release 1.1 aimed at 4.74 mW of idle power (10% below 1.0) and 13.0% of
+full load. It reaches 5.158 mW and 13.8%. The breakdown of 1.0 put 2.3 mW
+in the pixel stream's wires, 1.4 mW in the internal power of its 258 stage
+flops and 1.15 mW in the ungated clock. Clock gates at the clock pin cut
+the tree above them by up to 0.22 mW but took the register skew to 0.305 to
+0.387 ns and, on the layouts with spares, brought hold delay cells onto the
+pixel input leg. Wider spacing of the stream did not change its extracted
+capacitance, and no scan flop of the library draws less clock-pin energy.
+The idle-power record gives the fourteen trials.
+
+Results of 1.1
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.1
+     - release 1.0
+     - run of 1.1
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - +0.525 ns and +0.064 ns
+     - +0.450 ns and +0.081 ns
+     - sign-off, R15
+   * - DRC markers, LVS, router violations, antennas
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+     - sign-off, R15 and R16
+   * - the kit's extra DRC rules
+     - no marker
+     - 0 markers
+     - 0 markers (E1)
+     - E2
+   * - strict antenna deck
+     - no marker
+     - 0
+     - 0
+     - ``make antenna_strict`` on T24
+   * - static IR drop at full load
+     - at most 1.6% per rail
+     - 0.32% (3.81 mV)
+     - 0.30% (3.60 mV)
+     - sign-off, R15
+   * - idle power, share of full load
+     - at most 15% (1.1 aimed at 13.0%)
+     - 13.8% (5.158 of 37.353 mW)
+     - 14.0% (5.262 of 37.636 mW)
+     - routed power runs on T24
+   * - partial-load power, share of full load
+     - at most 45%
+     - 40.7% (15.196 mW)
+     - 40.8% (15.366 mW)
+     - routed power runs on T24
+   * - register skew, SRAM pin offset, insertion delay (slow)
+     - 0.30 ns, 0.50 ns, 2.5 ns
+     - 0.226, 0.135, 1.75 ns
+     - 0.287, 0.111, 1.86 ns
+     - own clock check on T24
+   * - timing views against flat timing
+     - within 10 ps
+     - within 7.4 ps
+     - within 7.8 ps
+     - ``make views_check`` on T24
+   * - cells routed, cell area
+     - none set
+     - 54,967 with 702 spares, 835,110 um2
+     - 53,880, 827,227 um2
+     - sign-off size, R15
+   * - RTL coverage, mutants
+     - 90%; 85% and 70%
+     - 98.2% and 96.5%; 86.7% and 85%
+     - the same
+     - sign-off, R15
+
+Open in 1.1
+~~~~~~~~~~~
+
+* Idle power misses the release's aim (13.8% against 13.0%).
+* A used spare flop needs its clock tapped from a leaf and is not in the
+  scan chains.
+* The kit's density rules were not run. Stuck-at coverage is not
+  measured.
+
 Release 1.0
 -----------
 

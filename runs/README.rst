@@ -263,15 +263,99 @@ before routing.
      - 0
      - as R11
      - Clean rebuild
+   * - T11 to T23
+     - idle-power trials: clock gates at the pin, stream spacing, stage rows,
+       spare cells, tree settings (table in the record)
+     - flow's own only
+     -
+     - flow's own only
+     - 0 on every routed trial
+     - not run
+     - in the record
+     - Idle power
+   * - T24
+     - routed, spare cells, skew step in the ECO: release 1.1
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - 54,967 cells
+     - Idle power
+   * - R15
+     - T24, full sign-off with --record: SIGNOFF PASS
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - 835,110 um2 of cells
+     - Clean rebuild
+   * - R16
+     - T24, full sign-off with --release: SIGNOFF PASS
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - as R15
+     - Clean rebuild
+   * - R17
+     - clean clone of f44cae7, make signoff
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - as R15
+     - Clean rebuild
+   * - R18
+     - R17's build, full sign-off with --release: SIGNOFF PASS
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - as R15
+     - Clean rebuild
+   * - R19
+     - clean clone of 108318e, make signoff
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - as R15
+     - Clean rebuild
+   * - R20
+     - R19's build, full sign-off with --release: SIGNOFF PASS
+     - +0.525
+     - 0.000
+     - +0.064 (fast, shift)
+     - 0
+     - 0
+     - as R15
+     - Clean rebuild
+   * - E1, E2
+     - the kit's extra DRC rules on the GDS of T10 and of T24
+     -
+     -
+     -
+     -
+     - 0 and 0
+     -
+     - Extra DRC rules
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
 of full load (record Power at placement). Power on the routed design of
 R3: idle 14.3% and partial load 40.7%; static IR drop 0.30% against 1.6%
 (record Power grid and IR drop). On T6: idle 13.5% and partial load 40.2%;
 static IR drop 0.32% (R6). On T10, the signed-off layout: idle 14.0% and
-partial load 40.8%; static IR drop 0.30% (R11).
+partial load 40.8%; static IR drop 0.30% (R11). On T24, the layout of release 1.1: idle 13.8%
+and partial load 40.7%; static IR drop 0.32% (R15).
 
-Other records: Testbench, coverage and mutants; Mutant survivors (runs B2
+Other records: Idle power (T11 to T24); Extra DRC rules (E1, E2);
+Testbench, coverage and mutants; Mutant survivors (runs B2
 and G1); Own checks; Cell classes of the routed layout; Antennas beyond
 the sign-off deck; Timing views at the sign-off RC corners; Hand-off
 package; Clean rebuild.

@@ -1,6 +1,83 @@
 Clean rebuild
 =============
 
+Release 1.1: T24
+----------------
+
+R17 is ``make signoff`` run as one command in a fresh clone of commit
+``f44cae7``, with ``build/`` linked to an empty folder and the default of
+four threads. It rebuilt everything and exited 0 in 29 minutes 32 seconds
+of wall time (128 minutes of processor time; the project's release run R16
+and the extra-rules run E2 shared the machine). It printed::
+
+    SIGNOFF PASS saffron_roi: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS place_check
+    PASS check_scan
+    PASS check_reset
+    PASS check_clocks
+    idle/full     13.8%  at most 15%  pass    routed, extracted parasitics
+    partial/full  40.7%  at most 45%  pass    routed, extracted parasitics
+
+All 123 figures of its sign-off report equal those of R16, the release run
+on the layout built in the project's checkout, except the seconds that the
+RTL simulation took. The final DEF and GDS and the power table are the same
+byte for byte. ``make handoff`` in the clone then reproduced the committed
+manifest::
+
+    HANDOFF CHECK PASS: all 20 files of /work/main/handoff/MANIFEST.sha256 rebuilt with the same SHA-256
+
+R15 (``--record``, 19 minutes) and R16 (``--release``, 28 minutes) ran in
+the project's checkout, where ``lock`` is compared::
+
+    SIGNOFF PASS saffron_roi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS saffron_roi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+R18 is ``--release`` on R17's build folder, run from the project's checkout
+with ``-D build`` pointing at the clone's build (26 minutes)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS saffron_roi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff_check`` in R17's clone, after it was brought to the later
+commit ``611721e`` (documents and records only), built the hand-off folder
+once more apart in 9 minutes and compared it::
+
+    HANDOFF CHECK PASS: all 20 files of handoff/MANIFEST.sha256 rebuilt with the same SHA-256
+
+The commit after, ``108318e``, changed the placement timing check, which
+``make ci`` runs and ``make signoff`` does not, so that it allows the spare
+flops' tied clock pins: the test command had stopped on them. R19 is
+``make signoff`` in a fresh clone of ``108318e`` and R20 is ``--release``
+on its build.
+
+R19 ran alone on the machine and exited 0 in 24 minutes 57 seconds (114
+minutes of processor time)::
+
+    SIGNOFF PASS saffron_roi: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    PASS place_check
+    PASS check_scan
+    PASS check_reset
+    PASS check_clocks
+    idle/full     13.8%  at most 15%  pass    routed, extracted parasitics
+    partial/full  40.7%  at most 45%  pass    routed, extracted parasitics
+
+Its 123 sign-off figures equal R16's but the RTL simulation seconds, and the
+final DEF, the GDS and the power table are the same byte for byte as those
+of the project's build and of R17. ``make handoff`` in the clone reproduced
+every checksum of the committed manifest::
+
+    HANDOFF CHECK PASS: all 20 files of handoff/MANIFEST.sha256 rebuilt with the same SHA-256
+
+R20 is ``--release`` on R19's build folder, run from the project's checkout
+with ``-D build`` pointing at the clone's build (16 minutes)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    SIGNOFF PASS saffron_roi: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Not run from the clean clones: ``make views_check`` and ``make
+antenna_strict`` (run on the same layout in the project's checkout, see the
+views and antenna records).
+
 Release 1.0: T10
 ----------------
 

@@ -2,8 +2,9 @@ Final sign-off run
 ==================
 
 This record covers the first full sign-off runs, R3 and R4. The released
-layouts and their sign-off runs (R11 and R12 for release 1.0) are in the
-closure record, and the clean rebuilds in the clean-rebuild record.
+layouts and their sign-off runs are in the closure record (T10, R11 and
+R12, release 1.0) and the idle-power record (T24, release 1.1), and their
+sign-off and clean rebuilds (R12 to R20) in the clean-rebuild record.
 
 R3 is the layout that the flow builds at the commit that joins every
 strapped rail to its Metal5 strap (``32fa128``): the frozen RTL, the pixel

@@ -1,5 +1,5 @@
 Timing views at the sign-off RC corners
-======================================
+=======================================
 
 The hand-off views of ``saffron_roi`` are a Liberty model of mode ``func``
 at the slow and at the fast corner, the SPEF of each corner and the SDC of

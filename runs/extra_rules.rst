@@ -1,0 +1,50 @@
+Extra DRC rules
+===============
+
+The kit's KLayout deck has main rules and extra rules. Sign-off runs both
+on a block, but a ``--release`` of over 10,000 cells leaves the extra ones
+out, and on this die they take close to an hour, mostly on one core, so
+the regular configuration sets ``extra_rules = false``. The extra rules run
+on their own from ``signoff/saffron_roi_extra.toml``, which shares every
+other setting with the regular one and allows three times the time-outs::
+
+    signoff run signoff/saffron_roi_extra.toml --only drc --out build/signoff_extra
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - GDS
+     - SHA-256 of the GDS
+     - wall time
+     - result
+   * - E1
+     - T10, release 1.0
+     - ``bf1c3bff75bf9ba7...``
+     - 46 minutes, 4 cores
+     - PASS, 3 of 3 items, 0 markers
+   * - E2
+     - T24, release 1.1
+     - ``79191314f25acaeb...``
+     - 55 minutes, 3 cores
+     - PASS, 3 of 3 items, 0 markers
+
+Each run checked the main back-end and front-end rules, the well rules and
+the six parts of the extra rules; every report came out empty, for example
+on E2::
+
+    extra0.log: Number of DRC errors for maximum rule set: 0 ... completed in 2660.42 seconds
+    extra4.log: Number of DRC errors for maximum rule set: 0 ... completed in 1580.0 seconds
+    PASS  drc          3 of 3 items passed, 3284 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+E2's GDS is the one that R15 and R16 signed off and that the clean rebuild
+R17 produced byte for byte.
+
+Not checked
+-----------
+
+* The density rules (``decks.density``) were not run. The GDS has no metal
+  fill, so they would report the open areas of every metal layer.
+* The SRAM macros are the kit's black boxes and were not checked inside.
