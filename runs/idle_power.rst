@@ -183,6 +183,10 @@ Trials
 Each trial is routed and judged with the routed power runs (mW, typical
 corner) and the breakdown above. Skew is the register skew of ``clk`` at the
 slow corner, measured as the clock-tree check measures it (limit 0.30 ns).
+Setup (slow corner) and hold (fast corner) are the flow's own final timing
+after the ECO, except on T10 and T24, whose figures are sign-off's. Where
+a trial's build folder was removed before a figure was read, the table
+says not kept.
 Trials T11 to T18 hold the clock gates at the clock pin; T15 on carry the
 spare cells (commit ``85b9b59``).
 
@@ -196,6 +200,7 @@ spare cells (commit ``85b9b59``).
      - full
      - ungated clock
      - skew
+     - setup / hold (ns)
      - result
    * - T10
      - release 1.0
@@ -204,6 +209,7 @@ spare cells (commit ``85b9b59``).
      - 37.636
      - 1.152
      - 0.287
+     - +0.450 / +0.081 (R11)
      - reference
    * - T12
      - gates at the pin, not held; stream spacing x3 on Metal3 and Metal5,
@@ -213,6 +219,7 @@ spare cells (commit ``85b9b59``).
      - 37.417
      - 1.294
      - not measured
+     - not kept / +0.029
      - worse: the tree builder moved the gates back to their units, and the
        fitted capacitance stayed at 0.104 (Metal3) and 0.119 fF/um (Metal5)
    * - T13
@@ -222,6 +229,7 @@ spare cells (commit ``85b9b59``).
      - 38.888
      - 0.917
      - not measured
+     - not kept
      - full load +3.3%, from the larger leaves of the gated branches
    * - T11
      - gates held at the pin
@@ -230,6 +238,7 @@ spare cells (commit ``85b9b59``).
      - 37.579
      - 0.928
      - 0.330
+     - +0.356 / -0.023
      - skew over the target
    * - T14
      - T13 and each stage flop set in the row of its pixel pin
@@ -238,6 +247,7 @@ spare cells (commit ``85b9b59``).
      - 39.604
      - 0.992
      - not measured
+     - +0.342 / +0.053
      - worse: the stream's vertical wire did not fall (Metal4 11.9, 15.9 and
        11.7% of the legs) and leg 1 got 352 repeaters
    * - T15
@@ -247,6 +257,7 @@ spare cells (commit ``85b9b59``).
      - 37.576
      - 1.030
      - 0.305
+     - +0.296 / -0.002
      - skew over the target; the pixel stages arrive 0.060 ns after the mean
        at the fast corner, and hold repair put delay cells on leg 1
        (0.22 mW in idle)
@@ -258,6 +269,7 @@ spare cells (commit ``85b9b59``).
      - 37.660
      - 0.985
      - 0.387
+     - not kept / +0.040
      - skew over the target
    * - T18
      - T15 with the tree builder's skew bound at 0.10 ns
@@ -266,6 +278,7 @@ spare cells (commit ``85b9b59``).
      - 39.100
      - 1.198
      - 0.237
+     - +0.356 / +0.059
      - the pixel stages 0.107 ns late at the slow corner, hold cells again
    * - T20
      - gates beside their units (as 1.0) with the spare cells
@@ -274,6 +287,7 @@ spare cells (commit ``85b9b59``).
      - 37.296
      - 1.052
      - 0.314
+     - +0.410 / +0.058
      - skew over the target, at the far leaves of one 180 fF branch net of
        ``const_store``
    * - T19
@@ -283,6 +297,7 @@ spare cells (commit ``85b9b59``).
      - 39.186
      - 1.416
      - not measured
+     - not kept
      - worse
    * - T21
      - T20 with the tree builder's skew bound at 0.10 ns
@@ -291,6 +306,7 @@ spare cells (commit ``85b9b59``).
      - 39.468
      - 1.423
      - 0.319
+     - +0.555 / +0.020
      - worse, and the skew still over the target
    * - T23
      - T20 with at most 200 um between tree cells
@@ -299,6 +315,7 @@ spare cells (commit ``85b9b59``).
      - 41.464
      - 2.986
      - 0.268
+     - not kept / +0.045
      - insertion delay 2.71 ns at the slow corner, over 2.5 ns, and idle
        16.9% of full load
    * - T24
@@ -308,6 +325,7 @@ spare cells (commit ``85b9b59``).
      - 37.353
      - 1.037
      - 0.226
+     - +0.525 / +0.064 (R15)
      - released as 1.1
 
 Two trials stopped before routing. At the tree stage, a tree of ``buf_2``
