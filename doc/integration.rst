@@ -384,6 +384,33 @@ During ``bist`` the pixel stream flows, ``seg_ready`` and ``roi_valid`` stay
 low, and memory accesses over the control port are answered SLVERR. BIST
 leaves test patterns in every macro, which is why the reload is needed.
 
+Memory BIST map
+~~~~~~~~~~~~~~~
+
+From release 1.2 the block also reports which macro failed BIST, in
+``STATUS.MBIST_MAP`` (bits 27:16), one bit a macro. The ``mbist_fail`` port
+is unchanged and still gives the OR of these bits. Only a core reset clears
+the map, so failure analysis must read it before the core reset that leaves
+``bist``:
+
+#. Run BIST as above, from a core reset with ``mbist_en`` high.
+#. Wait until ``mbist_done`` or ``STATUS.MBIST_DONE`` reads 1, keeping
+   ``rst_n`` released and ``mbist_en`` high. ``ctrl_clk`` must run and
+   ``ctrl_rst_n`` must be released, since the map is read over the control
+   port.
+#. Read ``STATUS`` at ``0x000C``.
+#. Decode bits 27:16 with the table of the Saffron-ROI interface document,
+   section Memory BIST map, which gives the macro instance of each bit and
+   where it is placed.
+
+Then leave ``bist`` as in the last two steps above. A block whose BIST
+passed reads 0 in bits 27:16. A set bit points at its macro or at the read
+register of the macro's wrapper, since BIST reads the macro through that
+register. The macros of one kind share their BIST bus, so a bus fault can
+set the bits of every macro of that kind together. The map reads 0 while
+the core domain is in reset and in func, and a control reset leaves it
+unchanged.
+
 Scan
 ~~~~
 

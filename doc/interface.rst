@@ -192,7 +192,8 @@ the transfer.
      - 2
      - ``clk``
      - south
-     - BIST finished; a read differed
+     - BIST finished; a read differed (``STATUS.MBIST_MAP`` names the
+       macro from release 1.2)
 
 Control port
 ------------
@@ -254,7 +255,8 @@ Registers
      - RW bit 0, RO others
      - ``0x2``
      - 0 ``CONST_VALID`` (written by software); 1 ``DRAINED``; 2 ``CORE_RESET``
-       (core domain in reset); 3 ``MBIST_DONE``; 4 ``MBIST_FAIL``
+       (core domain in reset); 3 ``MBIST_DONE``; 4 ``MBIST_FAIL``; 27:16
+       ``MBIST_MAP`` at 5 lanes (from release 1.2)
    * - ``0x0010``
      - ``SEG_COUNT``
      - RO
@@ -272,8 +274,123 @@ ignores bits 31:1. While the core domain is in reset, ``CTRL.RUN`` and
 ``STATUS.CONST_VALID`` are held at 0, and writes to them are answered OKAY
 and have no effect. ``DRAINED`` is 1 while no segment is in flight. While the
 core domain is in reset, ``DRAINED``, ``MBIST_DONE``, ``MBIST_FAIL``,
-``SEG_COUNT`` and ``ROI_COUNT`` read 0 and ``CORE_RESET`` reads 1. A control
-reset alone leaves ``SEG_COUNT`` and ``ROI_COUNT`` unchanged.
+``MBIST_MAP``, ``SEG_COUNT`` and ``ROI_COUNT`` read 0 and ``CORE_RESET``
+reads 1. A control reset alone leaves ``SEG_COUNT``, ``ROI_COUNT`` and the
+BIST fields of ``STATUS`` unchanged.
+
+Memory BIST map
+~~~~~~~~~~~~~~~
+
+From release 1.2, ``STATUS`` holds ``MBIST_MAP`` from bit 16 up, with one
+read-only bit for each SRAM macro (bits 27:16 at 5 lanes). Bit 16 + ``k`` is
+1 when macro ``k`` returned a word that differed from the expected one during
+memory BIST since the last core reset. ``MBIST_FAIL`` is the OR of the field,
+so once ``MBIST_DONE`` is 1 a failing block shows ``MBIST_FAIL`` and at
+least one bit of the map. In releases 1.0 and 1.1 these bits read 0.
+
+Only the core reset clears the bits. They read 0 in ``func``, where BIST
+never runs.
+
+At the built 5 lanes each bit reports one macro as follows. The instance is
+the RTL path, which the final netlist and DEF keep as one flat name with the
+brackets escaped. The rows and positions are those of the Saffron-ROI
+floorplan notes, section Macro rows and bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 40 28
+
+   * - bit
+     - macro
+     - instance
+     - placed
+   * - 16
+     - input buffer 0 (IB0), segment bits 31:0
+     - ``u_in_buffer.g_slice[0].u_sram.u_macro``
+     - input-buffer row, first from the west
+   * - 17
+     - input buffer 1 (IB1), segment bits 63:32
+     - ``u_in_buffer.g_slice[1].u_sram.u_macro``
+     - input-buffer row, second from the west
+   * - 18
+     - input buffer 2 (IB2), segment bits 95:64
+     - ``u_in_buffer.g_slice[2].u_sram.u_macro``
+     - input-buffer row, third from the west
+   * - 19
+     - input buffer 3 (IB3), segment bits 127:96
+     - ``u_in_buffer.g_slice[3].u_sram.u_macro``
+     - input-buffer row, at the east end
+   * - 20
+     - lane bank 0
+     - ``u_const_store.g_bank[0].u_sram.u_macro``
+     - bank row A, first from the west
+   * - 21
+     - lane bank 1
+     - ``u_const_store.g_bank[1].u_sram.u_macro``
+     - bank row A, second from the west
+   * - 22
+     - lane bank 2
+     - ``u_const_store.g_bank[2].u_sram.u_macro``
+     - bank row A, third from the west
+   * - 23
+     - lane bank 3
+     - ``u_const_store.g_bank[3].u_sram.u_macro``
+     - bank row B, first from the west
+   * - 24
+     - lane bank 4
+     - ``u_const_store.g_bank[4].u_sram.u_macro``
+     - bank row B, second from the west
+   * - 25
+     - covariance bank
+     - ``u_const_store.g_bank[5].u_sram.u_macro``
+     - south row, west of the centre gap
+   * - 26
+     - output buffer 0 (OB0), ROI bits 31:0
+     - ``u_out_buffer.u_sram_low.u_macro``
+     - south row, east of the centre gap
+   * - 27
+     - output buffer 1 (OB1), ROI bits 63:32
+     - ``u_out_buffer.u_sram_high.u_macro``
+     - south row, against the east edge
+
+The field starts at bit 16 and is ``LANES`` + 7 bits wide. The input
+buffer's four macros always take bits 19:16 and the lane banks start at bit
+20, so the covariance bank and the output buffer move up with the lane
+count. Bits above the field read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - input buffer 0 to 3
+     - lane banks 0 to ``LANES`` - 1
+     - covariance bank
+     - output buffer 0, 1
+     - read 0
+   * - 5
+     - 19:16
+     - 24:20
+     - 25
+     - 26, 27
+     - 31:28
+   * - 6
+     - 19:16
+     - 25:20
+     - 26
+     - 27, 28
+     - 31:29
+   * - 7
+     - 19:16
+     - 26:20
+     - 27
+     - 28, 29
+     - 31:30
+   * - 8
+     - 19:16
+     - 27:20
+     - 28
+     - 29, 30
+     - 31
 
 Memories
 ~~~~~~~~

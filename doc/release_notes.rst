@@ -249,7 +249,7 @@ Closed since the first routed layout
   layout whose ECO stage buffers every port and scan input.
 * The core height goal that failed in R3 is replaced by die and core width
   goals, which pass in R4.
-* Every fault of the design review (rows R1 to R14) has its fix in the
+* Every fault of the design review (rows DR1 to DR14) has its fix in the
   design and a testbench run or a check that covers it, as the review
   lists.
 * The mutants check passes its bar, with 26 of 30 caught (B2), since the

@@ -714,7 +714,9 @@ the 211 ``ctrl_clk`` flops lead chain 0, followed by one lock-up latch
 (``sg13g2_dllrq_1``) that is open while ``ctrl_clk`` is low. No chain ends
 on a synchronizer's first stage. ``scan_en`` has a buffer tree of its own.
 Twenty chains hold the 5,967 flops of 5 lanes; a larger lane count needs
-more chains (21 at 6 lanes, 22 at 7, 23 at 8).
+more chains (21 at 6 lanes, 22 at 7, 23 at 8). The twelve ``mbist_map``
+flops of release 1.2 are spare flops of the metal-only change and lie on no
+chain.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -728,6 +730,21 @@ macros' ``BIST_EN``. When it ends it raises ``mbist_done``, and ``mbist_fail``
 is 1 if any read differed. Both stay until the next core reset. During
 ``bist`` the pixel stream flows, ``seg_ready`` and ``roi_valid`` stay low, and
 memory accesses over the control port end with SLVERR.
+
+Release 1.2 adds a fail map, as a metal-only change on the base layers of
+release 1.1. The controller records which macro failed in
+``mbist_map[LANES+6:0]``, which software reads as ``STATUS.MBIST_MAP``. Bit
+``k`` is set when macro ``k`` returns a word that differs from the expected
+one. The macros are counted in the order of their read data in section
+Memory BIST connections: the input buffer's macros 0 to 3, the lane banks 0
+to ``LANES`` - 1, the covariance bank, and the output buffer's macros 0 and
+1. The bits are set from the same registered compare results as
+``mbist_fail`` and at the same edge, so ``mbist_fail`` is always the OR of
+``mbist_map``. Only the core reset clears them. In ``func`` BIST never runs
+and the map stays 0. The map registers run on the controller's gated clock,
+like the rest of ``mbist``, and not on an ungated branch, so idle power does
+not grow. The Saffron-ROI interface document, section Memory BIST map, gives
+the bit layout for each lane count and the macro instance behind each bit.
 
 BIST leaves the macros holding test patterns. Leaving ``bist`` therefore
 takes a core reset, which clears ``STATUS.CONST_VALID`` and ``CTRL.RUN``, and
@@ -783,7 +800,8 @@ Units
      - AXI4-Lite slave, registers, staging of bank words
      - ``ctrl_clk``, gated
    * - ``mbist``
-     - March C- over all macros
+     - March C- over all macros, fail flag and, from release 1.2, the fail
+       map of the macros
      - ``clk``, gated off outside ``bist``
 
 Library cells stand behind wrappers: ``clock_gate`` (``sg13g2_slgcp_1``,
@@ -910,7 +928,8 @@ Between the domains, all launched from registers:
      - ``ctrl_regs``
      - core domain in reset
    * - ``core_drained``, ``seg_count[15:0]``, ``roi_count[15:0]``,
-       ``mbist_done``, ``mbist_fail``
+       ``mbist_done``, ``mbist_fail``, ``mbist_map[LANES+6:0]`` (from
+       release 1.2)
      - core
      - ``ctrl_regs``
      - status

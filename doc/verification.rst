@@ -251,6 +251,45 @@ sets the same bit of the victim word in the core's array. Outside a session
 the data pass unchanged, so the short case after BIST runs on clean
 memories.
 
+Memory BIST map
+~~~~~~~~~~~~~~~
+
+Release 1.2 adds ``STATUS.MBIST_MAP``, and the bench gains the checks below
+within its existing runs, so it stays at twelve runs. In the fault runs,
+after the four sessions on the instance of the table above, the fault layer
+arms each further macro of the named master in turn, one session each, with
+a single fault (stuck at 0, stuck at 1 and coupling in turn). The ``ib`` run
+thus faults the four input-buffer macros, ``bank`` the five lane banks and
+the covariance bank, and ``ob`` the two output-buffer macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - what passes
+   * - ``+test=bist``
+     - ``MBIST_MAP`` reads 0 once ``mbist_done`` is 1, and again after the
+       core reset that leaves ``bist``.
+   * - ``+test=bist +fault=ib``, ``+fault=bank``, ``+fault=ob``
+     - After every session, ``MBIST_MAP`` holds exactly the bit of the macro
+       faulted in that session, or 0 after the session without a fault.
+       ``STATUS.MBIST_FAIL`` and the ``mbist_fail`` port equal the OR of the
+       field. During the core reset that follows a failing session,
+       ``STATUS`` reads only ``CORE_RESET``. A control reset leaves the field
+       unchanged, and after the core reset that leaves ``bist`` it reads 0.
+   * - the three fault runs together
+     - Each of the twelve bits has been seen set alone.
+   * - ``+test=workload``
+     - ``MBIST_MAP`` reads 0 in ``func`` at the end of the run.
+   * - ``+test=axi``
+     - ``MBIST_MAP`` reads 0 after reset, and a write of ones to bits 27:16
+       leaves it at 0.
+
+The checks of the fault runs that expect a set bit are required to fail on
+the RTL of release 1.1, where bits 27:16 always read 0 (record Bench of
+release 1.2). The checks that the field reads 0 pass on either RTL.
+
 Coverage and mutants
 --------------------
 
