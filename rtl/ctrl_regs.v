@@ -42,7 +42,8 @@ module ctrl_regs #(
     input      [15:0] seg_count,
     input      [15:0] roi_count,
     input             mbist_done,
-    input             mbist_fail
+    input             mbist_fail,
+    input  [LANES+6:0] mbist_map
 );
 
     localparam [1:0] IDLE   = 2'd0;
@@ -86,7 +87,11 @@ module ctrl_regs #(
 
     // REGISTER READ
     reg  [31:0] register_data;
-    wire [31:0] status_word = {27'd0,
+    // MBIST_MAP (release 1.2) needs no mask: the core reset, whose
+    // inverse is core_in_reset, holds its registers clear.
+    wire [31:0] status_word = {{(9-LANES){1'b0}},
+                               mbist_map,
+                               11'd0,
                                mbist_fail & ~core_in_reset,
                                mbist_done & ~core_in_reset,
                                core_in_reset,

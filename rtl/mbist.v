@@ -26,7 +26,8 @@ module mbist #(
     input      [64*LANES+63:0] cs_bist_rdata,
     input      [63:0]       ob_bist_rdata,
     output reg              mbist_done,
-    output reg              mbist_fail
+    output reg              mbist_fail,
+    output reg [LANES+6:0]  mbist_map
 );
 
     localparam [3:0] BOOT0  = 4'd0;
@@ -133,6 +134,34 @@ module mbist #(
     wire miss_ib = check_ib_late & (|ib_word_miss);
     wire miss_cs = check_all_late & (|cs_word_miss);
     wire miss_ob = check_all_late & (|ob_word_miss);
+
+    // FAIL MAP (release 1.2)
+    // One sticky bit for each macro, set by the same registered compare
+    // results as the fail flag, in the same cycle: the input buffer's data
+    // words 0 to 3, then the banks (lane banks 0 to LANES-1, then the
+    // covariance bank), then the output buffer's two words. Only the core
+    // reset clears them.
+    always @(posedge bist_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mbist_map <= {(LANES+7){1'b0}};
+        end else begin
+            for (word = 0; word < 4; word = word + 1) begin
+                if (check_ib_late & ib_word_miss[word]) begin
+                    mbist_map[word] <= 1'b1;
+                end
+            end
+            for (word = 0; word <= LANES; word = word + 1) begin
+                if (check_all_late & cs_word_miss[word]) begin
+                    mbist_map[4 + word] <= 1'b1;
+                end
+            end
+            for (word = 0; word < 2; word = word + 1) begin
+                if (check_all_late & ob_word_miss[word]) begin
+                    mbist_map[LANES + 5 + word] <= 1'b1;
+                end
+            end
+        end
+    end
 
     // CONTROLLER
     always @(posedge bist_clk or negedge rst_n) begin

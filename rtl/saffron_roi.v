@@ -153,6 +153,7 @@ module saffron_roi #(
     wire                  bist_ob_rd_en;
     wire [8:0]            bist_ob_rd_addr;
     wire [63:0]           ob_bist_rdata;
+    wire [LANES+6:0]      mbist_map;
 
     // INPUT
     seg_rx u_seg_rx (
@@ -534,7 +535,8 @@ module saffron_roi #(
         .seg_count        (seg_count),
         .roi_count        (roi_count),
         .mbist_done       (mbist_done),
-        .mbist_fail       (mbist_fail)
+        .mbist_fail       (mbist_fail),
+        .mbist_map        (mbist_map)
     );
 
     // MEMORY BIST
@@ -565,7 +567,8 @@ module saffron_roi #(
         .cs_bist_rdata   (cs_bist_rdata),
         .ob_bist_rdata   (ob_bist_rdata),
         .mbist_done      (mbist_done),
-        .mbist_fail      (mbist_fail)
+        .mbist_fail      (mbist_fail),
+        .mbist_map       (mbist_map)
     );
 
 endmodule
