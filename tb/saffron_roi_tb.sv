@@ -754,6 +754,39 @@ module saffron_roi_tb;
       fail($sformatf("%0s: STATUS still %08h after %0d cycles", what, status, timeout));
   endtask
 
+  // Bit of MBIST_MAP for one macro of a master, counted from STATUS bit 16
+  function automatic integer map_bit(input string master, input integer macro);
+    if (master == "ib")
+      map_bit = macro;
+    else if (master == "bank")
+      map_bit = 4 + macro;
+    else
+      map_bit = lanes + 5 + macro;
+  endfunction
+
+  function automatic integer master_macros(input string master);
+    if (master == "ib")
+      master_macros = 4;
+    else if (master == "bank")
+      master_macros = lanes + 1;
+    else
+      master_macros = 2;
+  endfunction
+
+  // STATUS once BIST is done. MBIST_FAIL, in STATUS and on the port, must
+  // equal the OR of MBIST_MAP. DRAINED and CONST_VALID are not judged.
+  task automatic check_bist_map(input [14:0] map, input string what);
+    reg [31:0] status;
+    reg [31:0] expected;
+    expected = {1'b0, map, 11'd0, |map, 1'b1, 3'b000};
+    read_status(status);
+    $display("BENCH INFO %0s: STATUS %08h", what, status);
+    if ((status & 32'hfffffffc) !== expected)
+      fail($sformatf("%0s: STATUS reads %08h, expected MBIST_MAP %04h, MBIST_FAIL %b and MBIST_DONE 1", what, status, map, |map));
+    if (mbist_fail !== status[4] || mbist_fail !== |status[30:16])
+      fail($sformatf("%0s: mbist_fail %b with STATUS %08h", what, mbist_fail, status));
+  endtask
+
   // SEQUENCES
 
   task automatic power_on;
@@ -872,6 +905,7 @@ module saffron_roi_tb;
       if (rate > nominal + 0.1)
         fail($sformatf("%0.2f cycles a segment at %0d lanes, the schedule gives %0.0f", rate, lanes, nominal));
     end
+    read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP in func");
   endtask
 
   task automatic test_partial;
@@ -1161,6 +1195,7 @@ module saffron_roi_tb;
     read_expect(ADDR_STATUS, 32'h0, 32'hfffffffd, OKAY, "STATUS reset value");
     read_expect(ADDR_SEG_COUNT, 32'h0, 32'hffffffff, OKAY, "SEG_COUNT reset value");
     read_expect(ADDR_ROI_COUNT, 32'h0, 32'hffffffff, OKAY, "ROI_COUNT reset value");
+    read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP reset value");
 
     // Unmapped addresses and missing lane banks
     read_expect(16'h0018, 32'h0, 32'hffffffff, SLVERR, "unmapped");
@@ -1189,6 +1224,8 @@ module saffron_roi_tb;
     read_expect(ADDR_ROI_COUNT, 32'h0, 32'hffffffff, OKAY, "ROI_COUNT after write");
     write_expect(ADDR_STATUS, 32'hffffffff, OKAY, "STATUS write");
     read_expect(ADDR_STATUS, 32'h3, 32'hffffffff, OKAY, "STATUS RO bits after write");
+    write_expect(ADDR_STATUS, 32'h0fff0000, OKAY, "STATUS write");
+    read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP after write");
     write_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS write");
     write_expect(ADDR_CTRL, 32'hfffffffe, OKAY, "CTRL unused bits");
     read_expect(ADDR_CTRL, 32'h0, 32'hffffffff, OKAY, "CTRL unused bits");
@@ -1345,6 +1382,7 @@ module saffron_roi_tb;
     if (mbist_fail !== 1'b0)
       fail($sformatf("mbist_fail is %b", mbist_fail));
     read_expect(ADDR_STATUS, 32'h08, 32'h18, OKAY, "STATUS after BIST");
+    check_bist_map(15'h0, "clean BIST");
     if (seg_sent != 0)
       fail("segment accepted in BIST");
 
@@ -1364,6 +1402,7 @@ module saffron_roi_tb;
       fail($sformatf("mbist_done %b and mbist_fail %b after the core reset", mbist_done, mbist_fail));
     wait_status(32'h0, 32'h4, 200, "core reset release");
     read_expect(ADDR_STATUS, 32'h0, 32'h19, OKAY, "STATUS after BIST exit");
+    read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP after BIST exit");
     read_expect(ADDR_CTRL, 32'h0, 32'hffffffff, OKAY, "CTRL after BIST exit");
 
     // RUN without CONST_VALID pops nothing
@@ -1403,6 +1442,8 @@ module saffron_roi_tb;
     integer session;
     integer start;
     reg     expected;
+    integer macro;
+    reg [14:0] map;
     bring_up("short");
     roi_forbidden = 1'b1;
     for (session = 0; session < 4; session = session + 1) begin
@@ -1430,7 +1471,51 @@ module saffron_roi_tb;
       $display("BENCH INFO %0s BIST session %0d done after %0d cycles, mbist_fail %b", fault_name, session, cycle - start, mbist_fail);
       if (mbist_fail !== expected)
         fail($sformatf("%0s BIST session %0d ends with mbist_fail %b, expected %b", fault_name, session, mbist_fail, expected));
+      check_bist_map(expected ? 15'd1 << map_bit(fault_name, 0) : 15'd0, $sformatf("%0s BIST session %0d", fault_name, session));
     end
+
+    // One session for each further macro of the master, its fault alone.
+    // The core reset between sessions is held until STATUS has been read in
+    // it, because only that reset clears MBIST_MAP.
+    map = 15'd0;
+    for (session = 4; session < 3 + master_macros(fault_name); session = session + 1) begin
+      macro = session - 3;
+      @(posedge clk);
+      rst_n <= 1'b0;
+      quiet_from = cycle + 3;
+      quiet_to = NEVER;
+      wait_status(32'h4, 32'h4, 200, "core reset between BIST sessions");
+      read_expect(ADDR_STATUS, 32'h4, 32'hffffffff, OKAY, "STATUS in core reset after a failed BIST session");
+      repeat (8)
+        @(posedge clk);
+      rst_n <= 1'b1;
+
+      start = cycle;
+      while (mbist_done !== 1'b1 && cycle < start + 200000)
+        @(posedge clk);
+      if (mbist_done !== 1'b1) begin
+        fail($sformatf("mbist_done not raised in session %0d", session));
+        finish_bench;
+      end
+      $display("BENCH INFO %0s BIST session %0d done after %0d cycles on macro %0d, mbist_fail %b", fault_name, session, cycle - start, macro, mbist_fail);
+      if (mbist_fail !== 1'b1)
+        fail($sformatf("%0s BIST session %0d on macro %0d ends with mbist_fail %b, expected 1", fault_name, session, macro, mbist_fail));
+      map = 15'd1 << map_bit(fault_name, macro);
+      check_bist_map(map, $sformatf("%0s BIST session %0d on macro %0d", fault_name, session, macro));
+    end
+
+    // A control reset leaves MBIST_MAP as it is
+    wait_ctrl_edge;
+    ctrl_rst_n <= 1'b0;
+    axi_quiet_from = ctrl_cycle + 3;
+    axi_quiet_to = NEVER;
+    repeat (20)
+      @(posedge clk);
+    wait_ctrl_edge;
+    ctrl_rst_n <= 1'b1;
+    axi_quiet_to = ctrl_cycle + 2;
+    @(posedge ctrl_clk);
+    check_bist_map(map, $sformatf("%0s BIST session %0d after a control reset", fault_name, session - 1));
 
     // Out of BIST, then the short case on the reloaded tables
     @(posedge clk);
@@ -1449,6 +1534,7 @@ module saffron_roi_tb;
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0)
       fail($sformatf("mbist_done %b and mbist_fail %b after the core reset", mbist_done, mbist_fail));
     wait_status(32'h0, 32'h4, 200, "core reset release");
+    read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP in func after failed BIST sessions");
     roi_forbidden = 1'b0;
     load_tables(1'b0);
     start_engine;

@@ -57,6 +57,7 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
         .ADDR_BITS (9),
         .KIND      ("bank"),
         .SITE      ("g_bank[0]"),
+        .LATER_SITES ("g_bank[1] g_bank[2] g_bank[3] g_bank[4] g_bank[5] g_bank[6] g_bank[7] g_bank[8]"),
         .FAULT_BIT (FAULT_BIT),
         .AGGRESSOR (AGGRESSOR),
         .VICTIM    (VICTIM)

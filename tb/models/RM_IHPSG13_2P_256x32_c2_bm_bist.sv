@@ -91,6 +91,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
         .ADDR_BITS (8),
         .KIND      ("ib"),
         .SITE      ("g_slice[0]"),
+        .LATER_SITES ("g_slice[1] g_slice[2] g_slice[3]"),
         .FAULT_BIT (FAULT_BIT),
         .AGGRESSOR (AGGRESSOR),
         .VICTIM    (VICTIM)

@@ -91,6 +91,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
         .ADDR_BITS (9),
         .KIND      ("ob"),
         .SITE      ("u_sram_low"),
+        .LATER_SITES ("u_sram_high"),
         .FAULT_BIT (FAULT_BIT),
         .AGGRESSOR (AGGRESSOR),
         .VICTIM    (VICTIM)

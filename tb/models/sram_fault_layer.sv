@@ -3,7 +3,8 @@ module sram_fault_layer #(
     parameter        WIDTH      = 32,
     parameter        ADDR_BITS  = 8,
     parameter string KIND       = "ib",           // the +fault value that arms this master
-    parameter string SITE       = "g_slice[0]",   // part of the name of the one instance armed
+    parameter string SITE       = "g_slice[0]",   // part of the name of the first instance armed
+    parameter string LATER_SITES = "",            // further instances, one a session after the fourth
     parameter        FAULT_BIT  = 5,
     parameter        AGGRESSOR  = 3,
     parameter        VICTIM     = 4
@@ -31,9 +32,14 @@ module sram_fault_layer #(
     // of VICTIM. Outside a session the read data pass unchanged.
     // A session counts once BIST_EN has been high for ARM_EDGES edges, so
     // that a flop that powers up high before reset starts no session.
+    // The instances of LATER_SITES (parts of names, separated by spaces) each
+    // plant one fault, in session 4 for the first, 5 for the second and so
+    // on, taking stuck at 0, stuck at 1 and coupling in turn. Every session
+    // then has at most one faulty macro, so BIST can be checked per macro.
     string  name;
     string  requested;
     reg     selected;
+    integer position;          // 0 for SITE, from 1 for LATER_SITES
     integer sessions;
     integer high_edges;
     integer fault;
@@ -48,11 +54,36 @@ module sram_fault_layer #(
         end
     endfunction
 
+    // Position in sites of the first part that text holds, from 1, or 0
+    function automatic integer site_position(input string text, input string sites);
+        integer i;
+        integer start;
+        integer count;
+        site_position = 0;
+        start = 0;
+        count = 0;
+        for (i = 0; i <= sites.len(); i = i + 1) begin
+            if (i == sites.len() || sites.getc(i) == " ") begin
+                if (i > start) begin
+                    count = count + 1;
+                    if (site_position == 0 && holds(text, sites.substr(start, i - 1)))
+                        site_position = count;
+                end
+                start = i + 1;
+            end
+        end
+    endfunction
+
     initial begin
         name = $sformatf("%m");
         selected = 1'b0;
+        position = 0;
         if ($value$plusargs("fault=%s", requested))
             selected = (requested == KIND) && holds(name, SITE);
+        if (!selected && requested == KIND) begin
+            position = site_position(name, LATER_SITES);
+            selected = (position != 0);
+        end
         sessions = 0;
         high_edges = 0;
         fault = NONE;
@@ -74,11 +105,14 @@ module sram_fault_layer #(
             high_edges = high_edges + 1;
             if (high_edges == ARM_EDGES) begin
                 fault = (sessions <= COUPLING) ? sessions : NONE;
-                $display("SRAM FAULT session %0d in %0s: %0s", sessions, name,
-                         fault == STUCK_LOW  ? $sformatf("bit %0d read as 0", FAULT_BIT) :
-                         fault == STUCK_HIGH ? $sformatf("bit %0d read as 1", FAULT_BIT) :
-                         fault == COUPLING   ? $sformatf("rising bit %0d of word %0d sets word %0d", FAULT_BIT, AGGRESSOR, VICTIM) :
-                                               "no fault");
+                if (position != 0)
+                    fault = (sessions == COUPLING + position) ? STUCK_LOW + (position - 1) % 3 : NONE;
+                if (position == 0 || fault != NONE)
+                    $display("SRAM FAULT session %0d in %0s: %0s", sessions, name,
+                             fault == STUCK_LOW  ? $sformatf("bit %0d read as 0", FAULT_BIT) :
+                             fault == STUCK_HIGH ? $sformatf("bit %0d read as 1", FAULT_BIT) :
+                             fault == COUPLING   ? $sformatf("rising bit %0d of word %0d sets word %0d", FAULT_BIT, AGGRESSOR, VICTIM) :
+                                                   "no fault");
                 sessions = sessions + 1;
             end
         end
