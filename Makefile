@@ -3,7 +3,8 @@ BUILD    = build
 LANES   ?= 5
 THREADS ?= 4
 
-NETLIST    = $(BUILD)/synth/$(TOP).v
+SYNTH_DIR  = $(BUILD)/synth
+NETLIST    = $(SYNTH_DIR)/$(TOP).v
 SDC_FUNC   = constraints/func.sdc
 SDC_SHIFT  = constraints/shift.sdc
 SDC_BIST   = constraints/bist.sdc
@@ -17,6 +18,7 @@ SDC_PROCS_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/metal_eco.mk
 include flow/power.mk
 -include checks/checks.mk
 -include tb/tb.mk
@@ -41,6 +43,14 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
+# RELEASES
+# design.json holds the RTL of the current release. The layout is release
+# 1.1's, built from its RTL, whose files that release 1.2 changed are kept
+# in rtl/release_1_1/. Release 1.2 is that layout with a metal-only patch
+# (flow/metal_eco.mk).
+BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/release_1_1/$(notdir $(file))),$(file)))
+SYNTH_RTL      ?= $(BASE_RTL_FILES)
+
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs. The stamp is
 # rewritten only when that hash changes, so file dates alone never rerun a
@@ -54,8 +64,7 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_DIR    = $(BUILD)/synth
-SYNTH_INPUTS = $(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) $(SDC_PROCS_DIR)/sdc.tcl \
+SYNTH_INPUTS = $(SYNTH_RTL) $(SDC_FUNC) $(SDC_SHARED) $(SDC_PROCS_DIR)/sdc.tcl \
                tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(LEFS)
 
 synth: $(NETLIST)
@@ -66,7 +75,7 @@ $(SYNTH_DIR)/inputs.hash: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(SYNTH_RUN) top $(TOP) lanes $(LANES) out $(SYNTH_DIR) threads $(THREADS) \
 	    libs "$(SLOW_LIBS)" lefs "$(LEFS)" sdc $(SDC_FUNC) sdc_dir $(SDC_PROCS_DIR) \
-	    files "$(RTL_FILES)" > $(SYNTH_DIR)/synth.log 2>&1
+	    files "$(SYNTH_RTL)" > $(SYNTH_DIR)/synth.log 2>&1
 	@cat $(SYNTH_DIR)/summary.rpt
 
 # EQUIVALENCE
@@ -114,14 +123,14 @@ ci: model_check
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
 
 # SIGN-OFF
-# Rebuilds every result from the committed files up to the GDS and the
-# hand-off views, runs the sign-off command on them, then the project's own
-# checks and the power runs on the routed design. Every part runs even when
-# an earlier one fails; the target fails if any did.
+# Rebuilds every result of the current release from the committed files up
+# to the GDS and the hand-off views, runs the sign-off command on them, then
+# the project's own checks and the power runs on the routed design. Every
+# part runs even when an earlier one fails; the target fails if any did.
 .PHONY: signoff
-signoff: route
+signoff: release_1_2
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	$(MAKE) own_checks || status=1; \
-	$(MAKE) power_routed || status=1; \
+	$(release_make) own_checks || status=1; \
+	$(release_make) power_routed || status=1; \
 	exit $$status

@@ -103,6 +103,27 @@ def compare(args):
     return 0
 
 
+def check_file(args):
+    try:
+        committed = read_manifest(args.manifest)
+    except (OSError, ValueError) as error:
+        print(f"START CHECK FAIL: {error}")
+        return 1
+    if args.name not in committed:
+        print(f"START CHECK FAIL: {args.manifest} lists no {args.name}")
+        return 1
+    if not os.path.isfile(args.path):
+        print(f"START CHECK FAIL: no {args.path}")
+        return 1
+    found = digest(args.path)
+    if found != committed[args.name]:
+        print(f"START CHECK FAIL: {args.path} has SHA-256 {found[:16]}, {args.manifest} gives "
+              f"{committed[args.name][:16]} for {args.name}")
+        return 1
+    print(f"START CHECK PASS: {args.path} equals {args.name} of {args.manifest} ({found})")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Checksums of the hand-off folder.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -116,8 +137,17 @@ def main():
     comparing.add_argument("--manifest", required=True, help="committed manifest")
     comparing.add_argument("--built", required=True, help="manifest of a fresh build")
 
+    single = commands.add_parser("file", help="check one built file against its entry in a committed manifest")
+    single.add_argument("--manifest", required=True, help="committed manifest")
+    single.add_argument("--name", required=True, help="the file's name in the manifest")
+    single.add_argument("--path", required=True, help="the built file")
+
     args = parser.parse_args()
-    return write(args) if args.command == "write" else compare(args)
+    if args.command == "write":
+        return write(args)
+    if args.command == "file":
+        return check_file(args)
+    return compare(args)
 
 
 if __name__ == "__main__":

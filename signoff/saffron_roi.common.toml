@@ -7,10 +7,18 @@ related_clocks = [["clk", "ctrl_clk"]]
 [vars]
 build = "build"
 
+# Release 1.2: release 1.1's layout, rebuilt in $build/layout, with the
+# metal-only patch in $build/r1_2. The synthesized netlist is the changed
+# RTL's, the reference of the equivalence check.
 [files]
-synth = "$build/synth/saffron_roi.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
+synth = "$build/r1_2/synth/saffron_roi.v"
+def = "$build/r1_2/layout/final.def"
+gds = "$build/r1_2/layout/final.gds"
+
+[frozen]
+start = "$build/layout/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "release 1.2 changes metal and via layers only: spare cells of release 1.1 take the fail map of the memory BIST"
 
 [[mode]]
 name = "func"
