@@ -6,12 +6,14 @@ HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v \
                  $(foreach sdc,func shift bist common,sdc/$(sdc).sdc)
 HANDOFF_SPEFS  = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
 HANDOFF_POWER  = $(foreach run,$(POWER_RUNS),power/$(run).rpt power/$(run).vcd.gz) power/summary.txt
-HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(TOP).lef $(TOP)_scan.txt $(TOP)_spares.txt $(HANDOFF_POWER)
+HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(TOP).lef $(TOP)_scan.txt $(TOP)_spares.txt $(TOP)_spares_left.txt \
+                 $(HANDOFF_POWER)
 
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.sha256
 HANDOFF_LEF      = $(HANDOFF_DIR)/$(TOP).lef
 HANDOFF_SCAN     = $(HANDOFF_DIR)/$(TOP)_scan.txt
 HANDOFF_SPARES   = $(HANDOFF_DIR)/$(TOP)_spares.txt
+HANDOFF_LEFT     = $(HANDOFF_DIR)/$(TOP)_spares_left.txt
 
 .PHONY: handoff handoff_record handoff_check abstract_check spare_list
 
@@ -69,12 +71,15 @@ $(HANDOFF_SCAN): $(HANDOFF_DIR)/$(TOP).v $(SCAN_REPORT) $(SDC_SHIFT) $(SDC_SHARE
 
 # SPARE CELLS
 # Every spare of the final DEF with its master, place and orientation,
-# checked against the list of the spares stage
+# checked against the list of the spares stage, and the function of each
+# spare that the metal-only patch uses. A second table gives the spares
+# left in each cluster.
 spare_list: $(HANDOFF_SPARES)
 
-$(HANDOFF_SPARES): $(FINAL_DEF) $(SPARES_REPORT) $(FLOW_DIR)/spare_list.py
+$(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(RELEASE_PATCH) $(FLOW_DIR)/spare_list.py
 	mkdir -p $(@D)
-	python3 $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) --out $@
+	python3 $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) --patch $(RELEASE_PATCH) \
+	    --out $(HANDOFF_SPARES) --left $(HANDOFF_LEFT)
 
 # POWER
 # gzip leaves out the name and time of the dump, so that the archive

@@ -115,35 +115,102 @@ def compare(spares, expected, def_path):
         raise SpareListError(f"{def_path}: " + "; ".join(problems))
 
 
+# USE BY A METAL-ONLY CHANGE
+# A spare named in the patch serves the function of the net on its output.
+OUTPUT_PINS = {"X", "Y", "Q"}
+USES = [
+    (re.compile(r"u_mbist\.mbist_map\[(\d+)\]$"), "MBIST_MAP bit {0} register (STATUS bit 16+{0})"),
+    (re.compile(r"eco_map_next(?:_n)?\[(\d+)\]$"), "set logic of MBIST_MAP bit {0}"),
+    (re.compile(r"eco_map_out\[(\d+)\]$"), "buffer of MBIST_MAP bit {0} to the STATUS read"),
+    (re.compile(r"eco_rdata_next(?:_n)?\[(\d+)\]$"), "STATUS read, read-data bit {0}"),
+    (re.compile(r"eco_status_(?:select|select_far|addr_n)$"), "STATUS read select"),
+    (re.compile(r"eco_check_all_late_[nb]$"), "copy of the BIST check flag"),
+]
+
+
+def read_patch(path):
+    uses = {}
+    with open(path, encoding="utf-8") as source:
+        for number, line in enumerate(source, 1):
+            text = line.rstrip("\n")
+            if not text or text.startswith("#") or text == "instance\tpin\tnet":
+                continue
+            fields = text.split("\t")
+            if len(fields) != 3:
+                raise SpareListError(f"{path}, line {number}: cannot read '{text[:80]}'")
+            instance, pin, net = fields
+            if not instance.startswith(SPARE_PREFIX):
+                continue
+            uses.setdefault(instance, "")
+            if pin in OUTPUT_PINS:
+                net = net.split(":", 1)[1] if net.startswith("new:") else net
+                for pattern, text_form in USES:
+                    match = pattern.match(net)
+                    if match:
+                        uses[instance] = text_form.format(*match.groups())
+                        break
+                else:
+                    raise SpareListError(f"{path}, line {number}: no function known for net {net}")
+    missing = sorted(name for name, use in uses.items() if not use)
+    if missing:
+        raise SpareListError(f"{path}: spares with no output in the patch: {', '.join(missing[:5])}")
+    return uses
+
+
+def write_left(spares, uses, path):
+    clusters = sorted({spare["name"].split("_")[1] for spare in spares})
+    masters = sorted({spare["master"] for spare in spares})
+    left = collections.Counter((spare["name"].split("_")[1], spare["master"])
+                               for spare in spares if spare["name"] not in uses)
+    lines = ["cluster\t" + "\t".join(masters)]
+    for cluster in clusters:
+        lines.append(cluster + "\t" + "\t".join(str(left[(cluster, master)]) for master in masters))
+    lines.append("all\t" + "\t".join(str(sum(left[(cluster, master)] for cluster in clusters)) for master in masters))
+    with open(path + ".new", "w", encoding="utf-8") as target:
+        target.write("\n".join(lines) + "\n")
+    os.replace(path + ".new", path)
+
+
 def main():
     parser = argparse.ArgumentParser(description="List the spare cells of the block from its DEF.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--expect", help="list of the spares stage, whose every cell must be in the DEF")
     parser.add_argument("--out", help="spare list to write, as TSV")
+    parser.add_argument("--patch", help="metal-only patch whose spares are marked as used")
+    parser.add_argument("--left", help="table of the spares left, by cluster and cell, to write as TSV")
     args = parser.parse_args()
 
     try:
         spares = read_spares(args.def_path)
         if args.expect:
             compare(spares, read_expected(args.expect), args.def_path)
+        uses = read_patch(args.patch) if args.patch else {}
+        unknown = sorted(set(uses) - {spare["name"] for spare in spares})
+        if unknown:
+            raise SpareListError(f"{args.patch}: spares not in the DEF: {', '.join(unknown[:5])}")
     except (OSError, SpareListError) as error:
         print(f"SPARE LIST FAIL: {error}", file=sys.stderr)
         return 1
 
     spares.sort(key=lambda spare: spare["name"])
     if args.out:
-        lines = ["name\tcell\tx_um\ty_um\torientation"]
+        lines = ["name\tcell\tx_um\ty_um\torientation" + ("\tuse" if args.patch else "")]
         lines += [f"{spare['name']}\t{spare['master']}\t{spare['x']:.3f}\t{spare['y']:.3f}\t{spare['orientation']}"
+                  + (f"\t{uses.get(spare['name'], 'free')}" if args.patch else "")
                   for spare in spares]
         with open(args.out + ".new", "w", encoding="utf-8") as target:
             target.write("\n".join(lines) + "\n")
         os.replace(args.out + ".new", args.out)
 
+    if args.left:
+        write_left(spares, uses, args.left)
+
     masters = collections.Counter(spare["master"] for spare in spares)
     clusters = {spare["name"].split("_")[1] for spare in spares}
     print(f"Spare list: {len(spares)} spares in {len(clusters)} clusters, "
           + ", ".join(f"{master} {count}" for master, count in sorted(masters.items()))
-          + (f", written to {args.out}" if args.out else ""))
+          + (f", written to {args.out}" if args.out else "")
+          + (f"; {len(uses)} used by {args.patch}" if args.patch else ""))
     return 0
 
 
