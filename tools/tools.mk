@@ -16,3 +16,4 @@ SIM_VERSION    = $(shell poppy --version 2>&1)
 # EQUIVALENCE
 EQUIV_RUN      = sh tools/equiv.sh
 EQUIV_VERSION  = $(shell eqcheck --version 2>&1)
+EQUIV_DIFFERENCE = python3 tools/equiv_difference.py
