@@ -120,6 +120,7 @@ ci: model_check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) release_synth
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
 
 # SIGN-OFF

@@ -23,7 +23,7 @@ METAL_ECO_REPORT := $(RELEASE_LAYOUT)/reports/eco.rpt
 release_make = $(MAKE) LAYOUT_DIR=$(RELEASE_LAYOUT) ROUTE_DIR=$(RELEASE_LAYOUT) VIEWS_DIR=$(RELEASE_VIEWS) \
     -o $(METAL_ECO_DB) -o $(METAL_ECO_REPORT)
 
-.PHONY: release_1_1 release_1_2 release_synth release_equiv release_layers metal_eco start_check
+.PHONY: release_1_1 release_1_2 release_synth release_difference release_equiv release_layers metal_eco start_check
 
 # RELEASE 1.1
 release_1_1: route
@@ -34,6 +34,18 @@ release_1_1: route
 # checks. The layout keeps release 1.1's netlist with the patch.
 release_synth:
 	$(MAKE) synth SYNTH_DIR=$(RELEASE_SYNTH) SYNTH_RTL="$(RTL_FILES)"
+
+# LOGIC DIFFERENCE
+# Release 1.1's netlist checked against the changed RTL's reference must
+# differ (exit 1), and the differing points and the registers without a
+# namesake in 1.1 are what the patch adds.
+release_difference: release_synth
+	mkdir -p $(RELEASE_DIR)/difference
+	$(EQUIV_RUN) $(RELEASE_DIR)/difference $(RELEASE_SYNTH)/reference.v $(NETLIST) $(RELEASE_SYNTH)/stages \
+	    $(THREADS) $(SLOW_LIBS) > $(RELEASE_DIR)/difference/run.log 2>&1; \
+	    status=$$?; if [ $$status -ne 1 ]; then echo "the check ended with $$status, not 1"; exit 1; fi
+	$(EQUIV_DIFFERENCE) --report $(RELEASE_DIR)/difference/report.json --reference $(RELEASE_SYNTH)/reference.v \
+	    --candidate $(NETLIST) | tee $(RELEASE_DIR)/difference.txt
 
 release_equiv: release_synth metal_eco
 	$(release_make) final

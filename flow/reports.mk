@@ -76,3 +76,32 @@ $(ROUTED_PICTURE): $(ROUTE_DIR)/routed_picture.hash
 	mkdir -p $(@D) $(ROUTE_LOG)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
 	    $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(ROUTE_LOG)/picture.log 2>&1 || { tail -n 20 $(ROUTE_LOG)/picture.log; exit 1; }
+
+# SKEW ON THE SIGN-OFF EXTRACTION
+# The ECO stage's skew measure on the final layout: slow corner at maximum
+# RC and fast corner at minimum RC, each a session of its own. The
+# clock-tree check reads the router's own extraction instead.
+SKEW_REPORTS = $(ROUTE_DIR)/reports/skew_slow.tsv $(ROUTE_DIR)/reports/skew_fast.tsv
+
+.PHONY: skew_measure
+skew_measure: $(SKEW_REPORTS)
+	@for corner in slow fast; do echo "$$corner:"; cut -f1-5 $(ROUTE_DIR)/reports/skew_$$corner.tsv; done
+
+$(ROUTE_DIR)/reports/skew_%.tsv: $(FINAL_DB) $(CORNER_SPEFS) $(SDC_FUNC) $(FLOW_DIR)/skew_measure.tcl
+	mkdir -p $(@D)
+	$(call route_step,CORNER=$* SPEF=$(ROUTE_DIR)/final_$(if $(filter slow,$*),rcmax,rcmin).spef REPORT=$@ $(LAYOUT),skew_measure.tcl,skew_$*)
+
+# PATCHED PATHS
+# Setup at the slow corner and hold at the fast one of every endpoint that
+# the metal-only patch made or changed, in each mode, one session each
+PATCH_MODES   = func bist shift
+PATCH_REPORTS = $(foreach mode,$(PATCH_MODES),$(foreach corner,slow fast,$(ROUTE_DIR)/reports/patch_$(mode)_$(corner).tsv))
+
+.PHONY: patch_paths
+patch_paths: $(PATCH_REPORTS)
+	@cat $(PATCH_REPORTS) | grep -v '^endpoint' | sort -t'	' -k6 -g | head -n 6
+
+$(PATCH_REPORTS): $(ROUTE_DIR)/reports/patch_%.tsv: $(FINAL_DB) $(CORNER_SPEFS) $(RELEASE_PATCH) $(FLOW_DIR)/eco_paths.tcl
+	mkdir -p $(@D)
+	$(call route_step,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	    MODE_SDC=$(dir $(SDC_FUNC))$(word 1,$(subst _, ,$*)).sdc ECO_PATCH=$(RELEASE_PATCH) REPORT=$@ $(LAYOUT),eco_paths.tcl,patch_$*)
