@@ -6,10 +6,12 @@ concrete cases through it (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's own hazards) and recomputed its budgets from the kit's LEF and
 Liberty files. Only faults that could be shown with a failing case were kept.
-Rows R10 to R14 came from a second reading. Rows R15 to R29 came from a
+Rows DR10 to DR14 came from a second reading. Rows DR15 to DR29 came from a
 reading of the plan of release 1.1, which had moved the clock gates to the
 clock pins and added spare cells, given only the specification and that
-plan.
+plan. Rows DR30 to DR41 came from a reading of the metal-only change of
+release 1.2 (floorplan notes, section Metal-only change of release 1.2),
+given only the specification and that plan.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -18,6 +20,9 @@ are recorded in ``runs/``.
 
 Faults and fixes
 ----------------
+
+Review rows carry the prefix DR, and the sign-off runs keep their R names,
+so DR15 is a row of this table and R15 a sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +33,7 @@ Faults and fixes
      - severity
      - fix
      - covered by
-   * - R1
+   * - DR1
      - At full load ``mbist_en`` rises with 200 segments in the input buffer
        and 100 ROIs in the output buffer. The macros forbid an access one
        cycle either side of a ``BIST_EN`` change, March C- leaves them holding
@@ -42,7 +47,7 @@ Faults and fixes
        ``fit_seq`` pops only while its copy of ``CONST_VALID`` is 1.
      - ``bist`` (enter and leave through a core reset, reload, then
        segments), ``hazards`` (RUN set while ``CONST_VALID`` is 0)
-   * - R2
+   * - DR2
      - A bank high-half write is accepted at a ``ctrl_clk`` edge and
        ``ctrl_rst_n`` falls before the next ``clk`` edge. The staging
        register clears and the bank is written with zeros, or with an
@@ -58,7 +63,7 @@ Faults and fixes
        reset is finished and its answer dropped.
      - ``core_reset`` and ``ctrl_reset``, each at ``+phase=0`` and
        ``+phase=1``
-   * - R3
+   * - DR3
      - The sequencer goes idle at cycle 12 while the last segment is still in
        extrapolation (cycles 15 to 22). RUN is cleared and a geometry word is
        written at cycle 16, so that segment's ROIs use mixed ladder edges. A
@@ -72,7 +77,7 @@ Faults and fixes
        section Where requests meet, gives the outcome of each collision.
      - ``hazards`` (geometry write right after RUN = 0 with a segment in
        flight), ``axi`` (RUN writes and bank reads together)
-   * - R4
+   * - DR4
      - ``rst_n`` held for 20 cycles at full pixel rate drops about 22 hit
        words, although ``pix_in`` has no ready.
      - medium
@@ -80,7 +85,7 @@ Faults and fixes
        stream. ``pix_out_valid`` is known two cycles after the clock starts.
      - ``core_reset`` and ``ctrl_reset`` (pixel stream compared word for
        word across the reset)
-   * - R5
+   * - DR5
      - The south row (covariance bank 784.48 um, two output-buffer macros of
        685.49 um and two 30 um channels, 2,215 um) does not fit in the
        1,470 um east half. Placed from the east corner it covers x = 725 to
@@ -93,7 +98,7 @@ Faults and fixes
        control-clock and test pins.
      - floorplan check (pin sides, macro positions and orientations,
        keep-outs)
-   * - R6
+   * - DR6
      - At 8 lanes the 16 jobs without curvature fill rounds 0 and 1, so the
        curvature jobs land in round 2 and need ``C`` at cycle 7 and ``CSQ``
        at cycle 8, while the half sums of ``C`` exist only at cycle 6 and
@@ -107,7 +112,7 @@ Faults and fixes
        gives the job table and a 4-cycle margin at every lane count.
      - ``workload`` (``cycles_per_segment`` times ``lanes`` at most 72),
        reference model self-check at 5 to 8 lanes
-   * - R7
+   * - DR7
      - At four lanes a lane holds five jobs a sub-sector, 640 words in a
        512-word bank. Repacking 60 coefficients and 10 offsets at 16 bits
        needs 1,120 bits a sub-sector against 1,024 in four banks.
@@ -115,7 +120,7 @@ Faults and fixes
      - The buildable range is 5 to 8 lanes with 16-bit constants. Should
        synthesis point below five lanes, the architecture is reviewed again.
      - first synthesis record (cell count and the lane count taken from it)
-   * - R8
+   * - DR8
      - By the kit's Liberty and the platform's wire capacitance, the idle
        floor is 4.3 to 5.3 mW and full load with enable-based gating 18 to
        35 mW. Idle is then 12 to 29% of full load against 15%, and partial
@@ -130,7 +135,7 @@ Faults and fixes
        activity of ``idle``, ``partial`` and ``workload``): 7.7% and 35.6%
        (run W1, estimates); the same runs on the routed design: 14.3% and
        40.7% (run R3)
-   * - R9
+   * - DR9
      - Every north-south net must pass bank row A through two 30 um
        channels, 248 raw Metal2 and Metal4 tracks (149 after the usual
        Metal2 adjustment) against about 345 wires: 142 of broadcast, 192 of
@@ -141,7 +146,7 @@ Faults and fixes
        north-south bus crosses a bank row.
      - global-route overflow and congestion map of the first placement
        (0 at P2), and of every routed run (0 at R1 to R3)
-   * - R10
+   * - DR10
      - After BIST, or after a core reset alone, the fit engine restarts on
        lost tables. RUN lives in the control domain and stays 1, so the
        sequencer pops against an empty geometry table or BIST patterns.
@@ -150,7 +155,7 @@ Faults and fixes
        while it sees the core in reset, and ``fit_seq`` pops only while its
        copy of ``CONST_VALID`` is 1.
      - ``bist``, ``hazards``
-   * - R11
+   * - DR11
      - ``rst_n`` asserted asynchronously during a constant-bank read moves
        the address and enable pins inside the macro's setup and hold window,
        which can corrupt the stored word.
@@ -159,7 +164,7 @@ Faults and fixes
        every SRAM pin changes on a clock edge and is timed.
      - ``core_reset`` (bank contents read back after the reload), recovery
        and removal in sign-off timing
-   * - R12
+   * - DR12
      - Hold between ``clk`` and ``ctrl_clk`` was signed off with no limit on
        the skew of the two at the block pins. Any chip-level skew eats the
        hold margin of every crossing.
@@ -169,7 +174,7 @@ Faults and fixes
        and hold, and the Saffron-ROI integration notes ask for it as a
        chip-level check.
      - sign-off timing (setup and hold slack) with those SDCs
-   * - R13
+   * - DR13
      - Flops that launch into the other domain were reset by a signal that
        asserts asynchronously, so a ``ctrl_rst_n`` fall could launch half a
        bank write.
@@ -179,7 +184,7 @@ Faults and fixes
        reset, because the same ``ctrl_clk`` edge launches both.
      - ``ctrl_reset`` at ``+phase=0`` and ``+phase=1`` (bank contents read
        back)
-   * - R14
+   * - DR14
      - A bank access just after RUN = 0 is granted on a stale drained status
        while a segment is still reading its constants.
      - high
@@ -187,7 +192,7 @@ Faults and fixes
        from its own copy of RUN and its own drained state, and a granted
        access blocks pops until it is answered.
      - ``axi`` (RUN = 0 write with a segment in flight), ``hazards``
-   * - R15
+   * - DR15
      - The plan of release 1.1 put every clock gate at its clock pin and
        said nothing of the registers that must run while their gate is
        closed. Should a reset synchronizer or the register that forms a
@@ -203,7 +208,7 @@ Faults and fixes
      - ``resets`` (each reset in mid-traffic, an access in the first cycle
        after it), ``latency`` (isolated segments from idle), ``axi``;
        clock-gating checks in sign-off's slack, run R15
-   * - R16
+   * - DR16
      - With every gate at the pin, short branches are balanced by buffers
        ahead of their gates and long ones by wire. The two scale apart
        between corners, and the units share no clock path, so the register
@@ -214,7 +219,7 @@ Faults and fixes
        branch buffers on the latest registers' clock paths.
      - clock-tree check on T24: 0.226, 0.209 and 0.196 ns at the slow,
        typical and fast corners; idle-power record
-   * - R17
+   * - DR17
      - A spare flop used by a metal-only fix has its clock tapped from the
        nearest leaf, unbalanced, and it sits in no scan chain, so the
        stored patterns lose the logic around it.
@@ -225,13 +230,13 @@ Faults and fixes
        limit, is timed again at both corners, and leaves that flop out of
        scan, and that the patterns are generated again.
      - integration notes, section Spare cells; listed as open in the README
-   * - R18
+   * - DR18
      - With the gates at the pin, each enable travels back across the block
        and is captured by a clock that arrives one insertion delay early.
      - medium
-     - Withdrawn with R16. The enables are formed beside their gates.
+     - Withdrawn with DR16. The enables are formed beside their gates.
      - clock-gating checks in sign-off's slack, run R15
-   * - R19
+   * - DR19
      - In ``bist`` no segment arrives, so ``in_buffer``'s gate could stay
        closed while March C- reads its macros, and ``mbist``'s own enable
        could sit behind its own gate.
@@ -240,7 +245,7 @@ Faults and fixes
        ``mbist`` opens on its state, whose register runs from reset.
      - ``bist`` and the fault runs ``bist`` with ``+fault=ib``, ``bank`` and
        ``ob``, each expecting ``mbist_fail``
-   * - R20
+   * - DR20
      - The saving of the gates at the pin was not measured, and the balancing
        buffers ahead of the gates toggle in idle.
      - medium
@@ -248,15 +253,15 @@ Faults and fixes
        (T15, T18), where the pixel stages came out late and hold repair put
        delay cells on the pixel input leg.
      - idle-power record, trials T11 to T18
-   * - R21
+   * - DR21
      - Sixteen gated trunks and their enables all leave the centre gap of
        the south row, where the bank-row channels are already full.
      - medium
-     - Withdrawn with R16. Trials T11 and T14 had ended global routing with
+     - Withdrawn with DR16. Trials T11 and T14 had ended global routing with
        one track over, and the routing stage now runs up to two more rounds
        where an overflow is left.
      - global-route overflow 0 on T24
-   * - R22
+   * - DR22
      - The plan bounded the tree by an unstated skew setting and allowed
        500 ps for port registers, looser than the specification's 0.30 ns
        register skew.
@@ -265,7 +270,7 @@ Faults and fixes
        the 0.30 ns check at three corners. The 500 ps is sign-off's window
        for a block with macros, and is judged there.
      - clock-tree check; sign-off ``clocks``, run R15
-   * - R23
+   * - DR23
      - A spare flop without ``dont_touch`` could be removed or resized by a
        later repair.
      - medium
@@ -273,7 +278,7 @@ Faults and fixes
        tree builder. The ECO and final stages fail when any spare is missing
        or has another master.
      - spare list at the final stage (702 of 702 on T24)
-   * - R24
+   * - DR24
      - The unclocked spare flops could show up in sign-off's timing,
        structure and equivalence checks, and their tied pins hold untestable
        faults.
@@ -283,35 +288,35 @@ Faults and fixes
        that uses spares needs its own equivalence run.
      - sign-off run R15 (``structure``, ``equiv``, ``constrained``,
        ``clocks``)
-   * - R25
+   * - DR25
      - The gates were not held through detailed placement and repair, and a
        spare cluster could land in the gate block.
      - low
-     - Withdrawn with R16. Spare clusters avoid the pixel fences.
+     - Withdrawn with DR16. Spare clusters avoid the pixel fences.
      - floorplan check of each stage
-   * - R26
+   * - DR26
      - A size-1 gate at the pin would drive its unit's whole branch, and the
        clock pins' load grows.
      - low
-     - Withdrawn with R16. Each gate drives its branch's first buffer beside
+     - Withdrawn with DR16. Each gate drives its branch's first buffer beside
        it, and the clock pins' capacitance is in the delivered Liberty
        views.
      - tree stage's checks; Liberty views in the hand-off
-   * - R27
+   * - DR27
      - A spare's input freed by cutting a shared tie net could leave other
        spare inputs on that net floating.
      - low
      - The integration notes say that only the stub to the spare's own pin
        is cut, and that the changed netlist is checked for undriven inputs.
      - sign-off ``structure`` on the changed netlist
-   * - R28
+   * - DR28
      - Counts did not agree: the pin count assumed 24 scan chains, and the
        spares' area share named no basis.
      - low
      - The plan gives 167 south pins for the 20 chains and the spares' share
        of release 1.0's routed cell area.
      - floorplan notes, sections Pins and Spare cells
-   * - R29
+   * - DR29
      - No figure is given for the insertion delays of ``clk`` against
        ``ctrl_clk``, though paths between the domains are timed as
        synchronous.
@@ -321,6 +326,121 @@ Faults and fixes
        the domains with the 0.10 ns pin skew.
      - clock-tree check on T24: +0.764, +0.503 and +0.349 ns; sign-off
        slack, run R15
+
+   * - DR30
+     - The plan said the map was tested by the BIST runs of the testbench,
+       but with fault-free macro models no compare misses, so a swapped pair
+       of bits or a set gate stuck at 0 would pass.
+     - high
+     - The fault layer arms each macro of its master in turn, one BIST
+       session each, and the bench reads ``MBIST_MAP`` after each session:
+       exactly the faulted macro's bit, with ``MBIST_FAIL`` equal to the OR.
+       Every one of the twelve bits is seen set alone.
+     - testbench ``bist +fault=ib``, ``+fault=bank``, ``+fault=ob`` on the
+       RTL (sign-off bench) and on both netlists (sign-off gatesim), run
+       R22; the record Bench of release 1.2
+   * - DR31
+     - The plan did not say which compare register belongs to which macro,
+       and at 6 to 8 lanes the field grows to 13 to 15 bits.
+     - medium
+     - ``ib_word_miss[k]`` compares the input buffer's read-data word
+       ``k``, ``cs_word_miss[b]`` bank ``b`` with the covariance bank at
+       ``b`` = ``LANES``, ``ob_word_miss[k]`` the output buffer's macro
+       ``k``. The interface document gives the layout for each lane count.
+       The metal-only change serves the built 5-lane layout. No other
+       field uses bits 31:28.
+     - the fault runs of DR30, and sign-off equiv and rtl, run R22
+   * - DR32
+     - If ``mbist_fail`` took the input buffer's misses under another check
+       flag than the map, a miss could give ``MBIST_FAIL`` = 1 with
+       ``MBIST_MAP`` = 0.
+     - medium
+     - Both take ``check_ib_late & ib_word_miss`` and ``check_all_late``
+       with the bank and output-buffer results, at the same edge, and the
+       patched netlist is proved equal to that RTL.
+     - sign-off equiv, run R22; the bench compares the two after every
+       session
+   * - DR33
+     - The map flops keep their spare names, so a check that matches
+       registers by instance name alone would leave twelve points
+       unmatched.
+     - medium
+     - Each map flop's output net takes the RTL register's name
+       (``u_mbist.mbist_map[k]``), which the equivalence checks match.
+     - sign-off equiv and rtl, run R22; the equivalence check of
+       ``make release_equiv``
+   * - DR34
+     - The map wires to the read logic ran up to 1.9 mm (1.7 mm after the
+       move of DR35) on one ``sg13g2_buf_2``, which could break the slew
+       limit, the
+       ``clk`` to ``ctrl_clk`` setup or an antenna rule.
+     - medium
+     - Each map bit has its own buffer at its flop, and the router mends
+       antennas with metal bridges alone.
+     - sign-off electrical, slack and antenna, run R22; the strict antenna
+       deck; the patched paths' slack in the release 1.2 record
+   * - DR35
+     - ``clknet_leaf_0__00777_`` went from 4 to 8 sinks with a 260 um
+       branch to cluster c21. Sign-off's clock check then read 180 ps of
+       clock slew at ``spare_c21_flop_1/CLK`` at the typical corner, 8 pins
+       over the 150 ps limit (run R21).
+     - high
+     - Bits 2 and 3 moved to cluster c23 on ``clknet_leaf_4__00777_`` (2 to
+       4 sinks, 136 um), and leaf 0 keeps 6 sinks.
+     - sign-off clocks, run R22; own clock check on T26
+   * - DR36
+     - Bits 6 to 11 take their compare results from sibling leaves, and a
+       skew between leaves could exceed one clock-to-output and a gate at
+       the fast corner, also in the test modes where the BIST gate is open.
+     - medium
+     - Sign-off times hold in every mode at every corner on the final
+       extraction. No hold fix was needed.
+     - sign-off slack, run R22; the patched paths' slack in the release
+       1.2 record
+   * - DR37
+     - ``test_mode`` opens the BIST clock gate, so during shift and
+       capture the map flops take values from the scan flops, and after a
+       scan test ``MBIST_MAP`` is not 0 and need not equal the OR in
+       ``MBIST_FAIL``. The map logic is not observable by scan.
+     - medium
+     - As for every register, the core reset must be asserted after a scan
+       test before the STATUS fields mean anything, and the integration
+       notes say so. The lost scan observability of the 62 used spares is
+       stated, and stuck-at coverage stays unmeasured.
+     - integration notes, section Memory BIST map; known weaknesses
+   * - DR38
+     - If ``mbist_fail`` reached STATUS through an extra register, a read
+       during BIST could show the map and the flag one cycle apart.
+     - low
+     - Both are registers of ``mbist`` read straight by the STATUS
+       multiplexer of ``ctrl_regs``, timed as paths from ``clk`` into
+       ``ctrl_clk``.
+     - sign-off equiv, run R22
+   * - DR39
+     - The select is built from two synthesis nets of release 1.1 whose
+       functions the plan asserts without proof.
+     - medium
+     - The patched netlist is proved equal to the resynthesized RTL, so the
+       select is exactly the STATUS read. The bench reads every register
+       and bank words through the same read data.
+     - sign-off equiv and rtl, run R22; testbench ``axi``
+   * - DR40
+     - "The fill stays" could mean metal fill, which new wires would short.
+       DRC, LVS, antennas and extraction of the changed layout were not
+       named.
+     - low
+     - The fill is the standard-cell filler, and the block has no metal
+       fill. The whole sign-off runs on the changed layout, with its own
+       extraction.
+     - sign-off drc, lvs, antenna and parasitics, run R22; strict antenna
+       deck
+   * - DR41
+     - ``MBIST_MAP`` is read over the control port only, and leaving
+       ``bist`` takes a core reset that clears it.
+     - low
+     - The integration notes give the read sequence: BIST, wait for
+       ``MBIST_DONE``, read STATUS, and only then the core reset.
+     - integration notes, section Memory BIST map
 
 Checked and found sound
 -----------------------

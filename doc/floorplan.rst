@@ -537,3 +537,175 @@ chain, and the placement check does not count them as flops without a scan
 input. The price is test coverage. The spares are not tested by scan until
 a fix uses them, and a flop that a metal fix brings into use is not in any
 chain, so its state can be neither loaded nor observed by the tester.
+
+Metal-only change of release 1.2
+--------------------------------
+
+Release 1.2 adds ``STATUS.MBIST_MAP`` (Saffron-ROI specification, section
+Memory BIST) on release 1.1's base layers. The cells, their places and the
+fill stay as released, and only metal and via layers change. Spares take
+the new logic through their pins, and only nets whose pins change are
+routed again. The patch is a table of spare pins and the nets that they
+take (``flow/eco_1_2.tsv``), applied to release 1.1's routed database by
+the stage ``9_eco`` of release 1.2 (``flow/metal_eco.tcl``).
+
+Logic to add
+~~~~~~~~~~~~
+
+Synthesis of the changed RTL, compared with release 1.1's netlist, gives
+twelve new registers and a new next value for bits 27:16 of the read-data
+register ``u_ctrl_regs.axi_rdata``. Every other register keeps its next
+value.
+
+* Map bit ``k`` holds once set and is set by the registered compare result
+  of macro ``k`` while its check flag is high, exactly the terms by which
+  ``mbist_fail`` is set:
+  ``map[k] <= map[k] | (check & miss[k])``. The check flag is
+  ``u_mbist.check_ib_late`` for bits 0 to 3 and ``u_mbist.check_all_late``
+  for bits 4 to 11. The compare results are ``u_mbist.ib_word_miss[3:0]``
+  (the input buffer's read-data words), ``cs_word_miss[5:0]`` (the banks,
+  with the covariance bank at index 5, that is ``LANES``) and
+  ``ob_word_miss[1:0]`` (the output buffer's macros).
+* Read-data bit ``16 + k`` takes ``map[k]`` when a STATUS read loads the
+  register, and its release 1.1 next value otherwise. In release 1.1 that
+  next value is 0 whenever a STATUS read loads, so the new next value is
+  ``select ? map[k] : old`` as well as ``old | (select & map[k])``.
+* The select is high in state DECODE of a read of address 0x000C. Two nets
+  of release 1.1 give it: ``_03114_`` is low exactly when DECODE loads a
+  register read (an aligned read below 0x18 with address bits 15:5 clear),
+  and ``_03176_`` is high exactly when address bits 4:2 equal 3. Then
+  ``select = NOR(_03114_, NOT _03176_)``.
+
+The map needs no mask with ``core_in_reset``: that signal is the inverse
+of the core reset that holds the map registers clear.
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster holds two flops and one ``sg13g2_a21o_1``, so twelve map bits
+need six clusters. The first bit of a cluster sets through the A21O
+(``A1`` check, ``A2`` compare result, ``B1`` its own output). The second
+uses the ``sg13g2_a22oi_1`` with ``B2`` on the cluster's tie-high net,
+followed by an inverter. Each map output drives a ``sg13g2_buf_2`` of its
+cluster, which carries it to the read logic near the control port, up to
+1.8 mm away.
+
+.. list-table::
+   :header-rows: 1
+
+   * - map bits
+     - compare results
+     - cluster (x, y um)
+     - clock leaf, sinks before and after
+     - reset net, sinks before and after
+   * - 0, 1
+     - ``ib_word_miss[0]``, ``[1]``
+     - c13 (1,440, 1,257)
+     - ``clknet_leaf_0__00777_``, 4 to 6
+     - ``net18553``, 3 to 5
+   * - 2, 3
+     - ``ib_word_miss[2]``, ``[3]``
+     - c23 (1,578, 369)
+     - ``clknet_leaf_4__00777_``, 2 to 4
+     - ``net18493``, 4 to 6
+   * - 4, 5
+     - ``cs_word_miss[0]``, ``[1]``
+     - c17 (1,395, 840)
+     - ``clknet_leaf_1__00777_``, 5 to 7
+     - ``net6227``, 4 to 6
+   * - 6, 7
+     - ``cs_word_miss[2]``, ``[3]``
+     - c03 (1,673, 763)
+     - ``clknet_leaf_2__00777_``, 1 to 3
+     - ``net6453``, 3 to 5
+   * - 8, 9
+     - ``cs_word_miss[4]``, ``[5]``
+     - c02 (1,646, 544)
+     - ``clknet_leaf_6__00777_``, 3 to 5
+     - ``net6422``, 3 to 5
+   * - 10, 11
+     - ``ob_word_miss[0]``, ``[1]``
+     - c11 (2,134, 434)
+     - ``clknet_leaf_16__00777_``, 1 to 3
+     - ``net18618``, 3 to 5
+
+The clusters are the ones nearest a leaf of the BIST controller's gated
+branch (the tree under ``u_mbist.u_clock_gate``) that has room under the
+Liberty fanout limit of 8, and, among those, nearest the compare
+registers. The input buffer's compare registers lie beside the one leaf of
+the north edge, which has room for two more sinks near c13. Bits 2 and 3
+first took c21 on that leaf as well, 260 um away, and the branch to it
+raised the leaf's clock slew to 180 ps at the typical corner, over the
+150 ps limit (run R21). They now sit in c23 on a leaf of the south part of
+the branch, and their compare results travel about 1 mm to them, which the
+``clk`` period allows. The resets are nets of the core reset tree (from
+``u_core_reset.u_bypass``) within 140 um, with room for two more pins. The
+sign-off timing checks recovery and removal on them.
+
+``check_all_late`` drives two pins in release 1.1 and would drive ten. An
+inverter pair in c02 carries a copy to c02 and c11, so the flag drives
+seven and the copy four.
+
+The read logic takes three clusters next to the read-data register (bits
+27:16 sit at x 637 to 681 um, y 415 to 476 um). Each gives four bits: two
+``sg13g2_mux2_1`` (``S`` select, ``A1`` map, ``A0`` old next value), the
+A21O, and the A22OI with its inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read-data bits
+     - cluster (x, y um)
+   * - 16 to 19
+     - c06 (744, 316)
+   * - 20 to 23
+     - c01 (608, 242), with the select logic
+   * - 24 to 27
+     - c16 (460, 378)
+
+The select is an inverter and a NOR2 in c01, near ``_03114_`` and
+``_03176_`` (about 130 um away). It drives c01's four gates and a
+``sg13g2_buf_2``, which drives the eight gates of c06 and c16.
+
+In all the patch uses 12 flops, 9 A21O, 9 A22OI, 12 inverters (including
+the pair), 6 multiplexers, 13 buffers and 1 NOR2, which is 62 of the 520
+spare gates in 9 of the 26 clusters (c01, c02, c03, c06, c11, c13, c16,
+c17, c23). No NAND2, O21AI or XOR2 is used. The hand-off spare list marks
+each used spare with its function, and a second table gives the spares
+left by cluster and cell.
+
+Pins, names and ties
+~~~~~~~~~~~~~~~~~~~~
+
+* Every input of a used gate is connected to its new net. Inputs of unused
+  spares stay tied, and the tie cells stay where they are. A tie net whose
+  last load is taken keeps its tie cell with an open output.
+* The spares keep their instance names. The output net of each map flop
+  takes the RTL register's name, ``u_mbist.mbist_map[k]``, by which the
+  equivalence checks match it.
+* The dont-touch marks of the used spares are lifted for the change and set
+  again after it.
+
+Timing
+~~~~~~
+
+* The new short paths are the set loops (map output through its set gate
+  to its own data pin, on one leaf) and the compare registers into the set
+  gates (the same leaf for bits 0, 1, 4 and 5, sibling leaves of the
+  gated branch for the rest). Each has a flop's clock-to-output and a gate ahead of the
+  hold check.
+* The map reaches the read-data register from ``clk`` into ``ctrl_clk``,
+  as ``MBIST_FAIL`` does, timed against the 8.695 ns between related
+  edges. The buffers keep the long wires, up to about 1.7 mm, within the
+  slew limit.
+* The old next values now pass a spare on their way to the read-data
+  register, up to 430 um of extra wire, within ``ctrl_clk``.
+
+Scan
+~~~~
+
+The map flops are ``sg13g2_dfrbpq_1`` and lie on no chain, so scan can
+neither load nor observe them. In the test modes the BIST clock gate is
+open, so after a scan test the map holds whatever the shift left, and the
+core reset clears it. Their logic is tested by the fault runs of the
+testbench, which set every bit alone, on the RTL and on both netlists.
