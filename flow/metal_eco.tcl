@@ -127,8 +127,24 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 
-# Every net whose pins changed loses its wires and is routed afresh.
+# A net that gained a pin, a new net included, loses its wires and is
+# routed afresh. A tie net that only lost pins keeps its wires, and the
+# router cuts the stubs to the freed pins from them.
+set gained [dict create]
+foreach row $rows {
+    set spec_net [lindex $row 2]
+    if {[dict exists $pin_nets $spec_net]} {
+        dict set gained [dict get $pin_nets $spec_net] 1
+    } else {
+        dict set gained [db_name [regsub {^new:} $spec_net {}]] 1
+    }
+}
+set trimmed {}
 foreach name [dict keys $touched] {
+    if {![dict exists $gained $name]} {
+        lappend trimmed $name
+        continue
+    }
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -210,19 +226,20 @@ set misses [spare_misses]
 set report [open $route_reports/eco.rpt w]
 puts $report "patch rows       [llength $rows]"
 puts $report "nets created     [llength $created]"
-puts $report "nets rerouted    [dict size $touched]"
+puts $report "nets rerouted    [expr {[dict size $touched] - [llength $trimmed]}]"
+puts $report "tie nets cut     [llength $trimmed]"
 puts $report "router markers   $markers"
 puts $report "checker markers  $checker_markers"
 puts $report "antenna nets     $antenna_nets (after $antenna_rounds bridge rounds)"
 puts $report "cells changed    [llength $moved]"
 puts $report "spares lost      [llength $misses]"
 puts $report ""
-puts $report "rerouted nets:"
+puts $report "nets whose pins changed (* cut at the freed pins only):"
 foreach name [lsort [dict keys $touched]] {
-    puts $report "  $name"
+    puts $report "  $name[expr {$name in $trimmed ? { *} : {}}]"
 }
 close $report
-puts "Metal ECO: [llength $rows] rows, [llength $created] new nets, [dict size $touched] nets rerouted, $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets, [llength $moved] cells changed"
+puts "Metal ECO: [llength $rows] rows, [llength $created] new nets, [expr {[dict size $touched] - [llength $trimmed]}] nets rerouted, [llength $trimmed] tie nets cut at the freed pins, $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets, [llength $moved] cells changed"
 
 if {$markers > 0 || $checker_markers > 0 || $antenna_nets > 0 || [llength $moved] > 0 || [llength $misses] > 0} {
     save_route_stage 9_eco_failed
