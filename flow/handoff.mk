@@ -98,9 +98,10 @@ $(HANDOFF_DIR)/power/summary.txt: $(ROUTED_TABLE)
 	cp $< $@
 
 # RECORD AND CHECK
-# The manifest and the power summary of an accepted build are committed.
-# The check builds every stage again in a folder of its own, from
-# synthesis on, and compares. The sub-make must not inherit the folders
+# The manifest and the power summary of an accepted build of the current
+# release are committed (make release-handoff_record). The check builds
+# every stage again in a folder of its own, from synthesis on, and
+# compares. The sub-make must not inherit the folders
 # that this one exports, or it would write into this build.
 HANDOFF_CHECK_BUILD = $(BUILD)/handoff_work/check
 HANDOFF_EXPORTS     = FLOW_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_BIST SDC_SHIFT LANES LAYOUT_THREADS \
@@ -113,7 +114,7 @@ handoff_record: $(HANDOFF_MANIFEST)
 
 handoff_check:
 	rm -rf $(HANDOFF_CHECK_BUILD)
-	env $(foreach name,$(HANDOFF_EXPORTS),-u $(name)) $(MAKE) --no-print-directory handoff BUILD=$(HANDOFF_CHECK_BUILD)
+	env $(foreach name,$(HANDOFF_EXPORTS),-u $(name)) $(MAKE) --no-print-directory release-handoff BUILD=$(HANDOFF_CHECK_BUILD)
 	python3 $(FLOW_DIR)/manifest.py compare --manifest $(HANDOFF_RECORD)/MANIFEST.sha256 \
 	    --built $(HANDOFF_CHECK_BUILD)/handoff/MANIFEST.sha256
 	cmp $(HANDOFF_RECORD)/power_summary.txt $(HANDOFF_CHECK_BUILD)/handoff/power/summary.txt

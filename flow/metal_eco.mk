@@ -90,6 +90,11 @@ endif
 release_1_2: release_synth metal_eco
 	$(release_make) route
 
+# Any target of the flow on release 1.2, for example
+#   make release-own_checks release-power_routed release-handoff
+release-%: release_1_2
+	$(release_make) $*
+
 # MASKS
 # Layer-by-layer XOR of the two releases' GDS. It fails when a base layer
 # differs, and names the metal and via masks that do.

@@ -105,3 +105,15 @@ $(PATCH_REPORTS): $(ROUTE_DIR)/reports/patch_%.tsv: $(FINAL_DB) $(CORNER_SPEFS) 
 	mkdir -p $(@D)
 	$(call route_step,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	    MODE_SDC=$(dir $(SDC_FUNC))$(word 1,$(subst _, ,$*)).sdc ECO_PATCH=$(RELEASE_PATCH) REPORT=$@ $(LAYOUT),eco_paths.tcl,patch_$*)
+
+# PATCH PICTURE
+# The wires of the nets that the metal-only patch changed, over the die
+PATCH_PICTURE := $(ROUTE_DIR)/reports/patch.png
+
+.PHONY: patch_picture
+patch_picture: $(PATCH_PICTURE)
+
+$(PATCH_PICTURE): $(FINAL_DEF) $(BASE_LAYOUT)/final.def $(ROUTE_DIR)/reports/eco.rpt $(FLOW_DIR)/patch_picture.py
+	python3 $(FLOW_DIR)/patch_picture.py --before $(BASE_LAYOUT)/final.def --after $(FINAL_DEF) \
+	    --report $(ROUTE_DIR)/reports/eco.rpt --macros RM_ --out $(@:.png=.mvg)
+	convert -size $$(head -n 1 $(@:.png=.mvg) | awk '{print $$4 "x" $$5}') mvg:$(@:.png=.mvg) $@
