@@ -529,6 +529,18 @@ logic around it. Its clock leaf is not balanced for it, which the timing
 run of the last step must cover. The spares themselves are not tested by
 scan until they are used.
 
+Release 1.2 is the first such fix (the fail map of section Memory BIST
+map). Its patch is a table of spare pins and nets, applied by a stage of
+the flow to release 1.1's routed database, and the Saffron-ROI floorplan
+notes, section Metal-only change of release 1.2, give its plan. It takes
+62 of the 520 spare gates in 9 clusters: 12 flops, 9 AND-OR, 9
+AND-OR-invert, 12 inverters, 6 multiplexers, 13 buffers and one NOR2. The
+spare list now has a ``use`` column, ``free`` or the function that a spare
+serves, and ``saffron_roi_spares_left.txt`` gives the spares left in each
+cluster by cell. 458 gates are left, among them 40 flops and 17 AND-OR
+gates, and 17 clusters are untouched. The twelve map flops are on no scan
+chain.
+
 Known weaknesses
 ----------------
 
@@ -547,7 +559,16 @@ Known weaknesses
   installed.
 * The Liberty views are of mode ``func`` only.
 * The 520 spare gates, flops included, are not tested until a fix uses
-  them, and a spare flop that a fix uses is on no scan chain.
+  them, and a spare flop that a fix uses is on no scan chain. The twelve
+  ``MBIST_MAP`` flops of release 1.2 are such flops, and in the test modes
+  they take whatever the shift leaves, so the core reset must follow a
+  scan test before STATUS is read.
+* Register skew of ``clk`` at the slow corner reads 0.227 ns in the
+  clock-tree check, on the router's own extraction, and 0.339 ns on the
+  sign-off extraction at maximum RC, over the 0.30 ns target of the
+  specification (release 1.2; 0.226 and 0.337 ns in release 1.1, closure
+  record, section Skew figures). Sign-off times every path with the
+  extracted tree and passes.
 * The mutants check catches 26 of 30 (86.7%) against at least 85% (run B2).
   That the four survivors change no output rests on bench runs, not on a
   proof. No item of sign-off is open.

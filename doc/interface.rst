@@ -356,7 +356,8 @@ floorplan notes, section Macro rows and bands.
 The field starts at bit 16 and is ``LANES`` + 7 bits wide. The input
 buffer's four macros always take bits 19:16 and the lane banks start at bit
 20, so the covariance bank and the output buffer move up with the lane
-count. Bits above the field read 0.
+count. Bits above the field read 0. The specification builds 5 to 8 lanes;
+the row of 4 lanes gives the layout that the RTL parameter yields there.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +368,12 @@ count. Bits above the field read 0.
      - covariance bank
      - output buffer 0, 1
      - read 0
+   * - 4
+     - 19:16
+     - 23:20
+     - 24
+     - 25, 26
+     - 31:27
    * - 5
      - 19:16
      - 24:20

@@ -331,6 +331,62 @@ Attempts, each a full rebuild from the netlist:
 None meets both of our tree targets. T3 met the skew target with idle
 power at 14.9% of full load.
 
+Skew figures
+------------
+
+Two figures of register skew have been reported for T24, 0.294 ns from the
+ECO stage and 0.226 ns from the clock-tree check. Both take the rising
+arrival of ``clk`` at the clock pin of every register (clock gates and SRAMs
+aside, 5,770 pins on T24 and 5,782 on T27) and subtract the earliest from
+the latest. They differ in what they read:
+
+* The ECO stage measures at the slow corner, on its own extraction of the
+  database of the moment with the sign-off rules (capacitance scaled by
+  1.12), with the SDC's derates and each arrival taken midway between early
+  and late. Its 0.294 ns is the figure after it sized up 12 branch buffers,
+  before its hold repair and route, so it is not a figure of the final
+  layout.
+* The clock-tree check (``make check_clocks``) measures the final layout at
+  the slow, typical and fast corners with derates of 1.0, on the router's
+  own extraction (``final.spef``), one file for all three corners.
+
+We ran the ECO's method on the final layouts (``make skew_measure``,
+``flow/skew_measure.tcl``). With the router's extraction at the slow corner
+it gives 0.226 ns on T24, the clock-tree check's figure, so the derates and
+the midway arrival change nothing and the whole gap is the extraction. The
+router's extraction gave the port nets 16% to 37% of the sign-off
+extraction's resistance (views record, run V0), and we did not break the
+clock nets down in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - clock-tree check, slow / typ / fast (ns)
+     - sign-off extraction, slow at maximum RC / fast at minimum RC (ns)
+   * - T24, release 1.1
+     - 0.226 / 0.209 / 0.196
+     - 0.337 / 0.264
+   * - T27, release 1.2
+     - 0.227 / 0.210 / 0.197
+     - 0.339 / 0.265
+
+The specification holds the trees to 0.30 ns "at the slow, typical and
+fast corners", and its corners are those of sign-off, whose slow corner
+has maximum RC and whose fast corner has minimum RC. The figure that the
+specification means is therefore the one on the sign-off extraction, and
+by it the slow corner misses the target by 37 to 39 ps on both releases,
+while the fast corner meets it. The typical corner was not read on the
+sign-off extraction, for which the flow writes no nominal file. The
+clock-tree check passes because it reads the router's extraction. It stays the gate of ``make own_checks``, as in
+release 1.0, and its reports name that extraction, but it does not show
+the specification's target met. The miss is open in the README and the
+release notes. Its cost is margin only: sign-off times every path on its
+own extraction with the real arrivals, and setup and hold pass in every
+mode at every corner. Release 1.2 changes no clock buffer and adds 12
+sinks to leaves of the BIST branch, so the figures of 1.1 and 1.2 agree
+within 2 ps.
+
 Wire values before routing (T9)
 -------------------------------
 

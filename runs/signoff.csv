@@ -13,11 +13,11 @@ saffron_roi,core_area_um2,3.75557e+06
 saffron_roi,die_area_um2,4.31504e+06
 saffron_roi,excepted_endpoints,0
 saffron_roi,exceptions,9
-saffron_roi,hold_slack_ns,0.064317
+saffron_roi,hold_slack_ns,0.061449
 saffron_roi,lane_cycles_per_segment,59.9
 saffron_roi,period_ns,8.695
-saffron_roi,power_mw,61.2747
-saffron_roi,setup_slack_ns,0.525292
-saffron_roi,synth_cells,42890
-saffron_roi,timed_endpoints,56987
-saffron_roi,wire_length_um,4.10293e+06
+saffron_roi,power_mw,61.2965
+saffron_roi,setup_slack_ns,0.518175
+saffron_roi,synth_cells,42550
+saffron_roi,timed_endpoints,57059
+saffron_roi,wire_length_um,4.13537e+06
