@@ -110,8 +110,14 @@ def main():
         shapes.append(f"text 10,{height + 20 + 18 * index:.0f} '{label}: {counts[kind]}'")
     with open(args.out, "w", encoding="utf-8") as target:
         target.write("\n".join(shapes) + "\n")
+    moved = sorted(name for name in after if name not in changed and after[name] != before.get(name, set()))
+    removed = sum(len(segments - after.get(name, set())) for name, segments in before.items())
+    added = sum(len(segments - before.get(name, set())) for name, segments in after.items())
+    total = sum(len(segments) for segments in before.values())
     print(f"Patch picture: {counts['new']} new nets, {counts['rerouted']} routed anew, {counts['cut']} tie nets cut, "
           f"written to {args.out}")
+    print(f"Wiring: {len(moved)} other nets moved by the router; of {total} wire segments {removed} removed "
+          f"and {added} added")
     return 0
 
 
