@@ -337,8 +337,8 @@ so DR15 is a row of this table and R15 a sign-off run.
        exactly the faulted macro's bit, with ``MBIST_FAIL`` equal to the OR.
        Every one of the twelve bits is seen set alone.
      - testbench ``bist +fault=ib``, ``+fault=bank``, ``+fault=ob`` on the
-       RTL (sign-off bench) and on both netlists (sign-off gatesim), run
-       R22; the record Bench of release 1.2
+       RTL (sign-off bench) and on both netlists (sign-off gatesim), runs
+       R22 and R23; the record Bench of release 1.2
    * - DR31
      - The plan did not say which compare register belongs to which macro,
        and at 6 to 8 lanes the field grows to 13 to 15 bits.
@@ -349,7 +349,7 @@ so DR15 is a row of this table and R15 a sign-off run.
        ``k``. The interface document gives the layout for each lane count.
        The metal-only change serves the built 5-lane layout. No other
        field uses bits 31:28.
-     - the fault runs of DR30, and sign-off equiv and rtl, run R22
+     - the fault runs of DR30, and sign-off equiv and rtl, runs R22 and R23
    * - DR32
      - If ``mbist_fail`` took the input buffer's misses under another check
        flag than the map, a miss could give ``MBIST_FAIL`` = 1 with
@@ -358,7 +358,7 @@ so DR15 is a row of this table and R15 a sign-off run.
      - Both take ``check_ib_late & ib_word_miss`` and ``check_all_late``
        with the bank and output-buffer results, at the same edge, and the
        patched netlist is proved equal to that RTL.
-     - sign-off equiv, run R22; the bench compares the two after every
+     - sign-off equiv, runs R22 and R23; the bench compares the two after every
        session
    * - DR33
      - The map flops keep their spare names, so a check that matches
@@ -367,7 +367,7 @@ so DR15 is a row of this table and R15 a sign-off run.
      - medium
      - Each map flop's output net takes the RTL register's name
        (``u_mbist.mbist_map[k]``), which the equivalence checks match.
-     - sign-off equiv and rtl, run R22; the equivalence check of
+     - sign-off equiv and rtl, runs R22 and R23; the equivalence check of
        ``make release_equiv``
    * - DR34
      - The map wires to the read logic ran up to 1.9 mm (1.7 mm after the
@@ -377,7 +377,8 @@ so DR15 is a row of this table and R15 a sign-off run.
      - medium
      - Each map bit has its own buffer at its flop, and the router mends
        antennas with metal bridges alone.
-     - sign-off electrical, slack and antenna, run R22; the strict antenna
+     - sign-off electrical, slack and antenna, runs R22 and R23; the strict
+       antenna
        deck; the patched paths' slack in the release 1.2 record
    * - DR35
      - ``clknet_leaf_0__00777_`` went from 4 to 8 sinks with a 260 um
@@ -387,7 +388,7 @@ so DR15 is a row of this table and R15 a sign-off run.
      - high
      - Bits 2 and 3 moved to cluster c23 on ``clknet_leaf_4__00777_`` (2 to
        4 sinks, 136 um), and leaf 0 keeps 6 sinks.
-     - sign-off clocks, run R22; own clock check on T26
+     - sign-off clocks, runs R22 and R23; own clock check on T27
    * - DR36
      - Bits 6 to 11 take their compare results from sibling leaves, and a
        skew between leaves could exceed one clock-to-output and a gate at
@@ -395,7 +396,8 @@ so DR15 is a row of this table and R15 a sign-off run.
      - medium
      - Sign-off times hold in every mode at every corner on the final
        extraction. No hold fix was needed.
-     - sign-off slack, run R22; the patched paths' slack in the release
+     - sign-off slack, runs R22 and R23; the patched paths' slack in the
+       release
        1.2 record
    * - DR37
      - ``test_mode`` opens the BIST clock gate, so during shift and
@@ -415,7 +417,7 @@ so DR15 is a row of this table and R15 a sign-off run.
      - Both are registers of ``mbist`` read straight by the STATUS
        multiplexer of ``ctrl_regs``, timed as paths from ``clk`` into
        ``ctrl_clk``.
-     - sign-off equiv, run R22
+     - sign-off equiv, runs R22 and R23
    * - DR39
      - The select is built from two synthesis nets of release 1.1 whose
        functions the plan asserts without proof.
@@ -423,7 +425,7 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The patched netlist is proved equal to the resynthesized RTL, so the
        select is exactly the STATUS read. The bench reads every register
        and bank words through the same read data.
-     - sign-off equiv and rtl, run R22; testbench ``axi``
+     - sign-off equiv and rtl, runs R22 and R23; testbench ``axi``
    * - DR40
      - "The fill stays" could mean metal fill, which new wires would short.
        DRC, LVS, antennas and extraction of the changed layout were not
@@ -432,7 +434,8 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The fill is the standard-cell filler, and the block has no metal
        fill. The whole sign-off runs on the changed layout, with its own
        extraction.
-     - sign-off drc, lvs, antenna and parasitics, run R22; strict antenna
+     - sign-off drc, lvs, antenna and parasitics, runs R22 and R23; strict
+       antenna
        deck
    * - DR41
      - ``MBIST_MAP`` is read over the control port only, and leaving

@@ -692,8 +692,8 @@ Timing
 * The new short paths are the set loops (map output through its set gate
   to its own data pin, on one leaf) and the compare registers into the set
   gates (the same leaf for bits 0, 1, 4 and 5, sibling leaves of the
-  gated branch for the rest). Each has a flop's clock-to-output and a gate ahead of the
-  hold check.
+  gated branch for the rest). Each has a flop's clock-to-output and a gate
+  ahead of the hold check.
 * The map reaches the read-data register from ``clk`` into ``ctrl_clk``,
   as ``MBIST_FAIL`` does, timed against the 8.695 ns between related
   edges. The buffers keep the long wires, up to about 1.7 mm, within the

@@ -1,6 +1,165 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 adds ``STATUS.MBIST_MAP`` (bits 27:16), which tells failure
+analysis which of the twelve macros failed the memory BIST. It is the
+block's first functional change after the RTL freeze and a metal-only change
+on the base layers of release 1.1: spare cells take the new logic, and no
+cell is added, removed, resized or moved. It is built from commit
+``706b648``; later commits change only documents, run records and the
+picture script. Its layout is T27, release 1.1's T24 with the patch, signed
+off by R23 (SIGNOFF PASS) and R24 (SIGNOFF PASS under ``--release``). A
+fresh clone of that commit rebuilt both releases with ``make signoff`` (R25,
+exit 0, release 1.1's GDS equal to its released checksum, every sign-off
+figure equal to R23's but the RTL simulation seconds, T27's DEF and GDS
+equal byte for byte, the hand-off manifest reproduced) and ended SIGNOFF
+PASS under ``--release`` on that build (R26, with the lock not applicable in
+the clone; R24 compared it).
+
+What changed
+~~~~~~~~~~~~
+
+* RTL: ``mbist`` keeps one sticky bit for each macro, set by the
+  registered compare results that also set ``mbist_fail``, and
+  ``ctrl_regs`` reads it as STATUS bits 27:16. No other RTL change rides
+  with it. Release 1.1's versions of the three changed files stay in
+  ``rtl/release_1_1/``, from which ``make release_1_1`` still builds T24.
+* Layout: the stage ``9_eco`` of release 1.2 checks that release 1.1's GDS
+  equals its released checksum, applies the patch table
+  ``flow/eco_1_2.tsv`` (218 pin connections, 62 new nets) to T24's routed
+  database, cuts the 36 tie nets that lose pins at those pins, and routes
+  the 111 nets that gain pins anew. The router moved 19 neighbouring nets.
+* Spares: 62 of the 520 gates in 9 clusters (12 flops, 9 AND-OR, 9
+  AND-OR-invert, 12 inverters, 6 multiplexers, 13 buffers and one NOR2).
+  458 are left, 17 clusters untouched. The hand-off spare list marks each
+  used spare with its function, and ``saffron_roi_spares_left.txt`` gives
+  the spares left by cluster and cell.
+* Masks: no base layer differs from release 1.1. Via1, Metal2, Via2,
+  Metal3, Via3, Metal4, Via4 and Metal5 change, eight masks. Metal1 and
+  the top metals do not.
+* Testbench: the lock no longer holds ``tb/``. The fault runs arm each
+  macro in turn and read exactly its bit, every one of the twelve bits is
+  seen set alone, and the field reads 0 in reset and in functional runs.
+  The existing runs and checks are unchanged. The fault runs fail on the
+  1.1 RTL (record Bench of release 1.2).
+* Sign-off: the configuration has a ``[frozen]`` table against T24's DEF
+  that keeps base layers, pins, pin order and outline, and the synthesized
+  netlist of sign-off is the changed RTL's.
+* Review: rows DR30 to DR41 of the design review, from a fresh reading of
+  the specification and the ECO plan. The review rows now carry the prefix
+  DR.
+
+Results of 1.2
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.2
+     - release 1.1
+     - run of 1.2
+   * - frozen base layers, pins, pin order, outline
+     - unchanged
+     - unchanged; cells added, moved, removed and resized 0; 166 nets
+       rerouted
+     - none set
+     - sign-off frozen, R23
+   * - equivalence with the changed RTL, and with the RTL
+     - pass
+     - pass, pass
+     - pass, pass
+     - sign-off equiv and rtl, R23
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - +0.518 ns and +0.061 ns
+     - +0.525 ns and +0.064 ns
+     - sign-off, R23
+   * - worst slack of the patched paths
+     - at least 0
+     - setup +1.245 ns (read-data bits 23 and 27, slow), hold +0.131 ns
+       (map bit 10, fast)
+     - none
+     - ``make release-patch_paths``
+   * - DRC markers, LVS, router violations, antennas
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+     - sign-off, R23 and R24
+   * - the kit's extra DRC rules
+     - no marker
+     - 0 markers
+     - 0 markers (E2)
+     - E3
+   * - strict antenna deck
+     - no marker
+     - 0 markers
+     - 0
+     - ``make release-antenna_strict`` on T27
+   * - static IR drop at full load
+     - at most 1.6% per rail
+     - 0.32% (3.81 mV)
+     - 0.32% (3.81 mV)
+     - sign-off, R23
+   * - idle power, share of full load
+     - at most 13.9% in 1.2 (15% in the specification)
+     - 13.8% (5.160 of 37.375 mW)
+     - 13.8% (5.158 of 37.353 mW)
+     - routed power runs on T27
+   * - partial-load power, share of full load
+     - at most 45%
+     - 40.7% (15.204 mW)
+     - 40.7% (15.196 mW)
+     - routed power runs on T27
+   * - register skew at the slow corner, clock-tree check
+     - 0.30 ns
+     - 0.227 ns
+     - 0.226 ns
+     - own clock check on T27
+   * - register skew at the slow corner, sign-off extraction
+     - 0.30 ns
+     - 0.339 ns, missed
+     - 0.337 ns, missed
+     - ``make release-skew_measure`` on T27
+   * - timing views against flat timing
+     - within 10 ps
+     - within 7.3 ps
+     - within 7.4 ps
+     - ``make release-views_check`` on T27
+   * - RTL coverage, mutants
+     - 90%; 85% and 70%
+     - 98.2% and 96.5%; 86.7% and 85%
+     - 98.2% and 96.5%; 86.7% and 85%
+     - sign-off, R23
+
+The power of the three runs rose by 2 to 22 uW (0.04% to 0.06%). The
+bench of release 1.2 on T24 gives release 1.1's figures exactly, so the
+rise comes from the layout, not from the new checks. In the runs of mode
+``func`` the BIST branch is gated off and the map logic does not switch,
+so the rise lies in the wiring that the patch changed: the nets routed
+anew, among them the read-data next values that now pass a spare up to
+430 um away, and the nets that the router moved. We did not break it down
+by net.
+
+Open
+~~~~
+
+* Register skew on the sign-off extraction is 0.339 ns at the slow corner
+  against the specification's 0.30 ns, as it was in release 1.1 (0.337
+  ns); the clock-tree check, which reads the router's extraction, reads
+  0.227 ns (closure record, section Skew figures).
+* The twelve map flops are on no scan chain, and in the test modes they
+  take whatever the shift leaves, so the core reset must follow a scan
+  test.
+* The open items of release 1.1 stand: idle power above its 1.1 aim, the
+  density rules not run, stuck-at coverage not measured, 531 compare points
+  on random cycles, four mutant survivors on bench evidence, Liberty views
+  of ``func`` only.
+
 Release 1.1
 -----------
 

@@ -173,7 +173,9 @@ the other in ``resets``.
        fault, and 1 after each of the next three (a read bit stuck at 0, a
        read bit stuck at 1, a coupling fault in the array). After the core
        reset that leaves ``bist``, both outputs read 0 and the short case
-       runs on the reloaded tables.
+       runs on the reloaded tables. From release 1.2 one more session
+       follows for each further macro of the master (section Memory BIST
+       map).
      - none
      - Memory BIST
    * - ``+test=hazards``

@@ -336,26 +336,85 @@ before routing.
      - 0
      - as R15
      - Clean rebuild
-   * - E1, E2
-     - the kit's extra DRC rules on the GDS of T10 and of T24
+   * - R21
+     - T25 (release 1.1 with the first patch), sign-off without the bench
+       group: SIGNOFF FAIL, clock slew on one leaf
+     - +0.510
+     - 0.000
+     - +0.063 (fast, shift)
+     - 0
+     - 0
+     - 835,110 um2 of cells, 0 cells added or moved
+     - Release 1.2
+   * - R22
+     - T26 (bits 2 and 3 moved), full sign-off with --record: SIGNOFF PASS
+     - +0.518
+     - 0.000
+     - +0.061 (fast, shift)
+     - 0
+     - 0
+     - as R21
+     - Release 1.2
+   * - R23
+     - T27 (tie nets cut at freed pins), full sign-off with --record: SIGNOFF
+       PASS
+     - +0.518
+     - 0.000
+     - +0.061 (fast, shift)
+     - 0
+     - 0
+     - as R21; 166 nets rerouted
+     - Release 1.2
+   * - R24
+     - T27, full sign-off with --release: SIGNOFF PASS
+     - +0.518
+     - 0.000
+     - +0.061 (fast, shift)
+     - 0
+     - 0
+     - as R23
+     - Release 1.2
+   * - R25
+     - clean clone of 706b648, make signoff
+     - +0.518
+     - 0.000
+     - +0.061 (fast, shift)
+     - 0
+     - 0
+     - as R23
+     - Release 1.2
+   * - R26
+     - R25's build, full sign-off with --release: SIGNOFF PASS (lock not
+       applicable in the clone)
+     - +0.518
+     - 0.000
+     - +0.061 (fast, shift)
+     - 0
+     - 0
+     - as R23
+     - Release 1.2
+   * - E1 to E3
+     - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
      -
      -
      -
-     - 0 and 0
+     - 0, 0 and 0
      -
      - Extra DRC rules
 
-Power at placement (run W1, estimates): idle 7.7% and partial load 35.6%
-of full load (record Power at placement). Power on the routed design of
-R3: idle 14.3% and partial load 40.7%; static IR drop 0.30% against 1.6%
-(record Power grid and IR drop). On T6: idle 13.5% and partial load 40.2%;
-static IR drop 0.32% (R6). On T10, the signed-off layout: idle 14.0% and
-partial load 40.8%; static IR drop 0.30% (R11). On T24, the layout of release 1.1: idle 13.8%
-and partial load 40.7%; static IR drop 0.32% (R15).
+Power at placement (run W1, estimates): idle 7.7% and partial load 35.6% of
+full load (record Power at placement). Power on the routed design of R3:
+idle 14.3% and partial load 40.7%; static IR drop 0.30% against 1.6% (record
+Power grid and IR drop). On T6: idle 13.5% and partial load 40.2%; static IR
+drop 0.32% (R6). On T10, the signed-off layout: idle 14.0% and partial load
+40.8%; static IR drop 0.30% (R11). On T24, the layout of release 1.1: idle
+13.8% and partial load 40.7%; static IR drop 0.32% (R15). On T27, the layout
+of release 1.2: idle 13.8% and partial load 40.7%; static IR drop 0.32%
+(R23).
 
-Other records: Idle power (T11 to T24); Extra DRC rules (E1, E2);
-Testbench, coverage and mutants; Mutant survivors (runs B2
-and G1); Own checks; Cell classes of the routed layout; Antennas beyond
-the sign-off deck; Timing views at the sign-off RC corners; Hand-off
-package; Clean rebuild.
+Other records: Release 1.2 (T25 to T27, R21 to R26); Idle power (T11 to
+T24); Extra DRC rules (E1 to E3); Testbench, coverage and mutants; Mutant
+survivors (runs B2 and G1); Own checks; Cell classes of the routed layout;
+Antennas beyond the sign-off deck; Timing views at the sign-off RC corners;
+Hand-off package; Clean rebuild.

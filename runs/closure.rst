@@ -371,20 +371,20 @@ clock nets down in the same way.
      - 0.227 / 0.210 / 0.197
      - 0.339 / 0.265
 
-The specification holds the trees to 0.30 ns "at the slow, typical and
-fast corners", and its corners are those of sign-off, whose slow corner
-has maximum RC and whose fast corner has minimum RC. The figure that the
-specification means is therefore the one on the sign-off extraction, and
-by it the slow corner misses the target by 37 to 39 ps on both releases,
-while the fast corner meets it. The typical corner was not read on the
-sign-off extraction, for which the flow writes no nominal file. The
-clock-tree check passes because it reads the router's extraction. It stays the gate of ``make own_checks``, as in
-release 1.0, and its reports name that extraction, but it does not show
-the specification's target met. The miss is open in the README and the
-release notes. Its cost is margin only: sign-off times every path on its
-own extraction with the real arrivals, and setup and hold pass in every
-mode at every corner. Release 1.2 changes no clock buffer and adds 12
-sinks to leaves of the BIST branch, so the figures of 1.1 and 1.2 agree
+The specification holds the trees to 0.30 ns "at the slow, typical and fast
+corners", and its corners are those of sign-off, whose slow corner has
+maximum RC and whose fast corner has minimum RC. The figure that the
+specification means is therefore the one on the sign-off extraction, and by
+it the slow corner misses the target by 37 to 39 ps on both releases, while
+the fast corner meets it. The typical corner was not read on the sign-off
+extraction, for which the flow writes no nominal file. The clock-tree check
+passes because it reads the router's extraction. It stays the gate of ``make
+own_checks``, as in release 1.0, and its reports name that extraction, but
+it does not show the specification's target met. The miss is open in the
+README and the release notes. Its cost is margin only: sign-off times every
+path on its own extraction with the real arrivals, and setup and hold pass
+in every mode at every corner. Release 1.2 changes no clock buffer and adds
+12 sinks to leaves of the BIST branch, so the figures of 1.1 and 1.2 agree
 within 2 ps.
 
 Wire values before routing (T9)

@@ -28,6 +28,11 @@ other setting with the regular one and allows three times the time-outs::
      - ``79191314f25acaeb...``
      - 55 minutes, 3 cores
      - PASS, 3 of 3 items, 0 markers
+   * - E3
+     - T27, release 1.2
+     - ``e0735192e89e02cc...``
+     - 48 minutes
+     - PASS, 3 of 3 items, 0 markers
 
 Each run checked the main back-end and front-end rules, the well rules and
 the six parts of the extra rules; every report came out empty, for example
@@ -40,7 +45,10 @@ on E2::
             note: density was not checked
 
 E2's GDS is the one that R15 and R16 signed off and that the clean rebuild
-R17 produced byte for byte.
+R17 produced byte for byte. E3's is the GDS of release 1.2 that R23 and R24
+signed off and that the clean rebuild R25 produced byte for byte; its
+extra0 part took 2,404 seconds and extra4 1,428 seconds, with 0 errors in
+every part.
 
 Not checked
 -----------
