@@ -229,7 +229,8 @@ so DR15 is a row of this table and R15 a sign-off run.
        clock from a leaf of the right branch with room under the fanout
        limit, is timed again at both corners, and leaves that flop out of
        scan, and that the patterns are generated again.
-     - integration notes, section Spare cells; listed as open in the README
+     - integration notes, section Metal-only changes; listed as open in
+       the README
    * - DR18
      - With the gates at the pin, each enable travels back across the block
        and is captured by a clock that arrives one insertion delay early.
