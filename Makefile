@@ -18,7 +18,6 @@ SDC_PROCS_DIR ?= /opt/signoff
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/metal_eco.mk
 include flow/power.mk
 -include checks/checks.mk
 -include tb/tb.mk
@@ -43,13 +42,7 @@ ifndef RTL_FILES
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-# RELEASES
-# design.json holds the RTL of the current release. The layout is release
-# 1.1's, built from its RTL, whose files that release 1.2 changed are kept
-# in rtl/release_1_1/. Release 1.2 is that layout with a metal-only patch
-# (flow/metal_eco.mk).
-BASE_RTL_FILES := $(foreach file,$(RTL_FILES),$(or $(wildcard rtl/release_1_1/$(notdir $(file))),$(file)))
-SYNTH_RTL      ?= $(BASE_RTL_FILES)
+SYNTH_RTL ?= $(RTL_FILES)
 
 # CONTENT STAMPS
 # A stage depends on a stamp that holds the hash of its inputs. The stamp is
@@ -120,7 +113,6 @@ ci: model_check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
-	$(MAKE) release_synth
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
 
 # SIGN-OFF
@@ -129,9 +121,9 @@ ci: model_check
 # the project's own checks and the power runs on the routed design. Every
 # part runs even when an earlier one fails; the target fails if any did.
 .PHONY: signoff
-signoff: release_1_2
+signoff: route
 	status=0; \
 	$(SIGNOFF) || status=1; \
-	$(release_make) own_checks || status=1; \
-	$(release_make) power_routed || status=1; \
+	$(MAKE) own_checks || status=1; \
+	$(MAKE) power_routed || status=1; \
 	exit $$status

@@ -71,14 +71,13 @@ $(HANDOFF_SCAN): $(HANDOFF_DIR)/$(TOP).v $(SCAN_REPORT) $(SDC_SHIFT) $(SDC_SHARE
 
 # SPARE CELLS
 # Every spare of the final DEF with its master, place and orientation,
-# checked against the list of the spares stage, and the function of each
-# spare that the metal-only patch uses. A second table gives the spares
-# left in each cluster.
+# checked against the list of the spares stage. A second table gives the
+# spares left in each cluster.
 spare_list: $(HANDOFF_SPARES)
 
-$(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(RELEASE_PATCH) $(FLOW_DIR)/spare_list.py
+$(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(FLOW_DIR)/spare_list.py
 	mkdir -p $(@D)
-	python3 $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) --patch $(RELEASE_PATCH) \
+	python3 $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) \
 	    --out $(HANDOFF_SPARES) --left $(HANDOFF_LEFT)
 
 # POWER
@@ -99,7 +98,7 @@ $(HANDOFF_DIR)/power/summary.txt: $(ROUTED_TABLE)
 
 # RECORD AND CHECK
 # The manifest and the power summary of an accepted build of the current
-# release are committed (make release-handoff_record). The check builds
+# release are committed (make handoff_record). The check builds
 # every stage again in a folder of its own, from synthesis on, and
 # compares. The sub-make must not inherit the folders
 # that this one exports, or it would write into this build.
@@ -114,7 +113,7 @@ handoff_record: $(HANDOFF_MANIFEST)
 
 handoff_check:
 	rm -rf $(HANDOFF_CHECK_BUILD)
-	env $(foreach name,$(HANDOFF_EXPORTS),-u $(name)) $(MAKE) --no-print-directory release-handoff BUILD=$(HANDOFF_CHECK_BUILD)
+	env $(foreach name,$(HANDOFF_EXPORTS),-u $(name)) $(MAKE) --no-print-directory handoff BUILD=$(HANDOFF_CHECK_BUILD)
 	python3 $(FLOW_DIR)/manifest.py compare --manifest $(HANDOFF_RECORD)/MANIFEST.sha256 \
 	    --built $(HANDOFF_CHECK_BUILD)/handoff/MANIFEST.sha256
 	cmp $(HANDOFF_RECORD)/power_summary.txt $(HANDOFF_CHECK_BUILD)/handoff/power/summary.txt

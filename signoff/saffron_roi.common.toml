@@ -7,18 +7,18 @@ related_clocks = [["clk", "ctrl_clk"]]
 [vars]
 build = "build"
 
-# Release 1.2: release 1.1's layout, rebuilt in $build/layout, with the
-# metal-only patch in $build/r1_2. The synthesized netlist is the changed
-# RTL's, the reference of the equivalence check.
 [files]
-synth = "$build/r1_2/synth/saffron_roi.v"
-def = "$build/r1_2/layout/final.def"
-gds = "$build/r1_2/layout/final.gds"
+synth = "$build/synth/saffron_roi.v"
+def = "$build/layout/final.def"
+gds = "$build/layout/final.gds"
 
+# Release 1.3 is laid out anew in the die slot of releases 1.1 and 1.2,
+# whose pins are equal. Release 1.1's final DEF is rebuilt from its release
+# commit (make release_1_1_def) and checked against its released GDS.
 [frozen]
-start = "$build/layout/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.2 changes metal and via layers only: spare cells of release 1.1 take the fail map of the memory BIST"
+start = "$build/release_1_1/tree/build/layout/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 keeps the die slot, pins and pin order of releases 1.1 and 1.2"
 
 [[mode]]
 name = "func"
