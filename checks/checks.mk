@@ -7,7 +7,6 @@ include tools/sim_checks.mk
 # The netlist and database of the last layout stage that exists.
 CHECK_NETLIST     ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/6_cts.v $(LAYOUT_DIR)/placed.v) $(LAYOUT_DIR)/final.v)
 CHECK_CLOCK_DB    ?= $(firstword $(wildcard $(LAYOUT_DIR)/final.odb) $(LAYOUT_DIR)/6_cts.odb)
-CHECK_CLOCK_SPEF  ?= $(if $(filter %final.odb,$(CHECK_CLOCK_DB)),$(wildcard $(LAYOUT_DIR)/final.spef))
 CHECK_SCAN_REPORT ?= $(LAYOUT_DIR)/reports/scan_chains.txt
 CHECK_TIMEOUT     ?= 900
 
@@ -71,14 +70,27 @@ check_reset: | $(CHECKS_DIR)
 	exit $$status
 
 # CLOCK TREE
-# The settings' report folder goes to our own folder, not the layout's.
+# A routed layout is read with the sign-off extraction of each corner
+# (maximum RC at slow, nominal at typical, minimum RC at fast), one session
+# a corner. A layout before routing is read with placement parasitics.
+CHECK_CLOCK_CORNERS := slow typ fast
+check_clock_spef = $(if $(filter %final.odb,$(CHECK_CLOCK_DB)),$(dir $(CHECK_CLOCK_DB))final_$(1).spef)
+
 check_clocks: | $(CHECKS_DIR)
-	@rm -f $(CHECKS_DIR)/clocks.rpt
+	@rm -f $(CHECKS_DIR)/clocks*.rpt
 	@test -f $(CHECK_CLOCK_DB) || { echo "MISS no clock tree database $(CHECK_CLOCK_DB)" | tee $(CHECKS_DIR)/clocks.log; exit 1; }
-	@CLOCK_DB=$(CHECK_CLOCK_DB) CLOCK_SPEF=$(CHECK_CLOCK_SPEF) CLOCK_REPORT=$(CHECKS_DIR)/clocks.rpt SDC_FUNC=$(SDC_FUNC) LAYOUT_DIR=$(CHECKS_DIR) \
-	    timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECKS_SRC)/clock_tree.tcl > $(CHECKS_DIR)/clocks.log 2>&1; status=$$?; \
-	if [ -f $(CHECKS_DIR)/clocks.rpt ]; then cat $(CHECKS_DIR)/clocks.rpt; else tail -n 20 $(CHECKS_DIR)/clocks.log; fi; \
-	[ $$status -eq 0 ] && grep -q '^Clock tree check: PASS' $(CHECKS_DIR)/clocks.rpt
+	@status=0; \
+	for corner in $(CHECK_CLOCK_CORNERS); do \
+	    case $$corner in slow) spef="$(call check_clock_spef,rcmax)";; typ) spef="$(call check_clock_spef,rcnom)";; \
+	        *) spef="$(call check_clock_spef,rcmin)";; esac; \
+	    CLOCK_DB=$(CHECK_CLOCK_DB) CLOCK_SPEF=$$spef CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_DIR)/clocks_$$corner.rpt \
+	        SDC_FUNC=$(SDC_FUNC) LAYOUT_DIR=$(CHECKS_DIR) \
+	        timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECKS_SRC)/clock_tree.tcl > $(CHECKS_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	    if [ -f $(CHECKS_DIR)/clocks_$$corner.rpt ]; then cat $(CHECKS_DIR)/clocks_$$corner.rpt; \
+	    else echo "MISS $$corner: no report"; tail -n 20 $(CHECKS_DIR)/clocks_$$corner.log; status=1; fi; \
+	    grep -q "^Clock tree check $$corner: PASS" $(CHECKS_DIR)/clocks_$$corner.rpt 2>/dev/null || status=1; \
+	done; \
+	exit $$status
 
 # ALL OF THEM
 # Every check runs, also after a failure, and the summary names the logs.

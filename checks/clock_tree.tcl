@@ -8,18 +8,23 @@ set clock_names     {clk ctrl_clk}
 set database    $::env(CLOCK_DB)
 set report_file $::env(CLOCK_REPORT)
 set sdc_file    $::env(SDC_FUNC)
+set corner      $::env(CLOCK_CORNER)
 set spef_file   [expr {[info exists ::env(CLOCK_SPEF)] ? $::env(CLOCK_SPEF) : ""}]
 
 # The layout settings give the kit paths, LEFs and wire values. Their
 # report folder is left untouched because LAYOUT_DIR points at our own.
 source $::env(FLOW_DIR)/settings.tcl
 
-# CORNERS
+# CORNER
+# One corner a session, as sign-off times them. With several corners in
+# one session the latencies of one corner leak into another.
 set corner_libs [dict create \
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C} \
     typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
-define_corners {*}[dict keys $corner_libs]
+if {![dict exists $corner_libs $corner]} {
+    error "unknown corner $corner"
+}
 
 foreach lef [list $tech_lef $cell_lef] {
     read_lef $lef
@@ -27,12 +32,10 @@ foreach lef [list $tech_lef $cell_lef] {
 foreach master $sram_masters {
     read_lef [macro_lef $master]
 }
-dict for {corner names} $corner_libs {
-    lassign $names cell_lib sram_suffix
-    read_liberty -corner $corner $kit_ref/sg13g2_stdcell/lib/$cell_lib.lib
-    foreach master $sram_masters {
-        read_liberty -corner $corner $kit_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
-    }
+lassign [dict get $corner_libs $corner] cell_lib sram_suffix
+read_liberty $kit_ref/sg13g2_stdcell/lib/$cell_lib.lib
+foreach master $sram_masters {
+    read_liberty $kit_ref/sg13g2_sram/lib/${master}_$sram_suffix.lib
 }
 read_db $database
 
@@ -46,6 +49,9 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set_wire_values
 if {$spef_file ne ""} {
+    if {![file readable $spef_file]} {
+        error "no parasitics file $spef_file"
+    }
     read_spef $spef_file
     set parasitics "parasitics from $spef_file"
 } else {
@@ -88,9 +94,9 @@ proc sram_pins {} {
 }
 
 # Rising arrival of one clock at a pin, midway between early and late
-proc arrival {pin clock corner} {
+proc arrival {pin clock} {
     set head "($clock ^) r "
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    with_output_to_variable text [list report_arrival -digits 6 $pin]
     set at [string first $head $text]
     if {$at < 0} {
         return {}
@@ -117,70 +123,68 @@ if {$sram_count != $lanes + 7} {
     lappend misses "found clock pins on $sram_count SRAMs, expected [expr {$lanes + 7}]"
 }
 
-foreach corner [dict keys $corner_libs] {
-    set clocked_sram_pins 0
-    foreach clock $clock_names {
-        set times {}
-        set unknown 0
-        set pins [register_pins $clock]
-        foreach pin $pins {
-            set time [arrival $pin $clock $corner]
-            if {$time eq ""} {
-                incr unknown
-            } else {
-                lappend times $time
-            }
+set clocked_sram_pins 0
+foreach clock $clock_names {
+    set times {}
+    set unknown 0
+    set pins [register_pins $clock]
+    foreach pin $pins {
+        set time [arrival $pin $clock]
+        if {$time eq ""} {
+            incr unknown
+        } else {
+            lappend times $time
         }
-        if {[llength $times] == 0} {
-            lappend misses "$corner $clock: no register clock pin has an arrival"
-            continue
-        }
-        if {$unknown > 0} {
-            lappend misses "$corner $clock: $unknown register clock pins have no arrival"
-        }
-        lassign [spread $times] minimum mean maximum
-        set skew [expr {$maximum - $minimum}]
-        lappend register_rows [list $corner $clock [llength $times] $minimum $mean $maximum $skew]
-        if {$skew > $skew_limit} {
-            lappend misses [format "%s %s: register skew %.3f ns above %.2f ns" $corner $clock $skew $skew_limit]
-        }
-        if {$corner eq "slow" && $maximum > $insertion_limit} {
-            lappend misses [format "%s %s: register insertion delay %.3f ns above %.2f ns" $corner $clock $maximum $insertion_limit]
-        }
+    }
+    if {[llength $times] == 0} {
+        lappend misses "$corner $clock: no register clock pin has an arrival"
+        continue
+    }
+    if {$unknown > 0} {
+        lappend misses "$corner $clock: $unknown register clock pins have no arrival"
+    }
+    lassign [spread $times] minimum mean maximum
+    set skew [expr {$maximum - $minimum}]
+    lappend register_rows [list $corner $clock [llength $times] $minimum $mean $maximum $skew]
+    if {$skew > $skew_limit} {
+        lappend misses [format "%s %s: register skew %.3f ns above %.2f ns" $corner $clock $skew $skew_limit]
+    }
+    if {$corner eq "slow" && $maximum > $insertion_limit} {
+        lappend misses [format "%s %s: register insertion delay %.3f ns above %.2f ns" $corner $clock $maximum $insertion_limit]
+    }
 
-        # SRAM pins of this clock against the mean register arrival
-        set sram_times {}
-        set worst_offset 0.0
-        set worst_pin ""
-        foreach pin $all_sram_pins {
-            set time [arrival $pin $clock $corner]
-            if {$time eq ""} {
-                continue
-            }
-            lappend sram_times $time
-            incr clocked_sram_pins
-            set offset [expr {$time - $mean}]
-            if {abs($offset) >= abs($worst_offset)} {
-                set worst_offset $offset
-                set worst_pin [get_full_name $pin]
-            }
-        }
-        if {[llength $sram_times] == 0} {
+    # SRAM pins of this clock against the mean register arrival
+    set sram_times {}
+    set worst_offset 0.0
+    set worst_pin ""
+    foreach pin $all_sram_pins {
+        set time [arrival $pin $clock]
+        if {$time eq ""} {
             continue
         }
-        lassign [spread $sram_times] sram_min sram_mean sram_max
-        lappend sram_rows [list $corner $clock [llength $sram_times] $sram_min $sram_mean $sram_max $worst_offset $worst_pin]
-        if {abs($worst_offset) > $sram_limit} {
-            lappend misses [format "%s %s: SRAM clock pin %s %+.3f ns from the mean register arrival, limit %.2f ns" \
-                $corner $clock $worst_pin $worst_offset $sram_limit]
-        }
-        if {$corner eq "slow" && $sram_max > $insertion_limit} {
-            lappend misses [format "%s %s: SRAM insertion delay %.3f ns above %.2f ns" $corner $clock $sram_max $insertion_limit]
+        lappend sram_times $time
+        incr clocked_sram_pins
+        set offset [expr {$time - $mean}]
+        if {abs($offset) >= abs($worst_offset)} {
+            set worst_offset $offset
+            set worst_pin [get_full_name $pin]
         }
     }
-    if {$clocked_sram_pins != [llength $all_sram_pins]} {
-        lappend misses "$corner: [expr {[llength $all_sram_pins] - $clocked_sram_pins}] of [llength $all_sram_pins] SRAM clock pins have no rising arrival of one clock"
+    if {[llength $sram_times] == 0} {
+        continue
     }
+    lassign [spread $sram_times] sram_min sram_mean sram_max
+    lappend sram_rows [list $corner $clock [llength $sram_times] $sram_min $sram_mean $sram_max $worst_offset $worst_pin]
+    if {abs($worst_offset) > $sram_limit} {
+        lappend misses [format "%s %s: SRAM clock pin %s %+.3f ns from the mean register arrival, limit %.2f ns" \
+            $corner $clock $worst_pin $worst_offset $sram_limit]
+    }
+    if {$corner eq "slow" && $sram_max > $insertion_limit} {
+        lappend misses [format "%s %s: SRAM insertion delay %.3f ns above %.2f ns" $corner $clock $sram_max $insertion_limit]
+    }
+}
+if {$clocked_sram_pins != [llength $all_sram_pins]} {
+    lappend misses "$corner: [expr {[llength $all_sram_pins] - $clocked_sram_pins}] of [llength $all_sram_pins] SRAM clock pins have no rising arrival of one clock"
 }
 
 if {[llength $sram_rows] == 0} {
@@ -194,7 +198,7 @@ foreach clock $clock_names {
 
 # REPORT
 set report [open $report_file w]
-puts $report "Clock tree of $database"
+puts $report "Clock tree of $database, $corner corner"
 puts $report "Propagated clocks from $sdc_file, $parasitics, derates 1.0."
 puts $report [format "Targets: register skew %.2f ns, SRAM pin within %.2f ns of the mean register arrival, insertion delay %.2f ns at slow." \
     $skew_limit $sram_limit $insertion_limit]
@@ -212,21 +216,19 @@ foreach row $sram_rows {
 }
 puts $report ""
 puts $report "Mean register arrival of clk after ctrl_clk (ns), for the paths between the domains"
-foreach corner [dict keys $corner_libs] {
-    set core_row [lsearch -inline -index 1 [lsearch -all -inline -index 0 $register_rows $corner] clk]
-    set ctrl_row [lsearch -inline -index 1 [lsearch -all -inline -index 0 $register_rows $corner] ctrl_clk]
-    if {$core_row ne "" && $ctrl_row ne ""} {
-        puts $report [format "%-6s %+8.3f" $corner [expr {[lindex $core_row 4] - [lindex $ctrl_row 4]}]]
-    }
+set core_row [lsearch -inline -index 1 [lsearch -all -inline -index 0 $register_rows $corner] clk]
+set ctrl_row [lsearch -inline -index 1 [lsearch -all -inline -index 0 $register_rows $corner] ctrl_clk]
+if {$core_row ne "" && $ctrl_row ne ""} {
+    puts $report [format "%-6s %+8.3f" $corner [expr {[lindex $core_row 4] - [lindex $ctrl_row 4]}]]
 }
 puts $report ""
 foreach miss $misses {
     puts $report "MISS $miss"
 }
 if {[llength $misses] == 0} {
-    puts $report "Clock tree check: PASS"
+    puts $report "Clock tree check $corner: PASS"
 } else {
-    puts $report "Clock tree check: FAIL, [llength $misses] misses"
+    puts $report "Clock tree check $corner: FAIL, [llength $misses] misses"
 }
 close $report
 

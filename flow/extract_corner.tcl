@@ -3,10 +3,11 @@ source $::env(FLOW_DIR)/route_settings.tcl
 # RC CORNER
 # Sign-off extracts once with the nominal rules and scales every capacitance
 # by 1.12 at maximum RC (slow corner) and by 0.88 at minimum RC (fast
-# corner), resistance left nominal. The rules hold a single model, so the
+# corner), resistance left nominal. The typical corner reads the nominal
+# result. The rules hold a single model, so the
 # scale goes into the capacitance unit of the SPEF.
 set rc_corner $::env(RC_CORNER)
-set cap_scale [dict get {rcmax 1.12 rcmin 0.88} $rc_corner]
+set cap_scale [dict get {rcmax 1.12 rcnom 1.0 rcmin 0.88} $rc_corner]
 set spef $route_dir/final_$rc_corner.spef
 
 foreach lef [list $tech_lef $cell_lef] {

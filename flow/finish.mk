@@ -26,6 +26,7 @@ FINAL_DEF  := $(ROUTE_DIR)/final.def
 FINAL_V    := $(ROUTE_DIR)/final.v
 FINAL_SPEF := $(ROUTE_DIR)/final.spef
 CORNER_SPEFS := $(ROUTE_DIR)/final_rcmax.spef $(ROUTE_DIR)/final_rcmin.spef
+TYPICAL_SPEF := $(ROUTE_DIR)/final_rcnom.spef
 FINAL_TIMING := $(ROUTE_DIR)/reports/final_timing.rpt
 FINAL_GDS  := $(ROUTE_DIR)/final.gds
 VIEW_SDC   := $(ROUTE_DIR)/view_sdc
@@ -61,7 +62,7 @@ global_route: $(GROUTE_DB)
 detail_route: $(DROUTE_DB)
 eco: $(ECO_DB)
 final: $(FINAL_DB)
-extract: $(FINAL_SPEF) $(CORNER_SPEFS)
+extract: $(FINAL_SPEF) $(CORNER_SPEFS) $(TYPICAL_SPEF)
 final_timing: $(FINAL_TIMING)
 gds: $(FINAL_GDS)
 views: $(VIEW_FILES)
@@ -106,13 +107,14 @@ $(call ROUTE_STAMP,extract): $(FINAL_DB) FORCE
 $(FINAL_SPEF): $(call ROUTE_STAMP,extract)
 	$(call route_step,$(LAYOUT),extract.tcl,extract)
 
-# The slow corner reads maximum RC and the fast corner minimum RC, each
-# extracted by OpenROAD as sign-off extracts them. The layout tool's own
+# The slow corner reads maximum RC, the typical corner nominal RC and the
+# fast corner minimum RC, each extracted by OpenROAD as sign-off extracts
+# them. The layout tool's own
 # extraction gives the port nets a fifth to a third of sign-off's resistance.
-$(foreach rc,rcmax rcmin,$(call ROUTE_STAMP,extract_$(rc))): $(ROUTE_DIR)/extract_%.hash: $(FINAL_DEF) FORCE
+$(foreach rc,rcmax rcnom rcmin,$(call ROUTE_STAMP,extract_$(rc))): $(ROUTE_DIR)/extract_%.hash: $(FINAL_DEF) FORCE
 	$(call hash_stamp,$(FINAL_DEF) $(FLOW_DIR)/extract_corner.tcl $(ROUTE_SETTINGS) $(LEFS),$*)
 
-$(CORNER_SPEFS): $(ROUTE_DIR)/final_%.spef: $(ROUTE_DIR)/extract_%.hash
+$(CORNER_SPEFS) $(TYPICAL_SPEF): $(ROUTE_DIR)/final_%.spef: $(ROUTE_DIR)/extract_%.hash
 	$(call route_step,RC_CORNER=$* $(OPENROAD),extract_corner.tcl,extract_$*)
 
 $(call ROUTE_STAMP,final_timing): $(FINAL_DB) $(CORNER_SPEFS) FORCE
@@ -240,8 +242,8 @@ route_drc: $(FINAL_GDS)
 	$(SIGNOFF) --only drc --out $(BUILD)/route/signoff_drc
 
 clean_route:
-	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(ECO_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(CORNER_SPEFS) \
+	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(ECO_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(CORNER_SPEFS) $(TYPICAL_SPEF) \
 	    $(FINAL_GDS) $(FINAL_TIMING) \
-	    $(foreach stage,7_global_route 8_detail_route 9_eco final extract extract_rcmax extract_rcmin final_timing \
+	    $(foreach stage,7_global_route 8_detail_route 9_eco final extract extract_rcmax extract_rcnom extract_rcmin final_timing \
 	        gds views sdc_references,$(call ROUTE_STAMP,$(stage))) \
 	    $(VIEW_SDC) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)

@@ -76,3 +76,18 @@ $(ROUTED_PICTURE): $(ROUTE_DIR)/routed_picture.hash
 	mkdir -p $(@D) $(ROUTE_LOG)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FINAL_DEF) IMAGE_FILE=$@ \
 	    $(OPENROAD) $(FLOW_DIR)/picture.tcl > $(ROUTE_LOG)/picture.log 2>&1 || { tail -n 20 $(ROUTE_LOG)/picture.log; exit 1; }
+
+# CLOCK ARRIVAL BY GROUP
+# Register and SRAM clock pins grouped under their clock gate, or their
+# unit where no gate lies above them, on the sign-off extraction of each
+# corner, one session each
+CLOCK_GROUP_REPORTS = $(foreach corner,slow typ fast,$(ROUTE_DIR)/reports/clock_groups_$(corner).tsv)
+clock_group_spef = $(ROUTE_DIR)/final_$(if $(filter slow,$(1)),rcmax,$(if $(filter typ,$(1)),rcnom,rcmin)).spef
+
+.PHONY: clock_groups
+clock_groups: $(CLOCK_GROUP_REPORTS)
+	@for report in $^; do column -t -s '	' $$report | cut -c1-160; done
+
+$(CLOCK_GROUP_REPORTS): $(ROUTE_DIR)/reports/clock_groups_%.tsv: $(FINAL_DB) $(CORNER_SPEFS) $(TYPICAL_SPEF) $(SDC_FUNC) $(FLOW_DIR)/clock_groups.tcl
+	mkdir -p $(@D)
+	$(call route_step,CORNER=$* CLOCK_DB=$(FINAL_DB) SPEF=$(call clock_group_spef,$*) REPORT=$@ $(LAYOUT),clock_groups.tcl,clock_groups_$*)
