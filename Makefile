@@ -19,6 +19,7 @@ SDC_PROCS_DIR ?= /opt/signoff
 include tools/tools.mk
 include flow/flow.mk
 include flow/power.mk
+include flow/releases.mk
 -include checks/checks.mk
 -include tb/tb.mk
 -include flow/handoff.mk
@@ -121,7 +122,7 @@ ci: model_check
 # the project's own checks and the power runs on the routed design. Every
 # part runs even when an earlier one fails; the target fails if any did.
 .PHONY: signoff
-signoff: route
+signoff: route release_1_1_def
 	status=0; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) own_checks || status=1; \

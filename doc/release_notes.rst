@@ -19,6 +19,19 @@ equal byte for byte, the hand-off manifest reproduced) and ended SIGNOFF
 PASS under ``--release`` on that build (R26, with the lock not applicable in
 the clone; R24 compared it).
 
+Release 1.2 was held in its own commit, ``706b648``. There the changed RTL
+stands in ``rtl/``, release 1.1's versions of the three changed files
+(``ctrl_regs.v``, ``mbist.v`` and ``saffron_roi.v``) are kept aside in
+``rtl/release_1_1/`` to rebuild T24, and the main sign-off configuration
+points at the patched layout, with T24's DEF as the start of its frozen
+table. Later commits lay the block out anew and leave these out, so
+releases 1.1 and 1.2 are now built from their release commits, ``108318e``
+and ``706b648``: ``make release_1_1`` and ``make release_1_2`` export each
+commit into a folder of its own, build its hand-off folder there with that
+commit's own flow, and compare every checksum with the released manifest,
+and for 1.2 the power summary as well. ``make release_1_1_def`` builds
+release 1.1 up to its final DEF and GDS alone and checks the GDS.
+
 What changed
 ~~~~~~~~~~~~
 

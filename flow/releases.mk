@@ -1,0 +1,87 @@
+# RELEASES
+# Releases 1.1 and 1.2 are built from their release commits, each exported
+# into a folder of its own and made there by its own Makefile, with its own
+# build/ folder inside the tree, then checked against the checksums released
+# with it. The top Makefile gives BUILD, THREADS, TOP and FLOW_DIR.
+
+RELEASE_COMMIT_1_1   = 108318e
+RELEASE_COMMIT_1_2   = 706b648
+RELEASE_TREE_1_1     = $(BUILD)/release_1_1/tree
+RELEASE_TREE_1_2     = $(BUILD)/release_1_2/tree
+RELEASE_MANIFEST_1_1 ?= handoff/release_1_1/MANIFEST.sha256
+RELEASE_MANIFEST_1_2 ?= handoff/release_1_2/MANIFEST.sha256
+RELEASE_POWER_1_2    ?= handoff/release_1_2/power_summary.txt
+
+# Release 1.1's final DEF, which sign-off's frozen table reads, its GDS, and
+# a second GDS merged from that DEF alone
+RELEASE_DEF_1_1      = $(RELEASE_TREE_1_1)/build/layout/final.def
+RELEASE_GDS_1_1      = $(RELEASE_TREE_1_1)/build/layout/final.gds
+RELEASE_DEF_GDS_1_1  = $(BUILD)/release_1_1/final_def.gds
+
+.PHONY: release_1_1_def release_1_1 release_1_2
+
+# SUB-MAKE
+# The release's make sees neither the variables that this make exports (the
+# names of every export line read) or takes from its command line, nor
+# those in MAKEFLAGS, which would pass BUILD on. Other flags such as -n and
+# -k pass on.
+RELEASE_UNSET = $(sort $(shell sed -n 's/^export[[:space:]]\{1,\}\([A-Za-z0-9_ ]*\).*/\1/p' $(MAKEFILE_LIST)) \
+                       $(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
+
+release_1_1_def release_1_1 release_1_2: MAKEOVERRIDES =
+
+# $(1) tree, $(2) targets and variables of the release's make
+release_make = env $(foreach name,$(RELEASE_UNSET),-u $(name)) $(MAKE) -C $(1) --no-print-directory THREADS=$(THREADS) $(2)
+
+# EXPORT
+# The tree is exported again only when it is missing or holds another
+# commit; its build folder goes with it. The stamp holds the commit id.
+$(BUILD)/release_1_1/commit $(BUILD)/release_1_2/commit: $(BUILD)/release_%/commit: FORCE
+	@command -v git > /dev/null || { echo "RELEASE FAIL: git is not installed, so commit $(RELEASE_COMMIT_$*) cannot be exported"; exit 1; }
+	@git -C $(CURDIR) rev-parse --git-dir > /dev/null \
+	    || { echo "RELEASE FAIL: $(CURDIR) is no git repository, so commit $(RELEASE_COMMIT_$*) cannot be exported"; exit 1; }
+	@commit=$$(git -C $(CURDIR) rev-parse --verify --quiet '$(RELEASE_COMMIT_$*)^{commit}') \
+	    || { echo "RELEASE FAIL: the repository in $(CURDIR) has no commit $(RELEASE_COMMIT_$*)"; exit 1; }; \
+	if [ -d $(@D)/tree ] && [ "$$(cat $@ 2>/dev/null)" = "$$commit" ]; then \
+	    echo "$(@D)/tree holds commit $$commit"; \
+	else \
+	    echo "Exporting commit $$commit into $(@D)/tree"; \
+	    rm -rf $@ $(@D)/tree $(@D)/tree.new $(@D)/tree.tar && mkdir -p $(@D)/tree.new && \
+	    git -C $(CURDIR) archive --format=tar -o $(abspath $(@D))/tree.tar $$commit && \
+	    tar -xf $(@D)/tree.tar -C $(@D)/tree.new && rm $(@D)/tree.tar && \
+	    mv $(@D)/tree.new $(@D)/tree && echo $$commit > $@; \
+	fi
+
+# RELEASE 1.1
+# The final DEF and GDS. The GDS must equal the released one, and so must a
+# GDS that the release's own rule merges again from the DEF into a file
+# apart, which shows that the DEF is the one that the GDS was made from.
+release_1_1_def: $(BUILD)/release_1_1/commit
+	$(call release_make,$(RELEASE_TREE_1_1),gds)
+	rm -f $(RELEASE_DEF_GDS_1_1)
+	$(call release_make,$(RELEASE_TREE_1_1),$(abspath $(RELEASE_DEF_GDS_1_1)) \
+	    FINAL_GDS=$(abspath $(RELEASE_DEF_GDS_1_1)) ROUTE_LOG=$(abspath $(BUILD)/release_1_1/logs))
+	python3 $(FLOW_DIR)/manifest.py file --manifest $(RELEASE_MANIFEST_1_1) --name $(TOP).gds --path $(RELEASE_GDS_1_1)
+	python3 $(FLOW_DIR)/manifest.py file --manifest $(RELEASE_MANIFEST_1_1) --name $(TOP).gds --path $(RELEASE_DEF_GDS_1_1)
+	@echo "Release 1.1 final DEF: $(RELEASE_DEF_1_1)"
+
+release_1_1: $(BUILD)/release_1_1/commit
+	$(call release_make,$(RELEASE_TREE_1_1),handoff)
+	python3 $(FLOW_DIR)/manifest.py compare --manifest $(RELEASE_MANIFEST_1_1) \
+	    --built $(RELEASE_TREE_1_1)/build/handoff/MANIFEST.sha256
+
+# RELEASE 1.2
+# Release 1.1's layout with the metal-only patch; the release's make
+# rebuilds 1.1's layout in its own tree. Both comparisons run, and the
+# target fails if either does.
+release_1_2: $(BUILD)/release_1_2/commit
+	$(call release_make,$(RELEASE_TREE_1_2),release-handoff)
+	status=0; \
+	python3 $(FLOW_DIR)/manifest.py compare --manifest $(RELEASE_MANIFEST_1_2) \
+	    --built $(RELEASE_TREE_1_2)/build/handoff/MANIFEST.sha256 || status=1; \
+	if cmp $(RELEASE_POWER_1_2) $(RELEASE_TREE_1_2)/build/handoff/power/summary.txt; then \
+	    echo "POWER SUMMARY PASS: $(RELEASE_TREE_1_2)/build/handoff/power/summary.txt equals $(RELEASE_POWER_1_2)"; \
+	else \
+	    echo "POWER SUMMARY FAIL: $(RELEASE_TREE_1_2)/build/handoff/power/summary.txt differs from $(RELEASE_POWER_1_2)"; status=1; \
+	fi; \
+	exit $$status
