@@ -10,6 +10,7 @@ import sys
 # master pattern, a name pattern and a network ("" matches any). Fill and
 # macros are counted apart from the cells.
 REPAIR_NAMES = r"rebuffer\d+|split\d+|fanout\d+|load_slew\d+|max_cap\d+|wire\d+"
+TREE_NAMES = r"(core|ctrl)_reset_(root|node|leaf|repeater)_\d+"
 RULES = [
     ("fill", r"sg13g2_(fill|decap)_\w+", r".*", ""),
     ("macro", r"RM_IHPSG13_\w+", r".*", ""),
@@ -24,6 +25,7 @@ RULES = [
     ("hold", r"sg13g2_\w+", r"hold\d+|eco_hold\d*(_\d+)?", ""),
     ("scan_enable", r"sg13g2_(buf_\d+|dlygate\w+)", r".*", "scan_enable"),
     ("port", r"sg13g2_(buf_\d+|dlygate\w+)", r"input\d+|output\d+|scan_in_buffer_\d+", ""),
+    ("reset", r"sg13g2_buf_\d+", TREE_NAMES, ""),
     ("reset", r"sg13g2_(buf_\d+|inv_\d+|dlygate\w+)", REPAIR_NAMES, "reset"),
     ("setup", r"sg13g2_\w+", r"rebuffer\d+|split\d+|clone\d+", ""),
     ("rebuilt", r"sg13g2_\w+", r"remap\d+", ""),

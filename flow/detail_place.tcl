@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 
-open_stage 4_spares
+open_stage 4_signal_trees
 read_sdc $::env(SDC_FUNC)
 set_wire_values
 

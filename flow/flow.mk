@@ -26,6 +26,8 @@ GLOBAL_DB := $(LAYOUT_DIR)/4_global_place.odb
 STITCH_DB := $(LAYOUT_DIR)/4_scan_stitch.odb
 SPARES_DB := $(LAYOUT_DIR)/4_spares.odb
 SPARES_REPORT := $(LAYOUT_DIR)/reports/spares.txt
+TREES_DB  := $(LAYOUT_DIR)/4_signal_trees.odb
+TREES_REPORT  := $(LAYOUT_DIR)/reports/signal_trees.txt
 DETAIL_DB := $(LAYOUT_DIR)/5_detail_place.odb
 PLACED    := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
@@ -44,7 +46,7 @@ run_step = $(1) $(FLOW_DIR)/$(2) > $(LAYOUT_LOG)/$(3).log 2>&1 || { tail -n 25 $
 run_check = CHECK_STAGE=$(1) $(LAYOUT) $(FLOW_DIR)/check_floorplan.tcl > $(LAYOUT_LOG)/$(1)_check.log 2>&1 \
     || { grep -E '^(MISS|Check)' $(LAYOUT_LOG)/$(1)_check.log; tail -n 5 $(LAYOUT_LOG)/$(1)_check.log; $(if $(2),rm -f $(2);) exit 1; }
 
-.PHONY: floorplan scan_swap power_grid global_place scan_stitch spares detail_place place \
+.PHONY: floorplan scan_swap power_grid global_place scan_stitch spares signal_trees detail_place place \
         floorplan_check place_check place_timing place_picture clean_layout \
         cts cts_check cts_timing
 
@@ -55,6 +57,7 @@ power_grid: $(GRID_DB)
 global_place: $(GLOBAL_DB)
 scan_stitch: $(STITCH_DB)
 spares: $(SPARES_DB)
+signal_trees: $(TREES_DB)
 detail_place: $(PLACED)
 place: place_check place_timing place_picture
 cts: cts_check cts_timing
@@ -108,8 +111,16 @@ $(call STAMP,4_spares): $(STITCH_DB) FORCE
 $(SPARES_DB) $(SPARES_REPORT) &: $(call STAMP,4_spares)
 	$(call run_step,$(LAYOUT),spares.tcl,4_spares)
 
-$(call STAMP,5_detail_place): $(SPARES_DB) FORCE
-	$(call hash_stamp,$(SPARES_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+# Planned trees of the synchronized resets and the scan enable, held from
+# every later repair
+$(call STAMP,4_signal_trees): $(SPARES_DB) FORCE
+	$(call hash_stamp,$(SPARES_DB) $(FLOW_DIR)/signal_trees.tcl $(SDC_FUNC) $(SDC_SHARED) $(SETTINGS),$(LAYOUT_VERSION))
+
+$(TREES_DB) $(TREES_REPORT) &: $(call STAMP,4_signal_trees)
+	$(call run_step,$(LAYOUT),signal_trees.tcl,4_signal_trees)
+
+$(call STAMP,5_detail_place): $(TREES_DB) FORCE
+	$(call hash_stamp,$(TREES_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
 
 $(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
 	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)

@@ -6,7 +6,7 @@
 CLASSES_DIR     ?= $(ROUTE_DIR)
 CLASSES_NETLIST ?= $(NETLIST)
 CLASSES_OUT     ?= $(CLASSES_DIR)/reports/cell_classes
-CLASSES_STAGES  := 1_floorplan 2_scan 3_power_grid 4_global_place 4_scan_stitch 4_spares 5_detail_place \
+CLASSES_STAGES  := 1_floorplan 2_scan 3_power_grid 4_global_place 4_scan_stitch 4_spares 4_signal_trees 5_detail_place \
                    6_cts 7_global_route 8_detail_route 9_eco final
 CLASSES_DBS     := $(foreach stage,$(CLASSES_STAGES),$(CLASSES_DIR)/$(stage).odb)
 CLASSES_REPORT  := $(CLASSES_OUT)/cell_classes.rpt

@@ -267,8 +267,8 @@ dict for {chain insts} $chains {
 }
 
 # SCAN ENABLE
-# Every scan enable pin hangs on one root buffer, and electrical repair
-# then builds the tree below it.
+# Every scan enable pin hangs on one root buffer beside the port. The tree
+# stage builds the tree below it.
 set enable_net [odb::dbNet_create $block scan_enable_tree]
 set root [odb::dbInst_create $block $buffer_master scan_enable_root]
 lassign [port_location scan_en] x y
@@ -306,10 +306,12 @@ puts [format "Scan: links between flops %.0f um on average, %.0f um at most, %.0
     [expr {[microns $link_total] / $link_count}] [microns $link_longest] [microns $link_total]]
 
 # ELECTRICAL REPAIR
-# The scan enable stays free, so the repair sees its fanout.
+# The scan enable stays free for timing. Its net is held from the repair,
+# since the tree stage builds its tree.
 set ::scan_en_free 1
 read_sdc $::env(SDC_FUNC)
 set_wire_values
+set_dont_touch [get_nets scan_enable_tree]
 estimate_parasitics -placement
 repair_design
 global_connect

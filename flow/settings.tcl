@@ -117,6 +117,23 @@ set tie_high           sg13g2_tiehi
 set scan_enable_buffer sg13g2_buf_8
 set sync_first_stages  {*u_core_reset.sync_first* *u_ctrl_reset.sync_first* *u_mbist.func_first*}
 
+# RESET AND SCAN-ENABLE TREES
+# Each tree starts at its driver pin. The trees are built after the spares
+# and held from every later repair.
+set signal_trees {
+    core_reset  u_core_reset.u_bypass/X
+    ctrl_reset  u_ctrl_reset.u_bypass/X
+    scan_enable scan_enable_root/X
+}
+set signal_tree_buffers     {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set signal_tree_fanout      8       ;# the Liberty fanout limit
+set signal_tree_leaf_edge   0.15    ;# ns, drive resistance times load at the slow corner
+set signal_tree_trunk_edge  0.06    ;# the same for buffers that drive tree buffers
+set signal_tree_slew_target 0.4     ;# ns at any load, placement parasitics
+set signal_tree_span        650.0   ;# um, longest link before a repeater
+set signal_tree_pin_span    200.0   ;# um, longest wire into a load pin
+set signal_tree_limit_share 0.5     ;# of the Liberty slew and capacitance limits
+
 # CLOCK TREE
 set clock_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer  sg13g2_buf_16
