@@ -185,63 +185,9 @@ proc register_arrivals {clock} {
     return [lsort -real -index 0 $rows]
 }
 
-# Buffers on the clock path to a pin, each with its stage delay, from the
-# leaf back to the port
-proc clock_path_buffers {pin clock} {
-    set stages {}
-    while {1} {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {$driver eq ""} {
-            break
-        }
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {[string match *lgcp* $master]} {
-            set input [get_pins [get_full_name $cell]/CLK]
-        } else {
-            set input [get_pins [get_full_name $cell]/A]
-        }
-        if {[regexp {^sg13g2_buf_} $master]} {
-            lappend stages [list [expr {[slow_arrival $driver $clock] - [slow_arrival $input $clock]}] $cell]
-        }
-        set pin $input
-    }
-    return $stages
-}
-
-# Sizes up the slowest buffer on the latest register's clock path, a step
-# at a time, until the register skew is inside the target
-proc even_clock_skew {clock target steps} {
-    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    set sized {}
-    for {set step 0} {$step < $steps} {incr step} {
-        set arrivals [register_arrivals $clock]
-        set skew [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
-        if {$skew <= $target} {
-            break
-        }
-        # A larger leaf loads its parent and delays its sibling leaves, so
-        # the branch buffers are tried first, the slowest stage first.
-        set resized ""
-        set stages [clock_path_buffers [lindex $arrivals end 1] $clock]
-        set candidates [concat [lsort -real -decreasing -index 0 [lrange $stages 1 end]] [lrange $stages 0 0]]
-        foreach stage $candidates {
-            set cell [lindex $stage 1]
-            set index [lsearch -exact $sizes [get_property $cell ref_name]]
-            if {$index >= 0 && $index < [llength $sizes] - 1} {
-                replace_cell $cell [lindex $sizes [expr {$index + 1}]]
-                [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus PLACED
-                set resized [format "%s to %s (skew %.3f ns)" [get_full_name $cell] [lindex $sizes [expr {$index + 1}]] $skew]
-                break
-            }
-        }
-        if {$resized eq ""} {
-            break
-        }
-        lappend sized $resized
-    }
+proc register_skew {clock} {
     set arrivals [register_arrivals $clock]
-    return [list [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] $sized]
+    return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
 }
 
 proc cell_snapshot {} {
@@ -346,14 +292,26 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# CLOCK BALANCE
+# The tree was balanced on estimated wires, and its routed branches read
+# apart by up to 0.38 ns on the sign-off extraction (T29a). The router's own
+# tree repair evens out the routed tree on the same extraction rules and
+# reroutes what it changes, ahead of the limit and hold repairs on the new
+# clock. The aim sits 0.10 ns inside the target, because the rounds below
+# still move clock wires.
+source $::env(LAYOUT_HOOKS)
+set skew_routed [register_skew clk]
+balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $clock_max_slew $rc_rules
+read_extracted 9_eco_balanced
+set skew_balanced [register_skew clk]
+puts [format "ECO: clock skew %.3f ns routed, %.3f ns balanced" $skew_routed $skew_balanced]
+
 # Rounds of repair and route. The repair sizes new buffers from estimated
 # wires, and a routed wire can come out longer, so a round that leaves a
 # limit violation is followed by another on the new extraction, up to three.
 set eco_rounds 3
 set eco_hold_margin 0.05
 set eco_hold_cell sg13g2_dlygate4sd1_1
-set eco_skew_target [expr {$tree_skew_limit - 0.03}]
-set eco_skew_steps 12
 set touched [dict create]
 set left [count_violations $before_limits]
 for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr round} {
@@ -379,19 +337,6 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
             -buffer_name eco_sram -net_name eco_sram
     }
     repair_timing -setup -setup_margin 0.0
-
-    # The tree is balanced on estimated wires. A branch whose routed nets
-    # pass round the macro rows comes out slower, and its far registers
-    # arrive late (the const_store branch on T20, 0.23 ns after the mean at
-    # the slow corner). Its buffers are sized up, on the latest register's
-    # path first, before hold is repaired on the new clock.
-    if {$round == 1} {
-        lassign [even_clock_skew clk $eco_skew_target $eco_skew_steps] skew_after sized_buffers
-        puts [format "ECO: clock skew %.3f ns after sizing up %d buffers" $skew_after [llength $sized_buffers]]
-        foreach line $sized_buffers {
-            puts "ECO: clock buffer $line"
-        }
-    }
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
     # at the fast corner. The general hold repair also pads paths that
@@ -554,7 +499,8 @@ puts $report "Added:   [lsort -stride 2 $added_masters]"
 puts $report "Removed: [lsort -stride 2 $removed_masters]"
 puts $report ""
 puts $report "Rounds: $rounds"
-puts $report [format "Clock skew of clk at the slow corner after sizing: %.3f ns, %d buffers sized up" $skew_after [llength $sized_buffers]]
+puts $report [format "Clock skew of clk at the slow corner: %.3f ns routed, %.3f ns after balancing, %.3f ns at the end" \
+    $skew_routed $skew_balanced [register_skew clk]]
 puts $report "Route: $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets"
 puts $report ""
 puts $report "Failing pins before the ECO"

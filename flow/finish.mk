@@ -84,7 +84,7 @@ $(DROUTE_DB): $(call ROUTE_STAMP,8_detail_route)
 # Repairs the slew, capacitance and fanout limits and failing setup on the
 # extracted routed design, and routes the changed nets again.
 $(call ROUTE_STAMP,9_eco): $(DROUTE_DB) FORCE
-	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(SPARES_REPORT) $(ROUTE_SETTINGS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
+	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(LAYOUT_HOOKS) $(SPARES_REPORT) $(ROUTE_SETTINGS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(ECO_DB) $(ECO_REPORT) &: $(call ROUTE_STAMP,9_eco)
 	$(call route_step,EXTRACTOR="$(OPENROAD)" $(LAYOUT),eco.tcl,9_eco)

@@ -2,7 +2,6 @@ source $::env(FLOW_DIR)/route_settings.tcl
 
 open_route_db_corners $::env(ROUTE_START)
 read_route_constraints
-source $route_rc_file
 set registers [count_registers]
 
 dict for {layer share} $layer_adjustments {

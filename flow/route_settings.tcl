@@ -37,7 +37,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # than the extraction, while the technology LEF's are more optimistic. The
 # route after the last repair still moves critical nets and clock wires, so
 # both margins are wide.
-set route_rc_file      $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set route_setup_margin 0.6
 set route_hold_margin  0.05
 

@@ -163,10 +163,18 @@ proc read_libraries {} {
 # The platform's wire values are correlated with extraction. The LEF's
 # layer values give wires about a fifth of the extracted resistance, which
 # let the tree builder balance long clock wires that routing then made late.
+# The same file sets every via cut to 2 ohm, a tenth of the LEF's and of
+# what sign-off sets before it extracts, so the cuts are set back to those
+# values. Estimates after the tree, the router's extraction and the
+# tree builder's pricing of trunks by layer then count the vias as
+# sign-off does.
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-
+set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 proc set_wire_values {} {
     source $::rc_file
+    dict for {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
