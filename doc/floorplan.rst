@@ -184,12 +184,50 @@ Each clock gets its own tree from its pin. Port budgets count from the mean
 clock arrival at the registers, and registers on port paths must sit within
 500 ps of that mean, the limit for a block with macros. The tree builder
 is bounded by a maximum skew of 0.15 ns, because otherwise it trades skew
-for slack and the port registers drift apart. Routing adds up to about
-0.15 ns more where a branch passes round the macro rows, so the ECO sizes
-up the branch buffers on the latest registers' clock paths until the
-register skew is 0.27 ns or less in its own measure. The clock-tree check
-then holds every register within 0.30 ns at the slow, typical and fast
-corners.
+for slack and the port registers drift apart. The routed tree is evened out
+again in the ECO stage, on the extraction that sign-off times with (next
+section). The clock-tree check holds every register within 0.30 ns at the
+slow, typical and fast corners on that extraction.
+
+Clock tree of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.1 and 1.2 met the 0.30 ns register skew only on the router's own
+extraction (0.227 ns on T27). Sign-off's extraction read 0.339 ns at the
+slow corner. Two causes lie behind that gap:
+
+* The platform's wire file, which every stage sources for its estimates,
+  sets each via cut to 2 ohm. The technology LEF and sign-off give 20 ohm
+  (22 for contacts). The clock nets of T27 carried 121 kohm in the router's
+  extraction and 547 kohm in sign-off's, most of the difference in the via
+  stacks of the long trunks.
+* The tree builder builds long single nets near the top of a gated branch,
+  for example a 3.7 mm net with seven loads below the ``const_store`` gate
+  and a 2.5 mm net above the gates. On such a net the extracted resistance
+  sets the arrival, so the far leaves of ``const_store`` and ``fit_seq``
+  came out late and the short branches of ``fit_post`` and the fit lanes
+  early. On T27 the groups' mean arrivals spread from 1.66 to 1.81 ns and
+  ``const_store`` alone from 1.69 to 1.97 ns.
+
+The tree is now built and finished as follows:
+
+* Every stage sets the via cuts back to the LEF's values after it sources
+  the platform's wire file, so that estimates after the tree, the router's
+  extraction and sign-off's agree (within 0.3% of the clock nets'
+  resistance on T29a).
+* The tree builder keeps its settings: clusters of at most 8 sinks (the
+  Liberty fanout limit), a 60 um cluster span, 0.15 ns of slew and skew,
+  ``buf_16`` at the root, and no copies of gates.
+* The ECO stage evens out the routed tree with the router's own tree
+  repair, on the extraction rules and the LEF's vias, aiming at 0.20 ns. The
+  repair adds or resizes delay on the early branches and reroutes what it
+  changes. Limit, setup and hold repairs follow on the new clock, and the
+  ECO reports the skew before and after on the sign-off extraction.
+
+A bound on the distance between tree cells (400 um, T29b) also brought the
+routed skew to 0.245 ns, but it doubled the clock power (idle 15.3% of full
+load) and was dropped. The figures of each trial are in the closure record
+of release 1.3.
 
 Only ``pix_pass`` and the six synchronizer flops (``u_core_reset``,
 ``u_ctrl_reset`` and ``u_mbist``'s functional-mode pair) are on the ungated
@@ -222,6 +260,76 @@ millimetre carry most of the idle power, so their nets longer than 100 um
 are routed at double spacing on Metal3 and Metal5 to cut their coupling
 capacitance. With 150 um and 200 um fences that rule overflowed global
 routing at the fences' east edges (closure runs T5 and T7).
+
+Reset and scan-enable trees
+---------------------------
+
+The synchronized core reset, the synchronized control reset and the scan
+enable each reach about 6,000 pins. Until release 1.2 their buffers were
+what electrical repair made of these nets during timing-driven placement,
+chains rather than trees: the far core-reset flops sat behind up to 22
+buffers (5.3 ns of tree delay at the slow corner) and the scan enable behind
+up to 17. From release 1.3 each of the three nets gets a planned tree in
+its own stage (``4_signal_trees``), after the spares and before detailed
+placement. The stage first removes the plain buffers that repair left
+below each driver, one by one through the database, and then builds the
+tree by region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - driver
+     - loads
+     - root
+     - levels
+   * - core reset
+     - ``u_core_reset.u_bypass``
+     - 5,522 reset pins and 7 logic inputs
+     - ``buf_16`` beside the bypass mux
+     - 8
+   * - control reset
+     - ``u_ctrl_reset.u_bypass``
+     - 209 reset pins and 53 logic inputs
+     - ``buf_16`` beside the bypass mux
+     - 4
+   * - scan enable
+     - port ``scan_en``
+     - 5,993 scan-enable pins
+     - ``scan_enable_root`` (``buf_16``) at the pin
+     - 8
+
+The synchronizers stay as the RTL has them. The trees are planned as
+follows:
+
+* Each level splits its group into as many parts as the level below can
+  serve, at most 8 loads a net (the Liberty fanout limit), by halving along
+  the longer side of the group. A group that spans a macro row is cut at
+  that row first, since a wire across it goes round the macros.
+* A buffer sits at the centre of gravity of its children, on the nearest
+  row. It goes into a pixel stage fence only if all its loads are inside
+  that fence.
+* A link longer than 650 um gets repeaters, close to the best spacing of a
+  ``buf_16`` on this wire (about 670 um). Links across a macro row take the
+  nearest channel or the east column. A load more than 200 um from its
+  driver gets a repeater beside it, mostly the SRAM-pin registers under
+  bank row A.
+* Leaves need a drive resistance times load of at most 0.15 ns, which gives
+  ``buf_4`` for eight flop pins. Nodes, repeaters and roots need 0.06 ns and
+  get ``buf_8`` or ``buf_16``. A driver goes up a size while any of its
+  loads sees more than 0.4 ns of slew.
+* The trees' buffers and nets are held from every later repair, the clock
+  tree builder and the ECO. A held tree cannot be mended later, so the stage
+  fails when a net exceeds the fanout limit or half of the Liberty slew or
+  capacitance limit at the slow corner on placement parasitics.
+
+Reset release is timed by sign-off as recovery and removal in every mode.
+The resets leave their synchronizers on a ``clk`` or ``ctrl_clk`` edge and
+must reach the far flops before the next one, which the tree's 1.7 ns leaves
+room for. The scan enable is held constant in every sign-off mode, so its
+timing is checked in the flow with the scan enable free: in ``shift`` as a
+port with a 10 ns budget at 40 ns, and with half the ``clk`` period as its
+budget, which is stricter than the 25 MHz capture of the specification.
 
 Power grid
 ----------
