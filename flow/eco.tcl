@@ -282,6 +282,22 @@ dict for {corner kinds} $before_limits {
     }
 }
 
+# CLOCK BALANCE
+# The tree was balanced on estimated wires, and its routed branches read
+# apart by up to 0.38 ns on the sign-off extraction (T29a). The router's own
+# tree repair evens out the routed tree on the same extraction rules and
+# reroutes what it changes, ahead of the limit and hold repairs on the new
+# clock. The aim sits 0.10 ns inside the target, because the rounds below
+# still move clock wires. The fill stays in place for the balancing: with it
+# taken out, the repair's legalizing left a gap that it could not fill
+# (DPL-0002 on T31) and undid its only round.
+source $::env(LAYOUT_HOOKS)
+set skew_routed [register_skew clk]
+balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $clock_max_slew $rc_rules
+read_extracted 9_eco_balanced
+set skew_balanced [register_skew clk]
+puts [format "ECO: clock skew %.3f ns routed, %.3f ns balanced" $skew_routed $skew_balanced]
+
 # REPAIR
 # Fill comes out so that new cells find room beside their nets. Only the
 # plain fill is taken, since remove_fillers also takes the decap cells that
@@ -291,20 +307,6 @@ foreach inst [[ord::get_db_block] getInsts] {
         odb::dbInst_destroy $inst
     }
 }
-
-# CLOCK BALANCE
-# The tree was balanced on estimated wires, and its routed branches read
-# apart by up to 0.38 ns on the sign-off extraction (T29a). The router's own
-# tree repair evens out the routed tree on the same extraction rules and
-# reroutes what it changes, ahead of the limit and hold repairs on the new
-# clock. The aim sits 0.10 ns inside the target, because the rounds below
-# still move clock wires.
-source $::env(LAYOUT_HOOKS)
-set skew_routed [register_skew clk]
-balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $clock_max_slew $rc_rules
-read_extracted 9_eco_balanced
-set skew_balanced [register_skew clk]
-puts [format "ECO: clock skew %.3f ns routed, %.3f ns balanced" $skew_routed $skew_balanced]
 
 # Rounds of repair and route. The repair sizes new buffers from estimated
 # wires, and a routed wire can come out longer, so a round that leaves a
