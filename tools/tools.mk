@@ -16,7 +16,6 @@ SIM_VERSION    = $(shell poppy --version 2>&1)
 # EQUIVALENCE
 EQUIV_RUN      = sh tools/equiv.sh
 EQUIV_VERSION  = $(shell eqcheck --version 2>&1)
-EQUIV_DIFFERENCE = python3 tools/equiv_difference.py
 
 # LAYOUT HOOKS
 # Steps that use the router's own commands
