@@ -21,7 +21,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                 $(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
-.PHONY: check_scan check_reset check_clocks own_checks
+.PHONY: check_scan check_reset check_clocks check_reset_paths own_checks
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -92,11 +92,36 @@ check_clocks: | $(CHECKS_DIR)
 	done; \
 	exit $$status
 
+# RESET AND SCAN-ENABLE PATHS
+# Reset assertion through the flops' clears in every mode, and the scan
+# enable as a switching input in shift, on the sign-off extraction of the
+# slow and fast corners, one session each.
+CHECK_PATHS_MODES := func bist shift
+
+check_reset_paths: | $(CHECKS_DIR)
+	@rm -f $(CHECKS_DIR)/reset_paths_*.rpt
+	@test -f $(LAYOUT_DIR)/final.odb || { echo "MISS no routed database $(LAYOUT_DIR)/final.odb"; exit 1; }
+	@status=0; \
+	for mode in $(CHECK_PATHS_MODES); do \
+	    for corner in slow fast; do \
+	        if [ $$corner = slow ]; then rc=rcmax; else rc=rcmin; fi; \
+	        report=$(CHECKS_DIR)/reset_paths_$${mode}_$$corner.rpt; \
+	        PATHS_DB=$(LAYOUT_DIR)/final.odb PATHS_SPEF=$(LAYOUT_DIR)/final_$$rc.spef \
+	            PATHS_SDC=$(dir $(SDC_FUNC))$$mode.sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_REPORT=$$report \
+	            LAYOUT_DIR=$(CHECKS_DIR) timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECKS_SRC)/reset_paths.tcl \
+	            > $(CHECKS_DIR)/reset_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	        if [ -f $$report ]; then grep -v '^Reset and scan-enable paths of' $$report; \
+	        else echo "MISS $$mode $$corner: no report"; tail -n 20 $(CHECKS_DIR)/reset_paths_$${mode}_$$corner.log; status=1; fi; \
+	        grep -q "^Reset paths check $$mode $$corner: PASS" $$report 2>/dev/null || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
 # ALL OF THEM
 # Every check runs, also after a failure, and the summary names the logs.
 # The floorplan check keeps its full log with the layout's, so its verdict
 # lines are copied next to ours.
-OWN_CHECKS := place_check check_scan check_reset check_clocks
+OWN_CHECKS := place_check check_scan check_reset check_clocks check_reset_paths
 
 own_checks: | $(CHECKS_DIR)
 	@for target in $(OWN_CHECKS); do \

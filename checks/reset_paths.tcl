@@ -1,0 +1,164 @@
+# INPUTS
+set database    $::env(PATHS_DB)
+set spef_file   $::env(PATHS_SPEF)
+set sdc_file    $::env(PATHS_SDC)
+set mode        $::env(PATHS_MODE)
+set corner      $::env(PATHS_CORNER)
+set report_file $::env(PATHS_REPORT)
+
+source $::env(FLOW_DIR)/settings.tcl
+
+read_one_corner $corner
+read_db $database
+if {![file readable $spef_file]} {
+    error "no parasitics file $spef_file"
+}
+read_spef $spef_file
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# RESET ASSERTION
+# Sign-off times no path through a flop's asynchronous clear. A reset that
+# asserts on a clock edge clears the flops of its tree, and their outputs
+# then reach the SRAM pins, which must not change outside their clock's
+# timing window, so these paths are timed here with the clear arcs on.
+# Paths into flops of the other reset's tree and into output ports are
+# reported too, without a verdict: the domains pass requests as toggles
+# that each side ignores while it sees the other in reset, and the
+# outputs are not read while the block is in reset.
+set ::sta_preset_clear_arcs_enabled 1
+set block [ord::get_db_block]
+set reset_roots {u_core_reset.u_bypass u_ctrl_reset.u_bypass}
+
+# The driver that a pin's net reaches through buffers and inverters
+proc tree_root {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set iterm [$inst findITerm A]
+    }
+    return ""
+}
+
+set cleared [dict create]
+set data_pins [dict create]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $sram_masters} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            }
+        }
+        continue
+    }
+    set reset [$inst findITerm RESET_B]
+    set data [$inst findITerm D]
+    if {$reset eq "NULL" || $data eq "NULL"} {
+        continue
+    }
+    dict lappend data_pins [tree_root $reset] [$inst getName]/D
+}
+foreach root $reset_roots {
+    if {![dict exists $data_pins $root]} {
+        error "no flop is cleared through $root"
+    }
+}
+
+set misses {}
+set rows {}
+# judged: 2 gates the slack and needs a path, 1 gates it, 0 reports it
+proc worst {label paths judged} {
+    if {[llength $paths] == 0} {
+        lappend ::rows [format "%-6s %-6s %-38s     none" $::mode $::corner $label]
+        if {$judged == 2} {
+            lappend ::misses "$::mode $::corner $label: no path found"
+        }
+        return
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    lappend ::rows [format "%-6s %-6s %-38s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
+        [expr {$judged > 0 ? "" : " (reported)"}] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$judged > 0 && $slack < 0} {
+        lappend ::misses [format "%s %s %s: slack %.3f ns" $::mode $::corner $label $slack]
+    }
+}
+
+set reset_pins [get_pins -hierarchical */RESET_B]
+set ports [get_ports -quiet [lsearch -all -inline -not [lmap port [all_outputs] {get_full_name $port}] scan_out*]]
+foreach root $reset_roots {
+    set others {}
+    dict for {other pins} $data_pins {
+        if {$other ne $root} {
+            lappend others {*}$pins
+        }
+    }
+    set unit [lindex [split $root .] 0]
+    # The core reset reaches the SRAM pins in func and bist. The control
+    # reset reaches none, and shift deselects the macros.
+    set needed [expr {$unit eq "u_core_reset" && $mode ne "shift" ? 2 : 1}]
+    foreach {side label} {max setup min hold} {
+        worst "$unit to SRAM pins $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+            -to [get_pins $sram_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] $needed
+        worst "$unit to other flops $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+            -to [get_pins $others] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0
+        worst "$unit to outputs $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+            -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0
+    }
+}
+
+# SCAN ENABLE
+# Every sign-off mode holds scan_en at a constant. In shift it is timed
+# here as an input with the test ports' budget, so that its tree is timed
+# on the routed layout.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -max $::test_budget [get_ports scan_en]
+    set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports scan_en]
+    worst "scan enable setup" [find_timing_paths -from [get_ports scan_en] -path_delay max \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 2
+    worst "scan enable hold" [find_timing_paths -from [get_ports scan_en] -path_delay min \
+        -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 2
+}
+
+# REPORT
+set report [open $report_file w]
+puts $report "Reset and scan-enable paths of $database, $mode mode, $corner corner, parasitics from $spef_file"
+foreach row $rows {
+    puts $report $row
+}
+foreach miss $misses {
+    puts $report "MISS $miss"
+}
+if {[llength $misses] == 0} {
+    puts $report "Reset paths check $mode $corner: PASS"
+} else {
+    puts $report "Reset paths check $mode $corner: FAIL, [llength $misses] misses"
+}
+close $report
+
+set report [open $report_file r]
+puts [read $report]
+close $report
+if {[llength $misses] > 0} {
+    exit 1
+}
