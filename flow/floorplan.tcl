@@ -112,10 +112,8 @@ set row_b_y [snap_y [expr {$row_a_y - 2 * $macro_halo - $spine - $bank_height}]]
 
 # Input-buffer row, centred on the north edge, pins facing south
 set x [snap_x [expr {($core_width - $ib_row) / 2}]]
-set ib_edges {}
 foreach inst [dict get $macros ib] {
     put_macro $inst $x $ib_y R0
-    lappend ib_edges [list $x [expr {$x + $ib_width}]]
     set x [snap_x [expr {$x + $ib_width + $macro_channel}] 1]
 }
 
@@ -148,51 +146,38 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo \
     -row_min_width [expr {max($min_row_width, $tm1_strap_pitch)}]
 
 # PINS
-proc die_x {x} { return [expr {$::margin_x + $x}] }
-proc die_y {y} { return [expr {$::margin_y + $y}] }
-proc bits {name first last} {
-    set names {}
-    for {set bit $first} {$bit <= $last} {incr bit} {
-        lappend names "$name\[$bit\]"
+# The die slot, pins included, is frozen with release 1.1. Every signal pin
+# is placed where release 1.1's final DEF has it, from the table that
+# flow/pin_table.py wrote from that DEF, and the stage stops when a port
+# and the table do not match.
+set pin_rows {}
+set table [open $::env(FLOW_DIR)/pins.tsv]
+while {[gets $table line] >= 0} {
+    if {[string match "#*" $line]} {
+        continue
     }
-    return $names
+    lappend pin_rows [split $line \t]
 }
-proc span {from to} {
-    return "[format %.2f $from]-[format %.2f $to]"
+close $table
+
+set signal_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[[$bterm getNet] getSigType] eq "SIGNAL"} {
+        lappend signal_ports [$bterm getName]
+    }
+}
+set table_ports [lmap row $pin_rows {lindex $row 0}]
+set missing [lmap port $signal_ports {expr {$port in $table_ports ? [continue] : $port}}]
+set unknown [lmap port $table_ports {expr {$port in $signal_ports ? [continue] : $port}}]
+if {[llength $missing] > 0 || [llength $unknown] > 0} {
+    error "pin table and ports differ: [llength $missing] ports without a row ([lrange $missing 0 4]),\
+        [llength $unknown] rows without a port ([lrange $unknown 0 4])"
 }
 
-# Segment pins sit above the three channels of the input-buffer row, each
-# 32-bit group beside the macro that stores it.
-set channels {}
-for {set index 0} {$index < 3} {incr index} {
-    set left [lindex $ib_edges $index 1]
-    set right [lindex $ib_edges [expr {$index + 1}] 0]
-    lappend channels [span [die_x [expr {$left + 2}]] [die_x [expr {$right - 2}]]]
+foreach row $pin_rows {
+    lassign $row name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
 }
-set_io_pin_constraint -region top:[lindex $channels 0] -pin_names [get_ports [concat [bits seg_data 0 31] [bits seg_data 32 63]]]
-set_io_pin_constraint -region top:[lindex $channels 1] -pin_names [get_ports [concat seg_valid seg_ready [bits seg_data 64 95]]]
-set_io_pin_constraint -region top:[lindex $channels 2] -pin_names [get_ports [bits seg_data 96 127]]
-
-# Pixel stream across the input band, from west to east
-set band_bottom [die_y [expr {$row_a_y + $bank_height + $macro_halo}]]
-set band_top [die_y [expr {$ib_y - $macro_halo}]]
-set_io_pin_constraint -region left:[span $band_bottom $band_top] -pin_names [get_ports {pix_in_valid pix_in_data*}]
-set_io_pin_constraint -region right:[span $band_bottom $band_top] -pin_names [get_ports {pix_out_valid pix_out_data*}]
-
-# ROI link on the east edge above the output buffer
-set roi_bottom [die_y [expr {$ob_height + $macro_halo}]]
-set_io_pin_constraint -region right:[span $roi_bottom [expr {$roi_bottom + $roi_pin_span}]] -pin_names [get_ports {roi_valid roi_ready roi_data*}]
-
-# Core clock and reset in the centre gap of the south row
-set centre [die_x [expr {$core_width / 2}]]
-set_io_pin_constraint -region bottom:[span [expr {$centre - 10}] [expr {$centre + 10}]] -pin_names [get_ports {clk rst_n}]
-
-# Control port, control clock and test pins in the west part of the south edge
-set west_ports [get_ports {ctrl_clk ctrl_rst_n axi_* test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}]
-set_io_pin_constraint -region bottom:[span [die_x 5] [die_x [expr {$south_pin_span - 5}]]] -pin_names $west_ports
-
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -corner_avoidance 10 \
-    -min_distance 1 -min_distance_in_tracks
 
 # FIGURES
 set core_um2 [expr {$core_width * $core_height}]

@@ -72,7 +72,7 @@ $(LAYOUT_LOG):
 STAMP = $(LAYOUT_DIR)/$(1).hash
 
 $(call STAMP,1_floorplan): $(NETLIST) FORCE | $(LAYOUT_LOG)
-	$(call hash_stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/check_floorplan.tcl $(SETTINGS),LANES=$(LANES) $(LAYOUT_VERSION))
+	$(call hash_stamp,$(NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tsv $(FLOW_DIR)/check_floorplan.tcl $(SETTINGS),LANES=$(LANES) $(LAYOUT_VERSION))
 
 $(FLOOR_DB): $(call STAMP,1_floorplan)
 	$(call run_step,$(LAYOUT),floorplan.tcl,1_floorplan)

@@ -85,3 +85,15 @@ release_1_2: $(BUILD)/release_1_2/commit
 	    echo "POWER SUMMARY FAIL: $(RELEASE_TREE_1_2)/build/handoff/power/summary.txt differs from $(RELEASE_POWER_1_2)"; status=1; \
 	fi; \
 	exit $$status
+
+# PIN TABLE
+# The signal pins of release 1.1's final DEF, which the floorplan stage
+# places. The target writes the table again from a build of release 1.1
+# and fails when it differs from the committed one.
+PIN_TABLE_SOURCE = release 1.1's final DEF (layout T24, commit $(RELEASE_COMMIT_1_1))
+
+.PHONY: pin_table
+pin_table: release_1_1_def
+	python3 $(FLOW_DIR)/pin_table.py --def $(RELEASE_DEF_1_1) --source "$(PIN_TABLE_SOURCE)" --out $(BUILD)/release_1_1/pins.tsv
+	diff -q $(FLOW_DIR)/pins.tsv $(BUILD)/release_1_1/pins.tsv \
+	    && echo "PIN TABLE PASS: $(FLOW_DIR)/pins.tsv equals the pins of $(RELEASE_DEF_1_1)"
