@@ -156,10 +156,10 @@ proc worst_slacks {} {
 }
 
 # CLOCK SKEW
-# Rising clock arrival at a pin at the slow corner, midway between early
-# and late
-proc slow_arrival {pin clock} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+# Rising clock arrival at a pin at one corner, midway between early and
+# late
+proc corner_arrival {pin clock corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -169,14 +169,14 @@ proc slow_arrival {pin clock} {
 }
 
 # Register clock pins of a clock with their arrivals, earliest first
-proc register_arrivals {clock} {
+proc register_arrivals {clock {corner slow}} {
     set rows {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set master [get_property [$pin instance] ref_name]
         if {$master in $::sram_masters || [string match *lgcp* $master]} {
             continue
         }
-        set time [slow_arrival $pin $clock]
+        set time [corner_arrival $pin $clock $corner]
         if {$time eq ""} {
             error "no arrival of $clock at [get_full_name $pin]"
         }
@@ -185,8 +185,8 @@ proc register_arrivals {clock} {
     return [lsort -real -index 0 $rows]
 }
 
-proc register_skew {clock} {
-    set arrivals [register_arrivals $clock]
+proc register_skew {clock {corner slow}} {
+    set arrivals [register_arrivals $clock $corner]
     return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
 }
 
@@ -293,10 +293,13 @@ dict for {corner kinds} $before_limits {
 # (DPL-0002 on T31) and undid its only round.
 source $::env(LAYOUT_HOOKS)
 set skew_routed [register_skew clk]
+set skew_routed_fast [register_skew clk fast]
 balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $clock_max_slew $rc_rules
 read_extracted 9_eco_balanced
 set skew_balanced [register_skew clk]
-puts [format "ECO: clock skew %.3f ns routed, %.3f ns balanced" $skew_routed $skew_balanced]
+set skew_balanced_fast [register_skew clk fast]
+puts [format "ECO: clock skew %.3f ns routed, %.3f ns balanced (slow), %.3f and %.3f ns (fast)" \
+    $skew_routed $skew_balanced $skew_routed_fast $skew_balanced_fast]
 
 # REPAIR
 # Fill comes out so that new cells find room beside their nets. Only the
@@ -314,6 +317,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set eco_rounds 3
 set eco_hold_margin 0.05
 set eco_hold_cell sg13g2_dlygate4sd1_1
+set held_hold_pins {}
 set touched [dict create]
 set left [count_violations $before_limits]
 for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr round} {
@@ -344,11 +348,20 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
     # at the fast corner. The general hold repair also pads paths that
     # already meet it. The margin covers the sign-off extraction, which read
     # the worst hold path of this block about 35 ps shorter than this one.
+    # Pins on the held reset and scan-enable trees take no cell, since the
+    # insertion fails there (RSZ-3017); they are reported instead.
     set hold_pins {}
     foreach path [find_timing_paths -path_delay min -corner fast -slack_max $eco_hold_margin \
             -group_path_count 1000 -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
-        if {![$pin is_top_level_port]} {
+        if {[$pin is_top_level_port]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        set db_net [expr {$net eq "" ? "NULL" : [odb::dbBlock_findNet [ord::get_db_block] [get_property $net full_name]]}]
+        if {$db_net ne "NULL" && [$db_net isDoNotTouch]} {
+            lappend held_hold_pins [format "%s %.3f" [get_full_name $pin] [get_property $path slack]]
+        } else {
             lappend hold_pins [get_full_name $pin]
         }
     }
@@ -503,6 +516,12 @@ puts $report ""
 puts $report "Rounds: $rounds"
 puts $report [format "Clock skew of clk at the slow corner: %.3f ns routed, %.3f ns after balancing, %.3f ns at the end" \
     $skew_routed $skew_balanced [register_skew clk]]
+puts $report [format "Clock skew of clk at the fast corner: %.3f ns routed, %.3f ns after balancing, %.3f ns at the end" \
+    $skew_routed_fast $skew_balanced_fast [register_skew clk fast]]
+puts $report "Hold endpoints on held tree nets, left to sign-off: [llength $held_hold_pins]"
+foreach line $held_hold_pins {
+    puts $report "  $line"
+}
 puts $report "Route: $markers router markers, $checker_markers checker markers, $antenna_nets antenna nets"
 puts $report ""
 puts $report "Failing pins before the ECO"

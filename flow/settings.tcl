@@ -54,7 +54,6 @@ set min_row_width      14.0
 set centre_gap         110.0    ;# clk and rst_n between the covariance bank and OB0
 set east_column        500.0    ;# open column east of the bank rows
 set south_pin_span     600.0    ;# control and test pins from the west end of the south edge
-set roi_pin_span       150.0
 
 # Share of the free height (after macro rows and halos) given to each band
 set input_band_share   0.22
@@ -182,15 +181,15 @@ proc read_libraries {} {
 # let the tree builder balance long clock wires that routing then made late.
 # The same file sets every via cut to 2 ohm, a tenth of the LEF's and of
 # what sign-off sets before it extracts, so the cuts are set back to those
-# values. Estimates after the tree, the router's extraction and the
-# tree builder's pricing of trunks by layer then count the vias as
-# sign-off does.
+# values, in kohm, for the estimates and the database alike. Estimates
+# after global routing and the router's extraction then count the vias as
+# sign-off does. The tree builder prices wire by length and sees no vias.
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 proc set_wire_values {} {
     source $::rc_file
     dict for {layer ohms} $::via_resistance {
-        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
