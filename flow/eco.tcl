@@ -316,6 +316,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 # limit violation is followed by another on the new extraction, up to three.
 set eco_rounds 3
 set eco_hold_margin 0.05
+# The balancing moves the clock after the repairs at global route, and on
+# T34 it left a fit-lane path at +0.022 ns, its launch in the late fit_seq
+# branch and its capture in an early lane branch. Setup is repaired to a
+# margin for that reason.
+set eco_setup_margin 0.10
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set held_hold_pins {}
 set touched [dict create]
@@ -342,7 +347,7 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
         insert_buffer -buffer_cell $sram_buffer_cell -load_pins [get_pins $pin] \
             -buffer_name eco_sram -net_name eco_sram
     }
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
     # at the fast corner. The general hold repair also pads paths that

@@ -16,7 +16,7 @@ set spare_mix {
     xor2  sg13g2_xor2_1   1 low
     buf   sg13g2_buf_2    2 high
 }
-set spare_share    0.015    ;# spare gates per logic cell
+set spare_clusters 26       ;# as in release 1.1, 1.5% of its 34,098 logic cells
 set spare_grid     20.0     ;# grid of the k-means rounds, um
 set spare_rounds   40
 
@@ -48,7 +48,7 @@ set cluster_size 0
 foreach {kind master count tie} $spare_mix {
     incr cluster_size $count
 }
-set cluster_count [expr {round([llength $logic_cells] * $spare_share / $cluster_size)}]
+set cluster_count $spare_clusters
 set unit_cluster_count 0
 foreach {unit patterns count} $spare_units {
     incr unit_cluster_count $count
@@ -57,7 +57,8 @@ set density_cluster_count [expr {$cluster_count - $unit_cluster_count}]
 if {$density_cluster_count < 1} {
     error "$cluster_count clusters leave none for the density spread"
 }
-puts "Spares: [llength $logic_cells] logic cells, $cluster_count clusters of $cluster_size gates"
+puts [format "Spares: %d logic cells, %d clusters of %d gates, %.2f%% of the logic" [llength $logic_cells] \
+    $cluster_count $cluster_size [expr {100.0 * $cluster_count * $cluster_size / [llength $logic_cells]}]]
 
 # ANCHORS
 # A cluster point is the lower-left corner of a placed cell, so it lies in
