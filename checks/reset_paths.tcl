@@ -22,7 +22,9 @@ set_propagated_clock [all_clocks]
 # Sign-off times no path through a flop's asynchronous clear. A reset that
 # asserts on a clock edge clears the flops of its tree, and their outputs
 # then reach the SRAM pins, which must not change outside their clock's
-# timing window, so these paths are timed here with the clear arcs on.
+# timing window, and the clock gates' enables, whose late change can clip
+# a clock pulse of a branch that clocks the constant banks. These paths are
+# timed here with the clear arcs on.
 # Paths into flops of the other reset's tree and into output ports are
 # reported too, without a verdict: the domains pass requests as toggles
 # that each side ignores while it sees the other in reset, and the
@@ -61,6 +63,10 @@ set data_pins [dict create]
 set sram_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match *lgcp* $master]} {
+        lappend sram_pins [$inst getName]/GATE
+        continue
+    }
     if {$master in $sram_masters} {
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -87,7 +93,7 @@ set rows {}
 # judged: 2 gates the slack and needs a path, 1 gates it, 0 reports it
 proc worst {label paths judged} {
     if {[llength $paths] == 0} {
-        lappend ::rows [format "%-6s %-6s %-38s     none" $::mode $::corner $label]
+        lappend ::rows [format "%-6s %-6s %-44s     none" $::mode $::corner $label]
         if {$judged == 2} {
             lappend ::misses "$::mode $::corner $label: no path found"
         }
@@ -95,7 +101,7 @@ proc worst {label paths judged} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    lappend ::rows [format "%-6s %-6s %-38s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
+    lappend ::rows [format "%-6s %-6s %-44s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
         [expr {$judged > 0 ? "" : " (reported)"}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     if {$judged > 0 && $slack < 0} {
@@ -114,10 +120,11 @@ foreach root $reset_roots {
     }
     set unit [lindex [split $root .] 0]
     # The core reset reaches the SRAM pins in func and bist. The control
-    # reset reaches none, and shift deselects the macros.
+    # reset reaches none, and shift deselects the macros and opens the
+    # gates.
     set needed [expr {$unit eq "u_core_reset" && $mode ne "shift" ? 2 : 1}]
     foreach {side label} {max setup min hold} {
-        worst "$unit to SRAM pins $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+        worst "$unit to SRAM pins and gates $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
             -to [get_pins $sram_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] $needed
         worst "$unit to other flops $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
             -to [get_pins $others] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0

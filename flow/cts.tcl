@@ -9,6 +9,9 @@ read_db $stage_dir/5_detail_place.odb
 set ::scan_en_free 1
 read_sdc $::env(SDC_FUNC)
 set_wire_values
+foreach layer {Metal3 Metal4 Metal5} {
+    set_layer_rc -layer $layer -resistance $clock_layer_resistance -capacitance $clock_layer_capacitance
+}
 
 # CLOCK TREE
 # Clock gates are not copied, so that each unit keeps its one gate for the

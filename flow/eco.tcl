@@ -17,6 +17,19 @@ foreach corner {slow typ fast} {
 read_db $route_dir/8_detail_route.odb
 read_route_constraints
 
+# RESET ASSERTION
+# A reset asserts on a clock edge and its flops' clears then reach the SRAM
+# pins, which the own check times with the clear arcs on. The repair here
+# sees those paths too. Paths through a clear into flops and ports are
+# false for it: the flops of the same tree are held cleared, and the paths
+# into the other domain's flops rest on the toggle protocol between the
+# domains.
+set ::sta_preset_clear_arcs_enabled 1
+set clear_pins [get_pins -hierarchical */RESET_B]
+set flop_data_pins [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*dfrbp*"] \
+    -filter "name == D || name == SCD"]
+set_false_path -through $clear_pins -to [concat $flop_data_pins [all_outputs]]
+
 # The ECO aims 5% inside the library's slew limit, because sign-off's
 # extraction reads a few long nets up to 2% slower than this one.
 set_max_transition [expr {2.507 * 0.95}] [current_design]

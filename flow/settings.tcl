@@ -140,6 +140,13 @@ set clock_cluster_size 8        ;# the Liberty fanout limit binds the tree
 set clock_cluster_span 60.0
 set clock_max_slew     0.15
 set clock_max_skew     0.15
+# The tree builder prices its trunks by the clock layers' values. Fitted on
+# the 106 clock nets over 300 um of T36 against the sign-off extraction,
+# Metal3 to Metal5 carry 0.44 ohm/um and a via 20 ohm, at 3.8 vias per
+# 100 um, and 0.13 fF/um (1.12 times that at the slow corner). The
+# platform's values differ by layer: Metal5 prices half the extracted RC.
+set clock_layer_resistance  1.19e-3   ;# kohm/um, vias included
+set clock_layer_capacitance 1.46e-4   ;# pF/um, slow corner
 
 # Tree targets, checked by the stage's timing reports
 set tree_skew_limit    0.30
