@@ -28,7 +28,10 @@ set_propagated_clock [all_clocks]
 # Paths into flops of the other reset's tree and into output ports are
 # reported too, without a verdict: the domains pass requests as toggles
 # that each side ignores while it sees the other in reset, and the
-# outputs are not read while the block is in reset.
+# outputs are not read while the block is in reset. In func the macros
+# ignore their BIST pins while BIST_EN is low, so only BIST_EN counts of
+# those. In bist the SRAM rows are reported without a verdict, since
+# leaving bist takes a core reset and the constants are loaded again.
 set ::sta_preset_clear_arcs_enabled 1
 set block [ord::get_db_block]
 set reset_roots {u_core_reset.u_bypass u_ctrl_reset.u_bypass}
@@ -61,17 +64,23 @@ proc tree_root {iterm} {
 set cleared [dict create]
 set data_pins [dict create]
 set sram_pins {}
+set gate_pins {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match *lgcp* $master]} {
-        lappend sram_pins [$inst getName]/GATE
+        lappend gate_pins [$inst getName]/GATE
         continue
     }
     if {$master in $sram_masters} {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend sram_pins [$inst getName]/[[$iterm getMTerm] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
             }
+            if {$mode eq "func" && [string match *_BIST_* $pin] && ![string match *_BIST_EN $pin]} {
+                continue
+            }
+            lappend sram_pins [$inst getName]/$pin
         }
         continue
     }
@@ -122,10 +131,12 @@ foreach root $reset_roots {
     # The core reset reaches the SRAM pins in func and bist. The control
     # reset reaches none, and shift deselects the macros and opens the
     # gates.
-    set needed [expr {$unit eq "u_core_reset" && $mode ne "shift" ? 2 : 1}]
+    set needed [expr {$mode eq "bist" ? 0 : ($unit eq "u_core_reset" && $mode eq "func" ? 2 : 1)}]
     foreach {side label} {max setup min hold} {
-        worst "$unit to SRAM pins and gates $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+        worst "$unit to SRAM pins $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
             -to [get_pins $sram_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] $needed
+        worst "$unit to clock gate enables $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
+            -to [get_pins $gate_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 1
         worst "$unit to other flops $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
             -to [get_pins $others] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0
         worst "$unit to outputs $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
