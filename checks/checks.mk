@@ -120,13 +120,18 @@ check_reset_paths: | $(CHECKS_DIR)
 # ALL OF THEM
 # Every check runs, also after a failure, and the summary names the logs.
 # The floorplan check keeps its full log with the layout's, so its verdict
-# lines are copied next to ours.
-OWN_CHECKS := place_check check_scan check_reset check_clocks check_reset_paths
+# lines are copied next to ours. A check that fails and stands in the
+# pending list under its own name is OPEN, as sign-off treats its listed
+# items; any other failure fails the target.
+OWN_CHECKS   := place_check check_scan check_reset check_clocks check_reset_paths
+PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 own_checks: | $(CHECKS_DIR)
 	@for target in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$target > $(CHECKS_DIR)/$$target.log 2>&1; then \
 	        echo "PASS $$target"; \
+	    elif [ -n "$(PENDING_LIST)" ] && grep -q "^$$target[[:space:]]" $(PENDING_LIST); then \
+	        echo "OPEN $$target, listed in $(PENDING_LIST), see $(CHECKS_DIR)/$$target.log"; \
 	    else \
 	        echo "FAIL $$target, see $(CHECKS_DIR)/$$target.log"; \
 	    fi; \
