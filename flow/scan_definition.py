@@ -155,7 +155,7 @@ def clock_port(netlist, net, cache):
 
 
 # A net's value in shift, from the held ports through simple gates, or None
-GATE = re.compile(r"sg13g2_(and|or|nand|nor)(\d)_\d+$")
+GATE = re.compile(r"sg13g2_(and|or|nand|nor)(\d)(b?)_\d+$")
 
 
 def value_in_shift(netlist, net, holds, cache):
@@ -183,8 +183,16 @@ def value_in_shift(netlist, net, holds, cache):
             select, = inputs("S")
             result = None if select is None else inputs("A1" if select else "A0")[0]
         elif GATE.match(master):
-            kind, width = GATE.match(master).groups()
-            values = inputs(*"ABCD"[:int(width)])
+            kind, width, inverted = GATE.match(master).groups()
+            names = list("ABCD"[:int(width)])
+            flipped = set()
+            if inverted:
+                # One input of a "b" gate is inverted: A_N on nand and and, B_N on nor and or
+                flipped.add(0 if kind in ("and", "nand") else 1)
+                names = [name + "_N" if index in flipped else name for index, name in enumerate(names)]
+            values = inputs(*names)
+            values = [1 - value if index in flipped and value is not None else value
+                      for index, value in enumerate(values)]
             dominant = 0 if kind in ("and", "nand") else 1
             if dominant in values:
                 result = dominant
