@@ -11,7 +11,12 @@ reading of the plan of release 1.1, which had moved the clock gates to the
 clock pins and added spare cells, given only the specification and that
 plan. Rows DR30 to DR41 came from a reading of the metal-only change of
 release 1.2 (floorplan notes, section Metal-only change of release 1.2),
-given only the specification and that plan.
+given only the specification and that plan. Rows DR42 to DR51 came from a
+reading of the clock, reset and scan-enable plan of release 1.3 (floorplan
+notes, sections Clock tree of release 1.3 and Reset and scan-enable
+trees), given the specification and that plan, with the RTL, constraints
+and flow scripts to check it against and the routed layout T32 to measure
+on. Rows DR52 and DR53 came from the check that DR43 added.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -445,6 +450,143 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The integration notes give the read sequence: BIST, wait for
        ``MBIST_DONE``, read STATUS, and only then the core reset.
      - integration notes, section Memory BIST map
+   * - DR42
+     - The ECO balances the routed tree on the slow corner alone. On T32
+       the register skew went from 0.284 to 0.248 ns at slow and from 0.110
+       to 0.135 ns at fast. The latest group is the ungated first pixel
+       stage, which the balancing can only delay others towards, and its
+       mean moves 0.071 ns against the rest between slow and fast because
+       its leg is mostly wire.
+     - medium
+     - The clock-tree check gates all three corners on the sign-off
+       extraction, and the ECO report gives the skew at the fast corner
+       before and after balancing beside the slow one.
+     - own clock-tree check on the released layout; ECO report
+   * - DR43
+     - Sign-off times no path through a flop's asynchronous clear. When
+       ``rst_n`` is asserted during a bank write or a BIST run, the core
+       reset clears flops whose outputs reach SRAM pins, and on T27
+       (release 1.2) the core reset reached ``u_in_buffer`` slice 3's
+       ``A_MEN`` 0.687 ns after the setup window at the slow corner, through
+       the repair chains of the old reset tree.
+     - high
+     - Planned reset tree of 1.7 ns (floorplan notes, section Reset and
+       scan-enable trees), a new own check that times each reset's
+       assertion into the SRAM pins with the clear arcs on, in every mode
+       at the slow and fast corners, and the ECO's repair run with the
+       clear arcs on. The check fails on T27, passes on T32 and T36, and
+       fails on the released layout T39 by 0.130 ns, at the same pin: the
+       repair left the path as it was. Open, in the pending list.
+       ``u_in_buffer`` loses its contents at a core reset anyway.
+     - own check ``check_reset_paths`` (open on T39)
+   * - DR44
+     - Reset release at the far flops against the first ``clk`` edge,
+       including ``shift`` and capture with the synchronizers bypassed.
+     - low
+     - No change. Recovery is at least 5.78 ns at the slow corner and
+       removal at least 0.50 ns at the fast corner in func and bist, and
+       15.72 and 0.56 ns in shift and capture (measured on T32).
+     - sign-off slack (recovery and removal) in every mode
+   * - DR45
+     - The ECO's hold step inserts a delay cell ahead of every endpoint
+       under its margin. On a held reset or scan-enable net the insertion
+       fails (RSZ-3017), which would stop the ECO instead of reporting a
+       tight removal. After placement only the Liberty slew limit guards a
+       held net, and one intermediate trial had a held net at 1.063 ns.
+     - medium
+     - The ECO leaves endpoints on held nets out of its hold step and
+       lists them in its report for sign-off to judge. The tree stage
+       keeps every held net under half the Liberty slew and capacitance
+       limits at placement.
+     - ECO report; sign-off electrical and slack
+   * - DR46
+     - No routed run timed the scan enable: every sign-off mode holds it
+       constant. The plan called the flow's half-period budget stricter
+       than capture, but that budget counts from the mean ``clk`` arrival
+       while some scan-enable pins sit on ``ctrl_clk`` flops, and on one
+       intermediate trial it read -1.359 ns for a reason that has nothing
+       to do with capture.
+     - medium
+     - The new own check times ``scan_en`` in ``shift`` as an input with
+       the test ports' 10 ns budget (T32: setup +25.44 ns, hold
+       +0.411 ns; T27: hold -0.050 ns at fast). The floorplan notes no
+       longer claim the half-period budget. Capture itself (``test_mode``
+       1, ``scan_en`` 0, 40 ns) has no committed timing run; the review's
+       own run on T32 found its worst hold at +0.060 ns.
+     - own check ``check_reset_paths``; capture open (known weaknesses)
+   * - DR47
+     - Eight clock pins that are buffer inputs exceed 150 ps of slew at the
+       typical corner: five on the 3.16 mm net below the ``fit_seq`` gate
+       (0.246 to 0.295 ns) and three on trunk nets (0.154 to 0.159 ns).
+       Every register and SRAM clock pin is within 150 ps.
+     - low
+     - No change in this release. Sign-off's clock slew limit judges the
+       register pins and passes. A bound of 400 um between tree cells,
+       which would cut such nets, doubled the clock power (T29b).
+     - sign-off clocks
+   * - DR48
+     - The wire values set the via cuts back to 20 ohm in the database
+       only. The estimator kept the platform's 2 ohm, so clock arrivals at
+       global route ran 70 to 80 ps early, and the plan's claim that the
+       estimates count vias as sign-off does was wrong.
+     - medium
+     - The cuts are set with ``set_layer_rc`` in kohm, which sets the
+       estimator and the database. The tree builder prices wire by length
+       and never sees vias; the plan says so.
+     - released layout (built after the change)
+   * - DR49
+     - The balancing might add delay above the gates, where the clock runs
+       in idle, or push insertion, port registers or SRAM pins over their
+       limits.
+     - low
+     - No change. On T32 it only resized clock buffers; the ungated branch
+       got smaller cells. Insertion is at most 2.023 ns at slow, port
+       registers lie within -0.030 and +0.158 ns of the mean, SRAM clock
+       pins within 0.081 ns, and no net has over 8 loads.
+     - own clock-tree check; sign-off clocks; routed power runs
+   * - DR50
+     - The corner extractions scale only capacitance (1.12 and 0.88) and
+       keep nominal resistance, so a wire-heavy leg such as the first pixel
+       stage's may come out later at a real slow corner.
+     - low
+     - No change: sign-off forms its corners the same way, and the check
+       reads the same files. Listed as a limit of the extraction.
+     - none beyond sign-off's own extraction
+   * - DR51
+     - ``clk`` registers arrive 0.99 ns (slow) and 0.42 ns (fast) after
+       the ``ctrl_clk`` registers, which eats into the paths between the
+       domains.
+     - low
+     - No change. ``ctrl_clk`` to ``clk`` setup is +0.669 ns at slow and
+       hold +0.215 ns at fast on T32.
+     - sign-off slack
+   * - DR52
+     - With the clear arcs on, the control reset's assertion reaches core
+       flops (``u_const_store.bank_wdata``) 1.271 ns after their setup
+       window at the slow corner, through the clears of ``ctrl_regs``.
+     - medium
+     - No layout change. Requests between the domains are toggles that
+       each side ignores while it sees the other in reset (DR2), so the
+       late edge lands in a register whose enable is off. This rests on
+       that protocol and the resets testbench run, not on a timing proof;
+       the check reports the path without a verdict.
+     - own check ``check_reset_paths`` (reported row); testbench
+       ``resets``
+   * - DR53
+     - With the clear arcs on, a reset's assertion also reaches the clock
+       gates' enables. A control reset asserted while the core runs changes
+       the ``const_store`` gate's enable after its setup window, and a
+       clipped clock pulse there would reach the constant banks, which must
+       keep their contents over a control reset. T27 (release 1.2): -1.106
+       ns, T36: -0.214 ns, T39: -0.591 ns at the slow corner; the core
+       reset into the ``fit_seq`` gate -0.553 ns on T39.
+     - high
+     - The check times the gate enables as well, and the ECO repairs with
+       the clear arcs on, but the paths run through hold delay cells on the
+       reset and request nets and the repair changed nothing. Open, in the
+       pending list; a fix needs the gate's enable from the control domain
+       held while the control reset is seen, which is an RTL change.
+     - own check ``check_reset_paths`` (open on T39)
 
 Checked and found sound
 -----------------------

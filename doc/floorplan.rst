@@ -166,6 +166,13 @@ The west 600 um of the south edge carries 122 control-port and control-clock
 pins and 5 + 2 x 20 test pins for the 20 scan chains. That is 167 pins, a
 pitch of about 3.6 um.
 
+Up to release 1.1 the pin placer set each pin within these regions. The
+pins are part of the frozen die slot, and laid out from the RTL of release
+1.2 the placer moved 547 of them (run R27), so from release 1.3 the
+floorplan places every signal pin where release 1.1's final DEF has it,
+from the table ``flow/pins.tsv`` that ``make pin_table`` writes from that
+DEF and checks.
+
 Clocking
 --------
 
@@ -212,22 +219,33 @@ slow corner. Two causes lie behind that gap:
 The tree is now built and finished as follows:
 
 * Every stage sets the via cuts back to the LEF's values after it sources
-  the platform's wire file, so that estimates after the tree, the router's
-  extraction and sign-off's agree (within 0.3% of the clock nets'
-  resistance on T29a).
+  the platform's wire file, for the estimator and the database alike, so
+  that estimates after global routing, the router's extraction and
+  sign-off's agree (within 0.3% of the clock nets' resistance on T29a).
+  The tree builder prices wire by length and sees no vias.
 * The tree builder keeps its settings: clusters of at most 8 sinks (the
   Liberty fanout limit), a 60 um cluster span, 0.15 ns of slew and skew,
-  ``buf_16`` at the root, and no copies of gates.
+  ``buf_16`` at the root, and no copies of gates. It prices its trunks by
+  the clock layers' values, and for the tree stage Metal3 to Metal5 get
+  values fitted to the sign-off extraction of the clock nets: 0.44 ohm/um
+  and 20 ohm a via at 3.8 vias per 100 um, 1.19 ohm/um in all, and
+  0.146 fF/um at the slow corner. With the platform's values, which give
+  Metal5 half that RC, the ungated pixel branch came out latest after
+  routing, and evening out the tree meant delaying every gated branch
+  above its gate, where the clock runs in idle (idle power 14.9% of full
+  load on T36, against 14.3% on T39).
 * The ECO stage evens out the routed tree with the router's own tree
   repair, on the extraction rules and the LEF's vias, aiming at 0.20 ns. The
   repair adds or resizes delay on the early branches and reroutes what it
-  changes. Limit, setup and hold repairs follow on the new clock, and the
-  ECO reports the skew before and after on the sign-off extraction.
+  changes. Limit, setup (to a 0.10 ns margin) and hold repairs follow on
+  the new clock, and the ECO reports the skew before and after at the slow
+  and fast corners on the sign-off extraction.
 
 A bound on the distance between tree cells (400 um, T29b) also brought the
 routed skew to 0.245 ns, but it doubled the clock power (idle 15.3% of full
-load) and was dropped. The figures of each trial are in the closure record
-of release 1.3.
+load) and was dropped, and so was a non-default rule on the upper half of
+the tree (T38, the same idle power). The figures of each trial are in the
+release 1.3 record.
 
 Only ``pix_pass`` and the six synchronizer flops (``u_core_reset``,
 ``u_ctrl_reset`` and ``u_mbist``'s functional-mode pair) are on the ungated
@@ -326,10 +344,11 @@ follows:
 Reset release is timed by sign-off as recovery and removal in every mode.
 The resets leave their synchronizers on a ``clk`` or ``ctrl_clk`` edge and
 must reach the far flops before the next one, which the tree's 1.7 ns leaves
-room for. The scan enable is held constant in every sign-off mode, so its
-timing is checked in the flow with the scan enable free: in ``shift`` as a
-port with a 10 ns budget at 40 ns, and with half the ``clk`` period as its
-budget, which is stricter than the 25 MHz capture of the specification.
+room for. Sign-off times no path through a flop's clear, so the assertion
+of each reset into the SRAM pins is timed by an own check with the clear
+arcs on. The scan enable is held constant in every sign-off mode, and the
+same check times it in ``shift`` as an input with the test ports' 10 ns
+budget at 40 ns.
 
 Power grid
 ----------

@@ -428,11 +428,15 @@ the layout flow. The chains exist only in the final netlist. The RTL ties
      - 300
      - the 211 ``ctrl_clk`` flops, the lock-up latch ``scan_lockup_0``
        (``sg13g2_dllrq_1``), then 89 ``clk`` flops
-   * - 1 to 19
+   * - 1 to 12
+     - 300
+     - ``clk`` flops
+   * - 13 to 19
      - 299
      - ``clk`` flops
 
-The chains hold 5,981 flops, so a full load or unload takes 300 shift
+From release 1.3 the twelve ``MBIST_MAP`` flops are ordinary scan flops.
+The chains hold 5,993 flops, so a full load or unload takes 300 shift
 cycles. The lock-up latch is open while ``ctrl_clk`` is low. It holds the
 last ``ctrl_clk`` flop's bit for half a cycle, so chain 0 shifts correctly
 when ``clk`` reaches its flops later than ``ctrl_clk`` reaches its own.
@@ -529,24 +533,48 @@ logic around it. Its clock leaf is not balanced for it, which the timing
 run of the last step must cover. The spares themselves are not tested by
 scan until they are used.
 
-Release 1.2 is the first such fix (the fail map of section Memory BIST
-map). Its patch is a table of spare pins and nets, applied by a stage of
-the flow to release 1.1's routed database, and the Saffron-ROI floorplan
-notes, section Metal-only change of release 1.2, give its plan. It takes
-62 of the 520 spare gates in 9 clusters: 12 flops, 9 AND-OR, 9
-AND-OR-invert, 12 inverters, 6 multiplexers, 13 buffers and one NOR2. The
-spare list now has a ``use`` column, ``free`` or the function that a spare
-serves, and ``saffron_roi_spares_left.txt`` gives the spares left in each
-cluster by cell. 458 gates are left, among them 40 flops and 17 AND-OR
-gates, and 17 clusters are untouched. The twelve map flops are on no scan
-chain.
+Release 1.2 was the first such fix (the fail map of section Memory BIST
+map). Its patch was a table of spare pins and nets, applied by a stage of
+the flow to release 1.1's routed database, and it took 62 of the 520
+spare gates in 9 clusters, the twelve map flops among them. Those flops
+were on no scan chain. Release 1.3 lays the block out anew with the fail
+map in the RTL, so its map flops are in the chains and its 26 spare
+clusters are all free again.
+
+A later metal-only change takes this form:
+
+* The frozen RTL and scripts of the base release stay as they are, so that
+  make rebuilds the base database from committed files, and the change
+  starts only from a database whose GDS equals the released checksum.
+* The change is a scripted stage on that database. Any change of RTL or
+  testbench is a patch in ``eco/``, which make applies to a copy of the
+  frozen files, so the base keeps building.
+* The change has its own sign-off configuration. It includes the same
+  limits, holds the base in a ``[frozen]`` table (base layers, pins, pin
+  order and outline, from the base release's final DEF), and sets its own
+  targets.
+
+Release 1.2 was held otherwise: its changed RTL stood in ``rtl/`` with
+release 1.1's three files kept aside, and the main sign-off configuration
+pointed at the patched layout. The Saffron-ROI release notes, section
+Release 1.2, say how it is built now.
+
+The 1.2 patch also showed what a used spare flop needs: a nearby clock
+leaf of its branch that drives fewer than eight pins (the fanout limit),
+with a new wire short enough to keep the leaf under the clock slew limit.
+A leaf with a 260 um branch to a flop broke sign-off's clock slew on a
+trial of that patch (design review row DR35), and the twelve flops then
+found such leaves on the BIST branch. We keep the 26 clusters of 20 gates
+of release 1.1, placed among their units, since the clock leaves of every
+unit lie among its flops and the clusters do too.
 
 Known weaknesses
 ----------------
 
-* Idle standard-cell power is 13.8% of full load against the limit of 15%,
-  with 1.2 points to spare (routed power runs on T24, release 1.1). Most of
-  it is the pixel stream, which runs at full rate in idle.
+* Idle standard-cell power is 14.3% of full load (5.207 of 36.509 mW,
+  routed power runs on T32, release 1.3) against the limit of 15%. Most of
+  it is the pixel stream, which runs at full rate in idle. Release 1.3
+  aimed at 13.9% and missed it (release 1.3 record).
 * The equivalence of the final netlist with the RTL is not a full proof.
   531 of 21,744 compare points rest on 20,000 random cycles (sign-off, R15).
 * The kit's extra DRC rules run apart from the sign-off runs of a release
@@ -559,16 +587,27 @@ Known weaknesses
   installed.
 * The Liberty views are of mode ``func`` only.
 * The 520 spare gates, flops included, are not tested until a fix uses
-  them, and a spare flop that a fix uses is on no scan chain. The twelve
-  ``MBIST_MAP`` flops of release 1.2 are such flops, and in the test modes
-  they take whatever the shift leaves, so the core reset must follow a
-  scan test before STATUS is read.
-* Register skew of ``clk`` at the slow corner reads 0.227 ns in the
-  clock-tree check, on the router's own extraction, and 0.339 ns on the
-  sign-off extraction at maximum RC, over the 0.30 ns target of the
-  specification (release 1.2; 0.226 and 0.337 ns in release 1.1, closure
-  record, section Skew figures). Sign-off times every path with the
-  extracted tree and passes.
+  them, and a spare flop that a fix uses is on no scan chain. In release
+  1.2 the twelve ``MBIST_MAP`` flops were such flops, so after a scan test
+  the core reset had to follow before STATUS was read. In release 1.3 they
+  are in the chains.
+* Release 1.2 met the register skew of 0.30 ns only on the router's own
+  extraction (0.227 ns) and read 0.339 ns on the sign-off extraction at the
+  slow corner. Release 1.3 reads 0.248, 0.143 and 0.135 ns at the slow,
+  typical and fast corners on the sign-off extraction (T32).
+* Sign-off times no path through a flop's clear. With the clear arcs on,
+  the core reset's assertion reaches ``u_in_buffer`` slice 3's ``A_MEN``
+  0.130 ns late at the slow corner, and two clock gates' enables late: the
+  core reset the ``fit_seq`` gate (0.553 ns) and the control reset the
+  ``const_store`` gate (0.591 ns), on T39. A control reset asserted while
+  the core runs can therefore clip a clock pulse of the constant banks,
+  which must keep their contents over a control reset; no gate-level run
+  of that case was made. Releases 1.1 and 1.2 have the same paths, later
+  (0.687, 3.032 and 1.106 ns on T27).
+* The timing views read ``seg_valid``'s input hold 26.9 ps (slow) and
+  12.5 ps (fast) below flat timing, over the 10 ps target of the views
+  check. The view is the pessimistic side; the port's hold slack is
+  0.877 ns at slow.
 * The mutants check catches 26 of 30 (86.7%) against at least 85% (run B2).
   That the four survivors change no output rests on bench runs, not on a
   proof. No item of sign-off is open.

@@ -713,10 +713,10 @@ passes from ``ctrl_clk`` flops to ``clk`` flops it has a lock-up latch. In
 the 211 ``ctrl_clk`` flops lead chain 0, followed by one lock-up latch
 (``sg13g2_dllrq_1``) that is open while ``ctrl_clk`` is low. No chain ends
 on a synchronizer's first stage. ``scan_en`` has a buffer tree of its own.
-Twenty chains hold the 5,967 flops of 5 lanes; a larger lane count needs
-more chains (21 at 6 lanes, 22 at 7, 23 at 8). The twelve ``mbist_map``
-flops of release 1.2 are spare flops of the metal-only change and lie on no
-chain.
+Twenty chains hold the 5,993 flops of 5 lanes, the twelve ``mbist_map``
+flops among them from release 1.3; a larger lane count needs more chains
+(21 at 6 lanes, 22 at 7, 23 at 8). In release 1.2 the ``mbist_map`` flops
+were spare flops of the metal-only change and lay on no chain.
 
 Memory BIST
 ~~~~~~~~~~~

@@ -401,9 +401,19 @@ command does not measure.
        floorplan notes, section Power targets)
      - first placement, every routed run
    * - clock tree
-     - skew and insertion delay of each clock, and the spread of the port
-       registers around the mean arrival
-     - after clock tree synthesis
+     - register skew of each clock at most 0.30 ns, SRAM clock pins within
+       0.50 ns of the mean register arrival, insertion at most 2.5 ns at
+       slow; on the routed layout at the slow, typical and fast corners on
+       the extraction that sign-off times with, one session a corner
+     - after clock tree synthesis, every routed run
+   * - reset and scan-enable paths
+     - with the flops' clear arcs on, each synchronized reset's assertion
+       meets setup and hold into the SRAM pins (in ``func``, of the BIST
+       pins only ``BIST_EN``) and into the clock gates' enables, in
+       ``func``, ``bist`` and ``shift`` at the slow and fast corners;
+       ``scan_en`` meets setup and hold in ``shift`` as an input with the
+       test ports' 10 ns budget (``make check_reset_paths``)
+     - every routed run
    * - floorplan and scan targets
      - utilization, halos and keep-outs, no row under 14 um beside a macro,
        pin sides, macro orientations, chain count and length, routing
@@ -429,5 +439,7 @@ command does not measure.
      - after a change of the bench
 
 A check that cannot run counts as failed, and so does a missing report or
-an unparsed line. The chip-level pin skew between ``clk`` and ``ctrl_clk``
+an unparsed line. ``make own_checks`` runs the clock tree, scan shift,
+four-state reset, placement and reset-path checks; a failed check whose
+miss stands in the pending list under its name reads OPEN. The chip-level pin skew between ``clk`` and ``ctrl_clk``
 is outside the block and is left to the chip's own timing.

@@ -603,3 +603,90 @@ electrical repair as on T10.
 The spares are 520 gates and 182 tie cells, 1.3% of the cells and 1.0% of
 the cell area. Their cost in the routed power runs is leakage alone,
 0.1 uW, because the spare flops are not clocked (idle-power record).
+
+Release 1.3 (T39)
+-----------------
+
+Release 1.3 lays the 1.2 RTL out anew with planned trees for the two
+synchronized resets and the scan enable (floorplan notes, section Reset and
+scan-enable trees). ``make cell_classes`` on T39 against T24, whose cells
+T27 keeps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - T24 cells
+     - T39 cells
+     - T39 um2
+   * - logic from synthesis
+     - 32,930
+     - 32,626
+     - 309,377
+   * - logic rebuilt by setup repair
+     - 1,074
+     - 1,751
+     - 17,097
+   * - synthesis buffers kept
+     - 21
+     - 21
+     - 152
+   * - scan flops
+     - 5,981
+     - 5,993
+     - 381,280
+   * - clock tree and 17 clock gates
+     - 1,554
+     - 1,541
+     - 18,835
+   * - hold buffers
+     - 1,915
+     - 2,605
+     - 29,698
+   * - setup repair buffers
+     - 6,375
+     - 5,758
+     - 44,144
+   * - electrical repair buffers
+     - 1,233
+     - 866
+     - 7,537
+   * - scan enable tree
+     - 790
+     - 886
+     - 15,326
+   * - reset tree
+     - 1,331
+     - 920
+     - 15,588
+   * - port buffers
+     - 591
+     - 591
+     - 4,536
+   * - antenna diodes, tie cells, lock-up latch
+     - 470
+     - 482
+     - 3,469
+   * - spare cells and their ties
+     - 702
+     - 702
+     - 8,303
+   * - cells
+     - 54,967
+     - 54,742
+     - 855,343
+
+By tree, the planned reset trees save 411 cells. For the scan enable the
+classes disagree with a walk of the network: the classes count 790 cells on
+T24, but a walk from ``scan_en`` through buffers and inverters finds 1,162
+on T27 (release 1.3 record, section Reset and scan-enable trees), the rest
+falling to electrical repair. By the walk the planned tree saves 277 cells
+(885); by the classes it gains 96, while electrical repair falls by 367.
+The planned trees use larger cells, so their area rises (30,914 against
+18,131 um2 on T24). Hold buffers rose by 690. The tree builder now prices
+its trunks with the sign-off extraction's values, which put the ``clk``
+registers about 1.06 ns after the ``ctrl_clk`` registers at the slow corner
+(0.85 ns on T27), and the paths from the control domain into the core
+domain need more delay for hold. The setup repair buffers fell by 617. In
+all the routed layout holds 225 cells fewer than T24 and 20,233 um2 more
+cell area.

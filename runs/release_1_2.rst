@@ -35,7 +35,8 @@ Logic difference
 
 ``make release_difference`` runs the equivalence check of release 1.1's
 netlist against the reference of the changed RTL. It ends NOT-EQUIVALENT,
-as it must, and ``tools/equiv_difference.py`` lists what differs::
+as it must, and ``tools/equiv_difference.py`` of the release commit lists
+what differs::
 
     changed next value  u_ctrl_regs.axi_rdata[16]$_DFFE_PN0P_   (and 17 to 27)
     new register        u_mbist.mbist_map (12 bits)
