@@ -1,6 +1,160 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the next full mask set. It lays out release 1.2's RTL
+(commit ``c2ce4cf``) anew in the die slot of releases 1.1 and 1.2, with
+the register skew met on the extraction that sign-off times with, the
+memory BIST fail map on the scan chains, and planned trees for the two
+synchronized resets and the scan enable. It is built from commit
+``30bd052``; later commits change only documents and run records. Its
+layout is T39. Sign-off passes on it: R28 (SIGNOFF PASS, 30 checks) and
+R29 (SIGNOFF PASS under ``--release``, 31 checks). Two of the project's
+own checks miss (reset paths and timing views, section Open below), so the
+release is not signed off in full. The bench, the limits and the test
+vectors are locked as released with 1.2.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock tree: every stage counts the via cuts at 20 ohm, as the LEF and
+  sign-off do, in its estimates and in the router's extraction. The tree
+  builder prices its trunks with wire values fitted to the sign-off
+  extraction (1.19 ohm/um with the vias, 0.146 fF/um at the slow corner).
+  The ECO evens out the routed tree with the router's tree repair before
+  it repairs limits, setup (to a 0.10 ns margin) and hold.
+* Reset and scan-enable trees: a stage after the spares replaces the
+  repair chains by planned trees by region, held from every later repair.
+* Scan: the twelve ``MBIST_MAP`` flops are ordinary scan flops, 5,993 in 20
+  chains of 299 and 300.
+* Pins: every signal pin is placed from ``flow/pins.tsv``, written from
+  release 1.1's final DEF, so the die slot is release 1.1's.
+* Spares: 26 clusters of 20 gates as in release 1.1, all free.
+* Checks: the clock-tree check reads the sign-off extraction at the slow,
+  typical and fast corners, one session each. A new own check times each
+  reset's assertion through the flops' clears into the SRAM pins and the
+  clock gates' enables, and the scan enable in ``shift``.
+* Releases 1.1 and 1.2 are built from their release commits in folders of
+  their own (README, section Release 1.2).
+
+Results of 1.3
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.3
+     - release 1.2
+     - run of 1.3
+   * - pins, pin order and outline against release 1.1
+     - unchanged
+     - unchanged
+     - unchanged, base layers too
+     - sign-off frozen, R28
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - +0.727 ns and +0.085 ns
+     - +0.518 ns and +0.061 ns
+     - sign-off, R28
+   * - register skew on the sign-off extraction, slow, typical and fast
+     - 0.30 ns
+     - 0.176, 0.156 and 0.140 ns
+     - 0.339, 0.301 and 0.265 ns (missed)
+     - own clock check on T39; sign-off's ``clock_skew_ns`` 0.176 ns
+   * - SRAM clock pins from the mean register arrival; insertion at slow
+     - 0.50 ns; 2.5 ns
+     - +0.063 ns; 2.122 ns
+     - +0.187 ns; 1.968 ns
+     - own clock check on T39
+   * - reset assertion into the SRAM pins, every mode, slow and fast
+     - slack at least 0
+     - -0.130 ns (``u_in_buffer`` slice 3 ``A_MEN``, slow), open
+     - -0.687 ns (``u_in_buffer`` slice 3 ``A_MEN``, slow)
+     - own reset-path check on T39 and T27
+   * - reset assertion into the clock gates' enables
+     - slack at least 0
+     - -0.591 ns (control reset, ``const_store`` gate) and -0.553 ns
+       (core reset, ``fit_seq`` gate), open
+     - -1.106 and -3.032 ns
+     - own reset-path check on T39 and T27
+   * - scan enable in ``shift``, 10 ns budget
+     - slack at least 0
+     - setup +25.5 ns, hold +0.37 ns
+     - hold -0.050 ns (fast)
+     - own reset-path check on T39 and T27
+   * - idle power, share of full load
+     - at most 13.9% in 1.3 (15% in the specification)
+     - 14.3% (5.290 of 36.869 mW), over the 1.3 aim
+     - 13.8% (5.160 of 37.375 mW)
+     - routed power runs on T39
+   * - partial-load power, share of full load
+     - at most 45%
+     - 40.7% (15.016 mW)
+     - 40.7% (15.204 mW)
+     - routed power runs on T39
+   * - static IR drop at full load
+     - at most 1.6% per rail
+     - 0.29% (3.51 mV)
+     - 0.32% (3.81 mV)
+     - sign-off, R28
+   * - placed cells, spares included
+     - below 54,967
+     - 54,742
+     - 54,967
+     - sign-off, R28
+   * - scan
+     - 20 chains of at most 300 holding 5,993 flops
+     - 20 chains of 299 and 300, 5,993 flops, shift simulation passes
+     - 5,981 flops in the chains, 12 map flops on none
+     - own scan check on T39
+   * - DRC, LVS, routing, antennas
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+     - sign-off, R28
+   * - the kit's extra DRC rules; strict antenna deck
+     - no marker
+     - 0 markers; 0 markers
+     - 0; 0
+     - E4; ``make antenna_strict`` on T39
+   * - timing views against flat timing
+     - within 10 ps
+     - every port but ``seg_valid``'s input hold (26.9 ps pessimistic at
+       slow), missed
+     - within 7.3 ps
+     - ``make views_check`` on T39
+   * - RTL coverage, mutants
+     - 90%; 85% and 70%
+     - 98.2% and 96.5%; 86.7% and 85%
+     - the same
+     - sign-off, R28
+
+Open
+~~~~
+
+* The reset assertion into two clock gates' enables is late at the slow
+  corner (row above). A control reset asserted while the core runs can
+  change the ``const_store`` gate's enable near a ``clk`` edge, and a
+  clipped pulse there would reach the constant banks, which must keep
+  their contents over a control reset. The paths run through hold delay
+  cells on the reset and request nets, which the ECO's repair did not take
+  out. Releases 1.1 and 1.2 have the same paths, later (T27: -1.106 ns).
+  No gate-level run of a reset during traffic was made.
+* Idle power is 14.3% of full load against the aim of 13.9% (release 1.3
+  record, section Idle power).
+* The timing views read ``seg_valid``'s input hold 26.9 ps (slow) and
+  12.5 ps (fast) below flat timing, over the 10 ps target; the view is the
+  pessimistic side, and the port's hold slack is 0.877 ns at slow.
+* Capture (``test_mode`` 1, ``scan_en`` 0, 25 MHz) is timed by no
+  committed run; a review run on T32 found its worst hold at +0.060 ns.
+* As in 1.2: density rules not run, stuck-at coverage not measured, 532 of
+  21,780 RTL compare points on random cycles, four mutant survivors on
+  bench evidence, Liberty views of ``func`` only.
+
 Release 1.2
 -----------
 
@@ -38,8 +192,9 @@ What changed
 * RTL: ``mbist`` keeps one sticky bit for each macro, set by the
   registered compare results that also set ``mbist_fail``, and
   ``ctrl_regs`` reads it as STATUS bits 27:16. No other RTL change rides
-  with it. Release 1.1's versions of the three changed files stay in
-  ``rtl/release_1_1/``, from which ``make release_1_1`` still builds T24.
+  with it. In the release commit, release 1.1's versions of the three
+  changed files stay in ``rtl/release_1_1/``, from which that commit's
+  flow builds T24.
 * Layout: the stage ``9_eco`` of release 1.2 checks that release 1.1's GDS
   equals its released checksum, applies the patch table
   ``flow/eco_1_2.tsv`` (218 pin connections, 62 new nets) to T24's routed

@@ -393,6 +393,44 @@ before routing.
      - 0
      - as R23
      - Release 1.2
+   * - R27
+     - T32 (release 1.3 trial), full sign-off with --record: SIGNOFF FAIL,
+       frozen (547 pins moved)
+     - +0.495
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 835,533 um2 of cells
+     - Release 1.3
+   * - R28
+     - T39 (release 1.3), full sign-off with --record: SIGNOFF PASS, 30
+       checks
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 855,343 um2, 54,742 cells
+     - Release 1.3
+   * - R29
+     - T39, full sign-off with --release: SIGNOFF PASS, 31 checks
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - as R28
+     - Release 1.3
+   * - R30
+     - clean clone of 115fdd9, make signoff
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - as R28; DEF and GDS equal to R28's
+     - Release 1.3
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -400,6 +438,15 @@ before routing.
      -
      -
      - 0, 0 and 0
+     -
+     - Extra DRC rules
+   * - E4
+     - the kit's extra DRC rules on the GDS of T39
+     -
+     -
+     -
+     -
+     - 0
      -
      - Extra DRC rules
 
@@ -411,10 +458,12 @@ drop 0.32% (R6). On T10, the signed-off layout: idle 14.0% and partial load
 40.8%; static IR drop 0.30% (R11). On T24, the layout of release 1.1: idle
 13.8% and partial load 40.7%; static IR drop 0.32% (R15). On T27, the layout
 of release 1.2: idle 13.8% and partial load 40.7%; static IR drop 0.32%
-(R23).
+(R23). On T39, the layout of release 1.3: idle 14.3% and partial load
+40.7%; static IR drop 0.29% (R28).
 
-Other records: Release 1.2 (T25 to T27, R21 to R26); Idle power (T11 to
-T24); Extra DRC rules (E1 to E3); Testbench, coverage and mutants; Mutant
-survivors (runs B2 and G1); Own checks; Cell classes of the routed layout;
-Antennas beyond the sign-off deck; Timing views at the sign-off RC corners;
-Hand-off package; Clean rebuild.
+Other records: Release 1.3 (T28 to T39, R27 to R30); Release 1.2 (T25 to
+T27, R21 to R26); Idle power (T11 to T24); Extra DRC rules (E1 to E4);
+Testbench, coverage and mutants; Mutant survivors (runs B2 and G1); Own
+checks; Cell classes of the routed layout; Antennas beyond the sign-off
+deck; Timing views at the sign-off RC corners; Hand-off package; Clean
+rebuild.
