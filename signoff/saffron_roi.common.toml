@@ -1,24 +1,10 @@
-# Sign-off configuration shared by the regular run (saffron_roi.toml) and the
-# run with the kit's extra DRC rules (saffron_roi_extra.toml).
+# Sign-off configuration shared by every run of the block: release 1.3
+# (saffron_roi.toml, and saffron_roi_extra.toml with the kit's extra DRC
+# rules) and the release 1.4 ECO (saffron_roi_eco.toml and
+# saffron_roi_eco_extra.toml). Each of those names its own design, files
+# and frozen table.
 include = "signoff/saffron_roi.limits.toml"
-design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
-
-[vars]
-build = "build"
-
-[files]
-synth = "$build/synth/saffron_roi.v"
-def = "$build/layout/final.def"
-gds = "$build/layout/final.gds"
-
-# Release 1.3 is laid out anew in the die slot of releases 1.1 and 1.2,
-# whose pins are equal. Release 1.1's final DEF is rebuilt from its release
-# commit (make release_1_1_def) and checked against its released GDS.
-[frozen]
-start = "$build/release_1_1/tree/build/layout/final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 keeps the die slot, pins and pin order of releases 1.1 and 1.2"
 
 [[mode]]
 name = "func"
@@ -32,6 +18,10 @@ sdc = ["constraints/shift.sdc"]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 [[timing.port]]
 name = ["rst_n", "ctrl_rst_n"]
 input_pct = [0.0, 50.0]
@@ -44,13 +34,13 @@ output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["scan_in", "scan_out", "mbist_done", "mbist_fail"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.5]
 output_ns = [0.0, 3.5]
 
@@ -83,7 +73,7 @@ reason = "each reset is synchronized in two stages on assertion and release"
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 reason = "test_mode bypasses the reset synchronizers so that scan controls the resets"
 
 [[allow]]

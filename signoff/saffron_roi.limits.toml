@@ -27,6 +27,14 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# Scan capture runs on the scan clock, as shift does.
+[[timing.clock]]
+name = ["*"]
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 [[timing.port]]
 name = ["seg_valid", "seg_data"]
 modes = ["func", "bist"]
