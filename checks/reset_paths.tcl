@@ -25,13 +25,10 @@ set_propagated_clock [all_clocks]
 # timing window, and the clock gates' enables, whose late change can clip
 # a clock pulse of a branch that clocks the constant banks. These paths are
 # timed here with the clear arcs on.
-# Paths into flops of the other reset's tree and into output ports are
-# reported too, without a verdict: the domains pass requests as toggles
-# that each side ignores while it sees the other in reset, and the
-# outputs are not read while the block is in reset. In func the macros
-# ignore their BIST pins while BIST_EN is low, so only BIST_EN counts of
-# those. In bist the SRAM rows are reported without a verdict, since
-# leaving bist takes a core reset and the constants are loaded again.
+# Paths into flops of the other reset's tree, whose late change can leave
+# a register of the running domain metastable, and into output ports are
+# judged too. In func the macros ignore their BIST pins while BIST_EN is
+# low, so only BIST_EN counts of those.
 set ::sta_preset_clear_arcs_enabled 1
 set block [ord::get_db_block]
 set reset_roots {u_core_reset.u_bypass u_ctrl_reset.u_bypass}
@@ -102,7 +99,7 @@ set rows {}
 # judged: 2 gates the slack and needs a path, 1 gates it, 0 reports it
 proc worst {label paths judged} {
     if {[llength $paths] == 0} {
-        lappend ::rows [format "%-6s %-6s %-44s     none" $::mode $::corner $label]
+        lappend ::rows [format "%-6s %-6s %-54s     none" $::mode $::corner $label]
         if {$judged == 2} {
             lappend ::misses "$::mode $::corner $label: no path found"
         }
@@ -110,7 +107,7 @@ proc worst {label paths judged} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    lappend ::rows [format "%-6s %-6s %-44s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
+    lappend ::rows [format "%-6s %-6s %-54s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
         [expr {$judged > 0 ? "" : " (reported)"}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     if {$judged > 0 && $slack < 0} {
@@ -120,6 +117,66 @@ proc worst {label paths judged} {
 
 set reset_pins [get_pins -hierarchical */RESET_B]
 set ports [get_ports -quiet [lsearch -all -inline -not [lmap port [all_outputs] {get_full_name $port}] scan_out*]]
+
+# MASKS
+# A reset also reaches logic straight from its tree: the in-reset terms of
+# the other domain's request decode, and the test enable of the clock
+# gates, which holds each gate open while its domain is in reset. Such a
+# term can hide a late change of a cleared flop. A path counts as masked
+# when case analysis, with every such pin of the tree held at its asserted
+# value, leaves no path from the clear pin to the endpoint (constant
+# propagation in the timer), or when the endpoint is a gate enable whose
+# gate's test enable then reads 1. The mask itself must meet the clock
+# edge, so the path from the synchronizer through the mask pins is judged
+# as well. PATHS_DROP_MASK names mask pins to leave free, to see the check
+# fail without them.
+proc tree_loads {iterm} {
+    set loads {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isOutputSignal]} {
+            continue
+        }
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && [string match *reset* [$inst getName]]} {
+            lappend loads {*}[tree_loads [$inst findITerm X]]
+        } elseif {$pin ne "RESET_B"} {
+            lappend loads [$inst getName]/$pin
+        }
+    }
+    return $loads
+}
+
+set dropped [expr {[info exists ::env(PATHS_DROP_MASK)] ? $::env(PATHS_DROP_MASK) : {}}]
+set mask_pins [dict create]
+foreach root $reset_roots {
+    set pins {}
+    foreach pin [tree_loads [[$block findInst $root] findITerm X]] {
+        if {[lsearch -exact $dropped $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] == 0} {
+        error "$root reaches no logic but clear pins"
+    }
+    dict set mask_pins $root $pins
+}
+
+# Pins by name, and ports for names without a slash
+proc endpoint_objects {names} {
+    set pins [lsearch -all -inline $names */*]
+    set ports [lsearch -all -inline -not $names */*]
+    return [concat [expr {[llength $pins] ? [get_pins $pins] : {}}] [expr {[llength $ports] ? [get_ports $ports] : {}}]]
+}
+
+proc path_options {side} {
+    return [list -path_delay [expr {$side eq "setup" ? "max" : "min"}] -group_path_count 1 \
+        -endpoint_path_count 1 -sort_by_slack]
+}
+
+# Each root's classes are timed without the masks first, the masks' own
+# paths included, and then all with the masks held, in one setting of the
+# case values: the timer gave weaker constants after they were set again.
 foreach root $reset_roots {
     set others {}
     dict for {other pins} $data_pins {
@@ -128,19 +185,47 @@ foreach root $reset_roots {
         }
     }
     set unit [lindex [split $root .] 0]
-    # The core reset reaches the SRAM pins in func and bist. The control
-    # reset reaches none, and shift deselects the macros and opens the
-    # gates.
-    set needed [expr {$mode eq "bist" ? 0 : ($unit eq "u_core_reset" && $mode eq "func" ? 2 : 1)}]
-    foreach {side label} {max setup min hold} {
-        worst "$unit to SRAM pins $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
-            -to [get_pins $sram_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] $needed
-        worst "$unit to clock gate enables $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
-            -to [get_pins $gate_pins] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 1
-        worst "$unit to other flops $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
-            -to [get_pins $others] -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0
-        worst "$unit to outputs $label" [find_timing_paths -through [get_pins $root/X] -through $reset_pins \
-            -to $ports -path_delay $side -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0
+    # The core reset must reach the SRAM pins in func, or the check finds
+    # no path to judge. The control reset reaches none, and shift deselects
+    # the macros and opens the gates.
+    set needed [expr {$unit eq "u_core_reset" && $mode eq "func" ? 2 : 1}]
+    set classes [list "SRAM pins" $sram_pins $needed "clock gate enables" $gate_pins 1 \
+        "other flops" $others 1 "outputs" [lmap port $ports {get_full_name $port}] 1]
+    set through [list -through [get_pins $root/X] -through $reset_pins]
+    set masks [get_pins [dict get $mask_pins $root]]
+
+    set_case_analysis 0 $masks
+    set open {}
+    foreach gate $gate_pins {
+        set enable [string map {/GATE /SCE} $gate]
+        if {[sta::pin_sim_logic_value [get_pins $enable]] eq "1" && [lsearch -exact $dropped $enable] < 0} {
+            lappend open $gate
+        }
+    }
+    set masked [dict create]
+    foreach side {setup hold} {
+        foreach {label endpoints judged} $classes {
+            set kept [lmap endpoint $endpoints {expr {[lsearch -exact $open $endpoint] < 0 ? $endpoint : [continue]}}]
+            dict set masked $side $label [expr {[llength $kept] ? [find_timing_paths {*}$through \
+                -to [endpoint_objects $kept] {*}[path_options $side]] : {}}]
+        }
+    }
+    unset_case_analysis $masks
+
+    foreach side {setup hold} {
+        foreach {label endpoints judged} $classes {
+            if {[llength $endpoints] == 0} {
+                worst "$unit to $label $side" {} $judged
+                continue
+            }
+            set enables [lmap endpoint $endpoints {expr {[lsearch -exact $open $endpoint] < 0 ? [continue] : \
+                [string map {/GATE /SCE} $endpoint]}}]
+            worst "$unit to $label $side, no masks" [find_timing_paths {*}$through \
+                -to [endpoint_objects $endpoints] {*}[path_options $side]] 0
+            worst "$unit to $label $side" [dict get $masked $side $label] $judged
+            worst "$unit mask to $label $side" [find_timing_paths -through [get_pins $root/X] -through $masks \
+                -to [endpoint_objects [concat $endpoints $enables]] {*}[path_options $side]] [expr {$judged > 0}]
+        }
     }
 }
 
