@@ -6,3 +6,10 @@ proc balance_routed_clock_tree {max_skew max_slew rules} {
     repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -rounds 6 -more_rounds \
         -extract_args "-ext_model_file $rules"
 }
+
+# GATE INPUTS
+# Each input of a gate is timed alone, as sign-off times it. The router's
+# default takes inputs that carry one signal as switching together.
+proc time_gate_inputs_separately {} {
+    set_joint_inputs 0
+}
