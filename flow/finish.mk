@@ -143,7 +143,7 @@ $(VIEW_SDC)/func.sdc: $(SDC_FUNC) $(SDC_SHARED)
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_SHARED) > $(@D)/$(notdir $(SDC_SHARED))
 
 $(call ROUTE_STAMP,views): $(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc FORCE
-	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc $(VIEW_SDC)/$(notdir $(SDC_SHARED)) $(VIEW_CELL_LIBS) $(FLOW_DIR)/views.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc $(VIEW_SDC)/$(notdir $(SDC_SHARED)) $(VIEW_CELL_LIBS) $(FLOW_DIR)/views.tcl $(LAYOUT_HOOKS) $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP).lef: $(call ROUTE_STAMP,views)
 	$(call route_step,VIEW=abstract $(LAYOUT),views.tcl,view_abstract)

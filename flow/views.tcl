@@ -40,5 +40,12 @@ if {$view eq "abstract"} {
     # block that instantiates it.
     set ::clock_tree_built 1
     read_sdc $::env(VIEW_SDC)
+
+    # Every input of a gate is timed alone, as sign-off times it. The layout
+    # tool's default takes inputs that carry one signal as switching together
+    # and shortens their early delay, which read the hold of seg_valid 27 ps
+    # too pessimistic on T39.
+    source $::env(LAYOUT_HOOKS)
+    time_gate_inputs_separately
     write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
 }
