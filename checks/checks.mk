@@ -96,7 +96,7 @@ check_clocks: | $(CHECKS_DIR)
 # Reset assertion through the flops' clears in every mode, and the scan
 # enable as a switching input in shift, on the sign-off extraction of the
 # slow and fast corners, one session each.
-CHECK_PATHS_MODES := func bist shift
+CHECK_PATHS_MODES := func bist shift capture
 
 check_reset_paths: | $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/reset_paths_*.rpt
