@@ -20,8 +20,10 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/power.mk
 include flow/releases.mk
+include flow/release_1_4.mk
 -include checks/checks.mk
 -include tb/tb.mk
+-include eco/bench.mk
 -include flow/handoff.mk
 -include flow/reports.mk
 -include doc/docs.mk

@@ -3,7 +3,7 @@ HANDOFF_DIR    = $(BUILD)/handoff
 HANDOFF_RECORD = handoff
 
 HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v \
-                 $(foreach sdc,func shift bist common,sdc/$(sdc).sdc)
+                 $(foreach sdc,$(SDC_MODES) common,sdc/$(sdc).sdc)
 HANDOFF_SPEFS  = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
 HANDOFF_POWER  = $(foreach run,$(POWER_RUNS),power/$(run).rpt power/$(run).vcd.gz) power/summary.txt
 HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(TOP).lef $(TOP)_scan.txt $(TOP)_spares.txt $(TOP)_spares_left.txt \
@@ -75,10 +75,14 @@ $(HANDOFF_SCAN): $(HANDOFF_DIR)/$(TOP).v $(SCAN_REPORT) $(SDC_SHIFT) $(SDC_SHARE
 # spares left in each cluster.
 spare_list: $(HANDOFF_SPARES)
 
-$(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(FLOW_DIR)/spare_list.py
+# A release made by a metal-only patch names it in SPARE_PATCH, and the
+# list then says what each spare that it took does.
+SPARE_PATCH ?=
+
+$(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(FLOW_DIR)/spare_list.py $(SPARE_PATCH)
 	mkdir -p $(@D)
 	python3 $(FLOW_DIR)/spare_list.py --def $(FINAL_DEF) --expect $(SPARES_REPORT) \
-	    --out $(HANDOFF_SPARES) --left $(HANDOFF_LEFT)
+	    --out $(HANDOFF_SPARES) --left $(HANDOFF_LEFT) $(if $(SPARE_PATCH),--patch $(SPARE_PATCH))
 
 # POWER
 # gzip leaves out the name and time of the dump, so that the archive

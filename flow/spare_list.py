@@ -125,6 +125,9 @@ USES = [
     (re.compile(r"eco_rdata_next(?:_n)?\[(\d+)\]$"), "STATUS read, read-data bit {0}"),
     (re.compile(r"eco_status_(?:select|select_far|addr_n)$"), "STATUS read select"),
     (re.compile(r"eco_check_all_late_[nb]$"), "copy of the BIST check flag"),
+    (re.compile(r"eco_wr_en_next$"), "input-buffer write enable cleared on the clock edge"),
+    (re.compile(r"eco_mreq_toggle_next$"), "request toggle cleared on the clock edge"),
+    (re.compile(r"eco_bus_data_next$"), "BIST write data cleared on the clock edge"),
 ]
 
 
