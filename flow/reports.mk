@@ -91,3 +91,32 @@ clock_groups: $(CLOCK_GROUP_REPORTS)
 $(CLOCK_GROUP_REPORTS): $(ROUTE_DIR)/reports/clock_groups_%.tsv: $(FINAL_DB) $(CORNER_SPEFS) $(TYPICAL_SPEF) $(SDC_FUNC) $(FLOW_DIR)/clock_groups.tcl
 	mkdir -p $(@D)
 	$(call route_step,CORNER=$* CLOCK_DB=$(FINAL_DB) SPEF=$(call clock_group_spef,$*) REPORT=$@ $(LAYOUT),clock_groups.tcl,clock_groups_$*)
+
+# HOLD CELLS BY CROSSING
+# The hold cells of the routed block by the paths that they serve, on the
+# sign-off extraction of the slow and fast corners, one session each
+CROSSING_REPORTS = $(foreach corner,slow fast,$(ROUTE_DIR)/reports/crossing_holds_$(corner).rpt)
+
+.PHONY: crossing_holds
+crossing_holds: $(CROSSING_REPORTS)
+	@for report in $^; do sed -n '1,/^ctrl_clk to clk cells/p' $$report; done
+
+$(CROSSING_REPORTS): $(ROUTE_DIR)/reports/crossing_holds_%.rpt: $(FINAL_DB) $(CORNER_SPEFS) $(SDC_FUNC) $(FLOW_DIR)/crossing_holds.tcl
+	mkdir -p $(@D)
+	$(call route_step,CROSSING_CORNER=$* CROSSING_DB=$(FINAL_DB) CROSSING_SDC=$(SDC_FUNC) CROSSING_REPORT=$@ \
+	    CROSSING_SPEF=$(ROUTE_DIR)/final_$(if $(filter slow,$*),rcmax,rcmin).spef $(LAYOUT),crossing_holds.tcl,crossing_holds_$*)
+
+# PATCH PICTURE
+# The wires of the nets that a metal-only patch changed, over the die,
+# against the final DEF of the layout that it started from
+PATCH_PICTURE  := $(ROUTE_DIR)/reports/patch.png
+PATCH_BASE_DEF ?=
+
+.PHONY: patch_picture
+patch_picture: $(PATCH_PICTURE)
+
+$(PATCH_PICTURE): $(FINAL_DEF) $(PATCH_BASE_DEF) $(ROUTE_DIR)/reports/eco.rpt $(FLOW_DIR)/patch_picture.py
+	@test -n "$(PATCH_BASE_DEF)" || { echo "PATCH_BASE_DEF names no start layout"; exit 1; }
+	python3 $(FLOW_DIR)/patch_picture.py --before $(PATCH_BASE_DEF) --after $(FINAL_DEF) \
+	    --report $(ROUTE_DIR)/reports/eco.rpt --macros RM_ --out $(@:.png=.mvg)
+	convert -size $$(head -n 1 $(@:.png=.mvg) | awk '{print $$4 "x" $$5}') mvg:$(@:.png=.mvg) $@
