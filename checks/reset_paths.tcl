@@ -25,9 +25,9 @@ set_propagated_clock [all_clocks]
 # timing window, and the clock gates' enables, whose late change can clip
 # a clock pulse of a branch that clocks the constant banks. These paths are
 # timed here with the clear arcs on.
-# Paths into flops of the other reset's tree, whose late change can leave
-# a register of the running domain metastable, and into output ports are
-# judged too. In func the macros ignore their BIST pins while BIST_EN is
+# Paths into flops that the reset does not clear (the other reset's tree
+# and flops without a reset), whose late change can leave a register of
+# the running domain metastable, and into output ports are judged too. In func the macros ignore their BIST pins while BIST_EN is
 # low, so only BIST_EN counts of those.
 set ::sta_preset_clear_arcs_enabled 1
 set block [ord::get_db_block]
@@ -99,7 +99,7 @@ set rows {}
 # judged: 2 gates the slack and needs a path, 1 gates it, 0 reports it
 proc worst {label paths judged} {
     if {[llength $paths] == 0} {
-        lappend ::rows [format "%-6s %-6s %-54s     none" $::mode $::corner $label]
+        lappend ::rows [format "%-7s %-6s %-54s     none" $::mode $::corner $label]
         if {$judged == 2} {
             lappend ::misses "$::mode $::corner $label: no path found"
         }
@@ -107,7 +107,7 @@ proc worst {label paths judged} {
     }
     set path [lindex $paths 0]
     set slack [get_property $path slack]
-    lappend ::rows [format "%-6s %-6s %-54s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
+    lappend ::rows [format "%-7s %-6s %-54s %8.3f%s  %s -> %s" $::mode $::corner $label $slack \
         [expr {$judged > 0 ? "" : " (reported)"}] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     if {$judged > 0 && $slack < 0} {
