@@ -33,11 +33,13 @@ ECO_OWN_CHECKS  = check_scan check_reset check_clocks check_reset_paths
 
 release_1_4 release-% release_equiv eco_signoff: MAKEOVERRIDES =
 
-# $(1) targets and variables
+# $(1) targets and variables. The patched database and the spare and scan
+# reports copied from release 1.3 are marked old, so that the flow never
+# makes them again through the stages before the ECO.
 eco_make = env $(foreach name,$(RELEASE_UNSET),-u $(name)) $(MAKE) --no-print-directory \
     THREADS=$(THREADS) BUILD=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" SDC_MODES="$(ECO_SDC_MODES)" \
-    OWN_CHECKS="$(ECO_OWN_CHECKS)" SPARE_PATCH=$(ECO_PATCH) SIGNOFF="$(ECO_SIGNOFF)" \
-    -o $(PATCHED_DB) -o $(PATCHED_REPORT) $(1)
+    OWN_CHECKS="$(ECO_OWN_CHECKS)" SPARE_PATCH=$(ECO_PATCH) SIGNOFF="$(ECO_SIGNOFF)" PATCH_BASE_DEF=$(ECO_START_DEF) \
+    -o $(PATCHED_DB) -o $(PATCHED_REPORT) -o $(ECO_LAYOUT)/reports/spares.txt -o $(ECO_LAYOUT)/reports/scan_chains.txt $(1)
 
 # PATCHED RTL
 # The copy is made again whenever the RTL or the patch changes. The design

@@ -128,7 +128,35 @@ USES = [
     (re.compile(r"eco_wr_en_next$"), "input-buffer write enable cleared on the clock edge"),
     (re.compile(r"eco_mreq_toggle_next$"), "request toggle cleared on the clock edge"),
     (re.compile(r"eco_bus_data_next$"), "BIST write data cleared on the clock edge"),
+    (re.compile(r"eco_high_spare_c\d+_buf_\d+$"), "holds clear pins of registers without reset high"),
 ]
+
+
+# A spare whose output the DEF connects is in use, also one that the patch
+# takes through a rule rather than by name (tie:high takes spare buffers).
+def read_spare_outputs(path):
+    outputs = {}
+    in_nets = False
+    statement = []
+    connection = re.compile(r"\(\s*(" + SPARE_PREFIX + r"\S+)\s+(\S+)\s*\)")
+    with open(path, encoding="utf-8") as source:
+        for line in source:
+            text = line.strip()
+            if not in_nets:
+                in_nets = re.match(r"NETS\s+\d+\s*;", text) is not None
+                continue
+            if re.fullmatch(r"END\s+NETS", text):
+                return outputs
+            statement.append(text)
+            if not text.endswith(";"):
+                continue
+            joined = " ".join(statement)
+            statement = []
+            name = joined.split()[1] if joined.startswith("-") else None
+            for instance, pin in connection.findall(joined):
+                if pin in OUTPUT_PINS:
+                    outputs[instance] = name
+    raise SpareListError(f"{path}: no NETS section" if not in_nets else f"{path}: NETS has no END")
 
 
 def read_patch(path):
@@ -191,6 +219,21 @@ def main():
         unknown = sorted(set(uses) - {spare["name"] for spare in spares})
         if unknown:
             raise SpareListError(f"{args.patch}: spares not in the DEF: {', '.join(unknown[:5])}")
+        if args.patch:
+            outputs = read_spare_outputs(args.def_path)
+            idle = sorted(name for name in uses if name not in outputs)
+            if idle:
+                raise SpareListError(f"{args.def_path}: spares of the patch with no output net: {', '.join(idle[:5])}")
+            for name, net in sorted(outputs.items()):
+                if name in uses:
+                    continue
+                for pattern, text_form in USES:
+                    match = pattern.match(net or "")
+                    if match:
+                        uses[name] = text_form.format(*match.groups())
+                        break
+                else:
+                    raise SpareListError(f"{args.def_path}: spare {name} drives {net}, whose function is not known")
     except (OSError, SpareListError) as error:
         print(f"SPARE LIST FAIL: {error}", file=sys.stderr)
         return 1
