@@ -836,3 +836,181 @@ neither load nor observe them. In the test modes the BIST clock gate is
 open, so after a scan test the map holds whatever the shift left, and the
 core reset clears it. Their logic is tested by the fault runs of the
 testbench, which set every bit alone, on the RTL and on both netlists.
+
+Functional change of release 1.4
+--------------------------------
+
+Release 1.4 closes the reset-assertion misses of release 1.3 (design
+review rows DR43, DR52 and DR53) on release 1.3's routed layout T39. Only
+metal and via layers change. The RTL change is a patch applied to a copy
+(``eco/rtl.patch``), the layout change a table of pins and the nets that
+they take (``eco/release_1_4.tsv``), applied by the stage ``9_eco`` of
+release 1.4 (``flow/metal_eco.tcl``) to T39's database once its GDS equals
+release 1.3's released checksum.
+
+What the late edges reach
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset-path check times each reset's assertion with the flops' clear
+arcs on. On T39 it failed at the slow corner, in ``func`` and ``bist``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ns)
+     - what the late edge reaches
+   * - core reset, clear of ``u_in_buffer.wr_en_q``, to slice 3's ``A_MEN``
+     - -0.130
+     - The macro pin itself. ``A_MEN`` is ``wr_en & ~test_mode``, and no
+       term of the reset masks it. The clear lands at the end of the tree
+       (4.29 ns after the clock edge), and 5.35 ns of repair chains lead
+       to the far slice.
+   * - core reset, clears in ``fit_seq``, to the ``fit_seq`` and
+       ``const_store`` gate enables
+     - -0.553, -0.384, -0.143
+     - Nothing. Every gate of the core has ``core_in_reset`` in its test
+       enable, taken from the reset tree, so the latch input
+       ``GATE | SCE`` is 1 from the assertion edge on, whatever ``GATE``
+       does.
+   * - control reset, clear of ``u_ctrl_regs.mreq_addr[14]``, to the
+       ``const_store`` gate enable
+     - -0.591
+     - Nothing. The core's request decode enters the gate enable through
+       a NAND2 (``_37867_``) whose other input is the control reset tree.
+       With that held, the worst control-reset path into a gate enable is
+       +0.087 ns.
+   * - control reset, clears of ``mreq_addr`` and ``mreq_toggle``, to
+       ``u_const_store.bank_wdata`` (DR52, reported)
+     - -1.718
+     - The load enable of three bank write-data bits, which the in-reset
+       term of the decode does not mask in the netlist (-1.303 ns with the
+       terms held). ``bank_we`` is not reached late, so no bank is
+       written, but a register bit can go metastable and the bank pins'
+       data can change late.
+   * - core reset in ``bist``, clear of ``u_mbist.bus_data``, to the BIST
+       data pins of slice 0 (reported)
+     - -0.341
+     - The macro pins. The BIST enables of that cycle are cleared in time,
+       so no BIST write takes the late data, but the pins change inside
+       the window.
+
+The check now holds these in-reset terms, and judges every class: SRAM
+pins, gate enables, the flops that the reset does not clear and the
+outputs, in every mode. Every pin that a reset tree drives other than a
+clear pin is held at its asserted value by case analysis, and a path is masked when the timer then finds no path from the
+clear pin to the endpoint, or when the endpoint is a gate enable whose
+test enable then reads 1. The timer's constant propagation is the proof.
+The mask's own path, from the synchronizer through the held pins to the
+endpoint or to the gate's test enable, must meet the same edge. Every
+judged endpoint samples on that edge (flop inputs, SRAM pins, ports, and
+the gate's latch, which is closed while the clock is high), so the mask
+and any change that it lets through settle before it. The check still
+prints each class without the masks, for reference. With the mask pin
+``_37867_/A`` and the ``fit_seq`` gate's test enable left free
+(``PATHS_DROP_MASK``), the check fails on T39 with the control and core
+misses above.
+
+Fix
+~~~
+
+Three registers clear on the clock edge instead of from the end of the
+reset tree, and the request data registers lose their reset:
+
+* ``u_in_buffer.wr_en_q``: ``D = to_memory & rst_n`` through the A21O of
+  spare cluster c11 (``A2`` on the core reset leaf
+  ``core_reset_leaf_808_net``, which has room under the fanout limit),
+  with its clear pin tied high. Its clock runs while the core is in reset,
+  since the gates stay open. ``A_MEN`` then changes only after a clock
+  edge, on a path that sign-off times.
+* ``u_mbist.bus_data``: ``D = next & rst_n`` through the A21O of cluster
+  c03, beside it. Its clear pin is tied high first, which frees the pin of
+  its reset leaf (``core_reset_leaf_308_net``) that ``A2`` then takes.
+* ``u_ctrl_regs.mreq_toggle``: ``D = next & ctrl_rst_n`` through the A21O
+  of cluster c00 (``A2`` on ``ctrl_reset_leaf_29_net``), with its clear
+  pin tied high. It launches into the core, so it now changes only on a
+  clock edge of its own domain.
+* ``mreq_write``, ``mreq_addr`` and ``mreq_wdata`` (81 registers): no
+  reset. The core reads them only after a toggle, so they need no reset
+  value.
+
+A spare's inputs are tied high, so each A21O takes its ``B1`` from a
+tie-low net of its cluster and serves as an AND gate. The 84 clear pins
+that lose their reset are tied high through spare buffers, whose inputs
+the spares stage tied high: each drives at most eight pins, and a pin
+takes the nearest buffer with room within 700 um. The tie cells of the
+netlist almost all hold SRAM pins, and a first trial that used them left
+weak tie nets of up to 1.15 mm shared between bank write masks and clear
+pins. No spare flop is used, so the scan chains keep every functional
+register.
+
+Two other fixes were weighed. Taking the clear of ``wr_en_q`` from an
+earlier point of the tree needs no new gate, but every net of the core
+reset tree above the leaves already drives eight pins, the Liberty fanout
+limit. Masking ``A_MEN`` with the reset in the macro wrapper needs a gate
+at each of the four slices, far apart, against one gate at the register.
+
+Clock offset between the domains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On T39 the ``clk`` registers are clocked 1.060 ns after the ``ctrl_clk``
+registers at the slow corner and 0.432 ns at the fast corner (mean to
+mean), because the ``clk`` tree is 2.03 ns deep and the ``ctrl_clk`` tree
+0.97 ns (design review, row DR51). ``make crossing_holds`` classes every
+hold cell of the routed block by the worst hold path through it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths served, fast corner
+     - cells
+     - area (um2)
+     - delay on their paths (ns)
+   * - ``ctrl_clk`` to ``clk``
+     - 356
+     - 5,211
+     - 71.4
+   * - within ``clk``
+     - 1,804
+     - 20,329
+     - 231.8
+   * - input port to register
+     - 500
+     - 5,020
+     - 53.8
+   * - reset trees
+     - 5
+     - 78
+     - 0.7
+   * - all
+     - 2,665
+     - 30,638
+     - 357.8
+
+No hold cell serves a path into ``ctrl_clk``. Of the 356 on paths into
+``clk``, 245 sit behind ``mreq_wdata`` and 90 behind ``mreq_addr``, most of
+them ending at ``u_const_store.bank_wdata`` and ``bank_addr``. Timed with
+the offset removed (``ctrl_clk`` given a source latency equal to it), and
+counting how many of each path's cells it still needs for the 0.05 ns
+repair margin, 31 remain at the fast corner and none at the slow corner:
+the offset costs about 325 cells and 4,700 um2. The same count at today's
+offset keeps 153 of the 356, so about 200 of them are margin that the
+repair added on estimated parasitics. These counts are arithmetic on the
+path slacks and cell delays, not a repair run without the cells.
+
+For the next base layers we plan to balance the two trees at the tree
+stage, so that their mean register arrivals lie within 0.10 ns at the slow
+corner. A chain of the tree's own buffers at the ``ctrl_clk`` root, about
+1.0 ns at slow, is the simplest way. Buffers scale with the corners as the
+trees do (the offset grows 2.45 times from fast to slow, the trees 2.35 to
+2.40 times), and delay cells are kept off the clock for their slow edges.
+Building both trees in one pass to a common insertion target would serve
+too. The chain costs about 25 uW at the typical corner by the Liberty
+tables (eight buffers at 57.5 MHz), against about 0.24 mW of headroom in
+the idle ratio. Three things need watching when it is timed. ``ctrl_clk``
+to ``clk`` setup at slow falls from +0.670 ns to -0.390 ns with today's
+hold cells in place, so hold repair must run again on the new tree (with
+no hold cells it is +2.270 ns). ``clk`` to ``ctrl_clk`` hold at fast falls
+from +0.519 ns to +0.086 ns. The control port's budgets follow the mean
+``ctrl_clk`` arrival, so the port comparison and the timing views must be
+made again, and the parent sees about 1 ns more ``ctrl_clk`` latency.
