@@ -16,7 +16,12 @@ reading of the clock, reset and scan-enable plan of release 1.3 (floorplan
 notes, sections Clock tree of release 1.3 and Reset and scan-enable
 trees), given the specification and that plan, with the RTL, constraints
 and flow scripts to check it against and the routed layout T32 to measure
-on. Rows DR52 and DR53 came from the check that DR43 added.
+on. Rows DR52 and DR53 came from the check that DR43 added. Rows DR54 to
+DR57 came from a reading of the functional change of release 1.4 (floorplan
+notes, section Functional change of release 1.4), given the specification,
+that plan, the patches and T39's figures, with a first build of the patched
+layout to measure on. Row DR58 came from the faults planted in the RTL to
+try the new reset cases.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -66,8 +71,9 @@ so DR15 is a row of this table and R15 a sign-off run.
        the other in reset. A memory access in flight at a core reset is
        answered SLVERR. A request accepted by the core before a control
        reset is finished and its answer dropped.
-     - ``core_reset`` and ``ctrl_reset``, each at ``+phase=0`` and
-       ``+phase=1``
+     - testbench ``resets`` (tasks ``test_core_reset`` and
+       ``test_ctrl_reset``, each in phase 0 and phase 1); for release 1.4
+       also ``eco_resets`` (control reset in a bank write)
    * - DR3
      - The sequencer goes idle at cycle 12 while the last segment is still in
        extrapolation (cycles 15 to 22). RUN is cleared and a geometry word is
@@ -88,8 +94,9 @@ so DR15 is a row of this table and R15 a sign-off run.
      - medium
      - ``pix_pass`` has no reset, so neither reset interrupts the pixel
        stream. ``pix_out_valid`` is known two cycles after the clock starts.
-     - ``core_reset`` and ``ctrl_reset`` (pixel stream compared word for
-       word across the reset)
+     - testbench ``resets`` (tasks ``test_core_reset`` and
+       ``test_ctrl_reset``, pixel stream compared word for word across the
+       reset)
    * - DR5
      - The south row (covariance bank 784.48 um, two output-buffer macros of
        685.49 um and two 30 um channels, 2,215 um) does not fit in the
@@ -167,8 +174,10 @@ so DR15 is a row of this table and R15 a sign-off run.
      - high
      - Both resets are synchronized on assertion as well as release, so
        every SRAM pin changes on a clock edge and is timed.
-     - ``core_reset`` (bank contents read back after the reload), recovery
-       and removal in sign-off timing
+     - testbench ``resets`` (task ``test_core_reset``, bank contents read
+       back after the reload); recovery and removal in sign-off timing; the
+       assertion through the clears in the own check
+       ``check_reset_paths`` (DR43)
    * - DR12
      - Hold between ``clk`` and ``ctrl_clk`` was signed off with no limit on
        the skew of the two at the block pins. Any chip-level skew eats the
@@ -187,8 +196,10 @@ so DR15 is a row of this table and R15 a sign-off run.
      - Both resets are synchronized on assertion. The core ignores the
        request toggle in the cycle in which it sees the control domain in
        reset, because the same ``ctrl_clk`` edge launches both.
-     - ``ctrl_reset`` at ``+phase=0`` and ``+phase=1`` (bank contents read
-       back)
+     - testbench ``resets`` (task ``test_ctrl_reset`` in phase 0 and
+       phase 1, bank contents read back); from release 1.4 the request
+       toggle clears on the clock edge and the request data has no reset
+       (DR52), with ``eco_resets`` and the own check ``check_reset_paths``
    * - DR14
      - A bank access just after RUN = 0 is granted on a stale drained status
        while a segment is still reading its constants.
@@ -475,10 +486,14 @@ so DR15 is a row of this table and R15 a sign-off run.
        assertion into the SRAM pins with the clear arcs on, in every mode
        at the slow and fast corners, and the ECO's repair run with the
        clear arcs on. The check fails on T27, passes on T32 and T36, and
-       fails on the released layout T39 by 0.130 ns, at the same pin: the
-       repair left the path as it was. Open, in the pending list.
-       ``u_in_buffer`` loses its contents at a core reset anyway.
-     - own check ``check_reset_paths`` (open on T39)
+       fails on T39 (release 1.3) by 0.130 ns, at the same pin: the repair
+       left the path as it was. Release 1.4 clears the write enable
+       ``u_in_buffer.wr_en_q`` and the BIST write data
+       ``u_mbist.bus_data`` on the clock edge through their D inputs (the
+       latter reached slice 0's BIST data pins 0.341 ns late in ``bist``),
+       and the check passes on its layout T40 in every mode (core reset
+       into SRAM pins +1.139 ns at slow in ``func``).
+     - own check ``check_reset_paths`` on T40 (failed on T39)
    * - DR44
      - Reset release at the far flops against the first ``clk`` edge,
        including ``shift`` and capture with the synchronizers bypassed.
@@ -510,10 +525,13 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The new own check times ``scan_en`` in ``shift`` as an input with
        the test ports' 10 ns budget (T32: setup +25.44 ns, hold
        +0.411 ns; T27: hold -0.050 ns at fast). The floorplan notes no
-       longer claim the half-period budget. Capture itself (``test_mode``
-       1, ``scan_en`` 0, 40 ns) has no committed timing run; the review's
-       own run on T32 found its worst hold at +0.060 ns.
-     - own check ``check_reset_paths``; capture open (known weaknesses)
+       longer claim the half-period budget. From release 1.4 capture
+       (``test_mode`` 1, ``scan_en`` 0, both clocks at 40 ns) is a sign-off
+       mode with its own constraints, in both configurations, and the
+       reset-path check times it: on T39 its setup is +11.228 ns at slow
+       and its hold +0.085 ns at fast (run R31).
+     - own check ``check_reset_paths``; sign-off slack in ``capture``
+       (R31 on T39, R32 on T40)
    * - DR47
      - Eight clock pins that are buffer inputs exceed 150 ps of slew at the
        typical corner: five on the 3.16 mm net below the ``fit_seq`` gate
@@ -557,21 +575,28 @@ so DR15 is a row of this table and R15 a sign-off run.
        the ``ctrl_clk`` registers, which eats into the paths between the
        domains.
      - low
-     - No change. ``ctrl_clk`` to ``clk`` setup is +0.669 ns at slow and
-       hold +0.215 ns at fast on T32.
-     - sign-off slack
+     - No change in the base layers of release 1.4. On T39 the offset is
+       1.060 ns at slow and 0.432 ns at fast, and 356 hold cells (5,211
+       um2) serve paths into ``clk`` from ``ctrl_clk``; with the offset
+       removed about 31 would remain. The floorplan notes (section Clock
+       offset between the domains) plan the fix at the tree for the next
+       base layers.
+     - sign-off slack; ``make crossing_holds`` on T39
    * - DR52
      - With the clear arcs on, the control reset's assertion reaches core
        flops (``u_const_store.bank_wdata``) 1.271 ns after their setup
        window at the slow corner, through the clears of ``ctrl_regs``.
      - medium
-     - No layout change. Requests between the domains are toggles that
-       each side ignores while it sees the other in reset (DR2), so the
-       late edge lands in a register whose enable is off. This rests on
-       that protocol and the resets testbench run, not on a timing proof;
-       the check reports the path without a verdict.
-     - own check ``check_reset_paths`` (reported row); testbench
-       ``resets``
+     - The late edge reaches the load enable of three bank write-data
+       bits, which the decode's in-reset term does not mask in the netlist
+       (-1.303 ns on T39 with the terms held), though ``bank_we`` is not
+       reached. Release 1.4 takes the reset off the request data
+       (``mreq_write``, ``mreq_addr``, ``mreq_wdata``), which the core reads
+       only after a toggle, and clears ``mreq_toggle`` on the clock edge.
+       The check now judges these rows: on T40 the control reset reaches
+       core flops with +3.047 ns at slow.
+     - own check ``check_reset_paths`` on T40; testbench ``resets`` and
+       ``eco_resets``
    * - DR53
      - With the clear arcs on, a reset's assertion also reaches the clock
        gates' enables. A control reset asserted while the core runs changes
@@ -581,12 +606,72 @@ so DR15 is a row of this table and R15 a sign-off run.
        ns, T36: -0.214 ns, T39: -0.591 ns at the slow corner; the core
        reset into the ``fit_seq`` gate -0.553 ns on T39.
      - high
-     - The check times the gate enables as well, and the ECO repairs with
-       the clear arcs on, but the paths run through hold delay cells on the
-       reset and request nets and the repair changed nothing. Open, in the
-       pending list; a fix needs the gate's enable from the control domain
-       held while the control reset is seen, which is an RTL change.
-     - own check ``check_reset_paths`` (open on T39)
+     - The paths are masked. Every gate of the core has ``core_in_reset``
+       in its test enable, so the latch input is 1 during a core reset
+       whatever the enable does, and the control reset enters the store
+       gate's enable through the decode's in-reset term (``_37867_``). The
+       check now holds such terms by case analysis, counts a path masked
+       when no path is left, and judges the mask's own path (+3.351 and
+       +3.617 ns on T40). Left free, the masks make it fail again on T39
+       and T40. In release 1.4 the control reset no longer reaches the
+       store gate's enable late even without the masks (+0.100 ns), since
+       the request data has no reset.
+     - own check ``check_reset_paths`` on T40, with the masks left free
+       on T39 and T40
+   * - DR54
+     - The first build of the patch tied the 84 clear pins that lose their
+       reset to the nearest tie-high cells of the netlist, which hold the
+       banks' write-mask pins. The weak tie nets ran up to 1.15 mm (routed)
+       at the fanout limit, shared between SRAM pins and clear pins, where a
+       coupled glitch could clear request registers. No Liberty limit
+       failed.
+     - medium
+     - The clear pins are tied high through spare buffers, whose inputs
+       the spares stage tied high: 14 buffers, at most eight pins each,
+       each pin within 700 um of its buffer (median 208 um). No SRAM pin
+       shares a net with them. No noise analysis was run.
+     - ECO report of T40 (pins tied high and their buffers)
+   * - DR55
+     - The plan argued that a masked path is safe because every unmasked
+       change arrives no later than the mask. The check proves less: that
+       the mask settles before the sampling edge.
+     - low
+     - The plan now argues from the endpoints: each judged endpoint samples
+       on the edge (flop inputs, SRAM pins, ports, and the gate's latch,
+       which is closed while the clock is high), so what settles before it
+       is safe. No counterexample was found in T40's database.
+     - own check ``check_reset_paths`` on T40
+   * - DR56
+     - The reset-path check timed ``func``, ``bist`` and ``shift`` but not
+       ``capture``, which release 1.4 signs off and in which the reset
+       ports drive the clears directly.
+     - low
+     - The check runs in ``capture`` too, and passes on T40 at both
+       corners.
+     - own check ``check_reset_paths`` on T40
+   * - DR57
+     - Two judged rows pass with thin margins at the slow corner: the
+       control reset into the ``fit_seq`` gate's enable (+0.100 ns, from
+       ``ctrl_const_valid``) and the core reset into slice 0's BIST address
+       in ``bist`` (+0.28 ns, from ``bus_addr[7]``).
+     - low
+     - No change. Both are judged, and a later layout that moves them
+       fails the check.
+     - own check ``check_reset_paths`` on T40
+   * - DR58
+     - The new reset cases do not see a control reset that stops clearing
+       the request toggle: a write launched at the reset edge is then
+       carried out after the release, and leaves the same complete new word
+       as a write that the core took before the reset. The specification
+       does not say how many port stages lie before the core takes a
+       request, so the bench accepts either. A planted fault that holds the
+       write enable of the input buffer during reset is not seen either: it
+       only writes a word that the reset discards.
+     - low
+     - No change to the bench. The timing of these registers is judged by
+       the reset-path check and sign-off, which no zero-delay simulation
+       can replace.
+     - testbench ``eco_resets`` (four of six planted faults found)
 
 Checked and found sound
 -----------------------

@@ -60,8 +60,8 @@ dumps.
      - parasitics of the netlist for flat timing at the fast corner
      - fast
      - minimum
-   * - SDC (``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc``, each
-       with ``sdc/common.sdc``)
+   * - SDC (``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc`` and,
+       from release 1.4, ``sdc/capture.sdc``, each with ``sdc/common.sdc``)
      - the block's constraints of each mode, for flat timing of the block
        inside the chip
      - any
@@ -73,9 +73,10 @@ Like sign-off, the flow forms maximum RC by scaling every capacitance by
 capacitance unit. Each Liberty view is made from the SPEF of its corner.
 
 Both Liberty views are timing models of mode ``func``, written with the
-functional constraints less their driving cells. Shift and BIST timing at
-chip level is therefore taken flat, from the netlist, the SPEF and the
-mode's SDC. The delivered SDC files state the port budgets as plain delay
+functional constraints less their driving cells. Shift, capture and BIST
+timing at chip level is therefore taken flat, from the netlist, the SPEF
+and the mode's SDC. From release 1.4 every gate input is timed alone when
+a view is written, as sign-off times it. The delivered SDC files state the port budgets as plain delay
 commands referenced to a register clock pin, so they need nothing beyond
 the netlist.
 
@@ -452,8 +453,13 @@ against the layout's stitch report and the shift constraints.
   ``test_mode`` they clear the flops directly. In capture they act as
   direct resets under the tester's control.
 * Capture with ``test_mode`` at 1 and ``scan_en`` at 0 on the same clocks.
-  Capture is not a timing mode of its own. Its data paths are the
-  functional ones at a longer period.
+  From release 1.4 capture is a sign-off mode of its own, and its
+  constraints are delivered as ``sdc/capture.sdc``.
+* From release 1.4, 84 scan flops have their clear pins tied high and are
+  not cleared by a reset in capture: the control port's request address,
+  data and direction registers, the request toggle, the input buffer's
+  write enable and the BIST write data. The last three are cleared by the
+  reset through their data input on the next capture edge instead.
 * ``test_mode`` opens every clock gate and deselects every macro, so the
   macros take no part in scan and are tested by BIST.
 * ``scan_in[0]`` feeds the ``ctrl_clk`` flops first, and the 0.10 ns pin
@@ -559,6 +565,16 @@ release 1.1's three files kept aside, and the main sign-off configuration
 pointed at the patched layout. The Saffron-ROI release notes, section
 Release 1.2, say how it is built now.
 
+Release 1.4 is the first change made in this form (floorplan notes,
+section Functional change of release 1.4). Its RTL patch is
+``eco/rtl.patch``, its table ``eco/release_1_4.tsv`` and its sign-off
+configuration ``signoff/saffron_roi_eco.toml``. It takes three AND-OR
+gates (clusters c00, c03 and c11) as AND gates and 14 buffers, whose
+outputs tie 84 clear pins high, so 503 spare gates are left. It uses no
+spare flop, so every functional register stays on the scan chains and the
+tester loses nothing. The hand-off spare list marks each used spare with
+its function.
+
 The 1.2 patch also showed what a used spare flop needs: a nearby clock
 leaf of its branch that drives fewer than eight pins (the fanout limit),
 with a new wire short enough to keep the leaf under the clock slew limit.
@@ -571,12 +587,16 @@ unit lie among its flops and the clusters do too.
 Known weaknesses
 ----------------
 
-* Idle standard-cell power is 14.3% of full load (5.207 of 36.509 mW,
-  routed power runs on T32, release 1.3) against the limit of 15%. Most of
-  it is the pixel stream, which runs at full rate in idle. Release 1.3
-  aimed at 13.9% and missed it (release 1.3 record).
-* The equivalence of the final netlist with the RTL is not a full proof.
-  531 of 21,744 compare points rest on 20,000 random cycles (sign-off, R15).
+* Idle standard-cell power is 14.3% of full load (5.291 of 36.872 mW,
+  routed power runs on T40, release 1.4; 5.290 of 36.869 mW on T39, release
+  1.3) against the limit of 15%. Most of it is the pixel stream, which runs
+  at full rate in idle. Release 1.3 aimed at 13.9% and missed it (release
+  1.3 record).
+* The equivalence of the final netlist with the RTL is not a full proof in
+  sign-off: 534 of 21,780 compare points rest on 20,000 random cycles (R32).
+  Our own equivalence run of release 1.4 proves the patched layout's
+  netlist equal to the patched RTL, with ``scan_en`` and ``test_mode`` held
+  at 0; glitches on clocks and resets lie outside it.
 * The kit's extra DRC rules run apart from the sign-off runs of a release
   (runs E1 and E2), and the density rules were not run. The stricter
   antenna deck of the sign-off notes is recorded in the antenna record.
@@ -593,21 +613,23 @@ Known weaknesses
   are in the chains.
 * Release 1.2 met the register skew of 0.30 ns only on the router's own
   extraction (0.227 ns) and read 0.339 ns on the sign-off extraction at the
-  slow corner. Release 1.3 reads 0.248, 0.143 and 0.135 ns at the slow,
-  typical and fast corners on the sign-off extraction (T32).
+  slow corner. Release 1.3 reads 0.176, 0.156 and 0.140 ns at the slow,
+  typical and fast corners on the sign-off extraction (T39), and release
+  1.4 0.178, 0.158 and 0.141 ns (T40).
 * Sign-off times no path through a flop's clear. With the clear arcs on,
-  the core reset's assertion reaches ``u_in_buffer`` slice 3's ``A_MEN``
-  0.130 ns late at the slow corner, and two clock gates' enables late: the
-  core reset the ``fit_seq`` gate (0.553 ns) and the control reset the
-  ``const_store`` gate (0.591 ns), on T39. A control reset asserted while
-  the core runs can therefore clip a clock pulse of the constant banks,
-  which must keep their contents over a control reset; no gate-level run
-  of that case was made. Releases 1.1 and 1.2 have the same paths, later
-  (0.687, 3.032 and 1.106 ns on T27).
-* The timing views read ``seg_valid``'s input hold 26.9 ps (slow) and
-  12.5 ps (fast) below flat timing, over the 10 ps target of the views
-  check. The view is the pessimistic side; the port's hold slack is
-  0.877 ns at slow.
+  releases 1.0 to 1.3 let the core reset's assertion reach ``u_in_buffer``
+  slice 3's ``A_MEN`` late at the slow corner (0.130 ns on T39), and the
+  control reset reach core registers and, unmasked, the ``const_store``
+  gate's enable. Release 1.4 clears the registers behind these paths on
+  the clock edge or takes their reset off, and our reset-path check passes
+  on T40 in every mode. A block of an earlier release should be reset only
+  while its core is idle.
+* From release 1.4, 84 registers have no reset in use (section Scan), and
+  hold unknown values after power-up until their first load.
+* The two clock trees reach their registers about 1.06 ns apart at the
+  slow corner (``clk`` later), which costs about 325 hold cells on the
+  paths from ``ctrl_clk`` into ``clk``. The floorplan notes plan the fix
+  for the next base layers.
 * The mutants check catches 26 of 30 (86.7%) against at least 85% (run B2).
   That the four survivors change no output rests on bench runs, not on a
   proof. No item of sign-off is open.

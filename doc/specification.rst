@@ -599,9 +599,11 @@ Each domain has one reset input, ``rst_n`` for the core domain (``clk``) and
 ``ctrl_rst_n`` for the control domain (``ctrl_clk``), both active low. Each
 is synchronized in two stages on assertion and on release, so every flop of
 the domain is cleared and released on a clock edge, and no SRAM pin changes
-outside its clock's timing window. The clock of a domain must run while its
-reset is asserted, and the reset must stay asserted for at least four cycles
-of that clock. In ``test_mode`` the synchronizers are bypassed.
+outside its clock's timing window. The control port's request address, data
+and direction registers have no reset value, since the core reads them only
+after a change of the request toggle. The clock of a domain must run while
+its reset is asserted, and the reset must stay asserted for at least four
+cycles of that clock. In ``test_mode`` the synchronizers are bypassed.
 
 The two clocks are synchronous, so each domain reads the other's synchronized
 reset directly, as a timed path, in its next cycle. Requests between the

@@ -206,6 +206,57 @@ figures bound the power windows. Two figures have limits:
 
 The measured values go into the run records in ``runs/``.
 
+Reset cases of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 takes the reset off the request data of the control port and
+clears the request toggle, the input buffer's write enable and the BIST
+write data on the clock edge. The testbench stays as released, so the
+reset cases of this change run as ``+test=eco_resets`` in a patched copy of
+it (``eco/tb.patch``), beside ``+test=resets``. ``make eco_bench_rtl`` runs
+both on the patched RTL and ``make eco_bench_netlist`` on the netlist given
+in ``ECO_BENCH_NETLIST``. Each case runs in phase 0 and phase 1 and ends
+with every loaded word of the banks and the geometry table read back over
+the control port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it checks
+   * - control reset in a bank write
+     - With the engine stopped, the reset falls from one ``ctrl_clk`` cycle
+       before to four after the high half is offered, on each bank in
+       turn. The word reads back as loaded or as the complete new word, and
+       as the new word when the write was answered OKAY. Both outcomes must
+       occur.
+   * - control reset in fitting
+     - Six resets in the workload stream. RUN and ``CONST_VALID`` read 0,
+       the engine drains and pops nothing more, queued segments stay and
+       complete in order, and the counters are unchanged.
+   * - core reset in BIST
+     - A session cut one third in and run again ends as an uncut one, with
+       ``mbist_fail`` and ``MBIST_MAP`` at 0. A session cut three quarters
+       in while leaving ``bist`` leaves ``STATUS`` at ``0x2``. After a full
+       reload the readback equals the reload.
+   * - core reset in an input-buffer write
+     - The reset falls on an edge that takes a segment, after 2 and after
+       100 segments, with segments on offer until it acts. Banks keep their
+       words and the geometry table reads 0. With RUN set and no segment
+       sent no ROI leaves, and the short case then matches.
+
+The locked bench already had parts of these cases: ``test_ctrl_reset``
+resets the control domain during a bank write that the running engine
+refuses, and reads back five words of one bank; ``test_core_reset`` resets
+the core in back-to-back traffic and reads back one word of two banks. No
+locked case resets the core during BIST. Planted in the patched RTL, four
+of six faults fail ``eco_resets`` with the case named (a control reset
+that writes zeros to the last requested word, one that ends the round
+window, a BIST read-check pipeline without reset, and input registers
+reset only with both domains), and two pass (design review, row DR58). A
+late edge near a clock edge is a timing matter, which no RTL or zero-delay
+netlist run shows; the reset-path check and sign-off judge it.
+
 The testbench runs only at the built default of 5 lanes, because sign-off
 does not let it override parameters. The job tables at 6, 7 and 8 lanes are
 covered by the model's self-check, and the RTL at those lane counts is not
@@ -314,6 +365,17 @@ output in any run of the bench, from zeros, all ones and random starts,
 with the mutant applied to a scratch copy of the RTL, and they stay within
 the bar as survivors.
 
+The draw on release 1.4's patched RTL (R32) leaves six survivors: 10, 16
+and 32 of all mutants (32 is 30 of the earlier draw, and 33 is not drawn),
+and 97, 99 and 111 of the control mutants, which release 1.3's draw (R28)
+also left and which had no row here. For each of the six, the output
+traces of all twelve locked runs and of ``eco_resets``, taken on every
+``clk`` falling edge, were compared with the unmutated patched RTL's, from
+X, all ones and three random starts: none differs (65 runs a mutant). An
+assertion in a scratch copy of the unmutated RTL states why each can
+change no output. None fired in the same runs, and each fired on a copy
+broken further. No formal tool was run, so these rest on simulation.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 30 32
@@ -352,6 +414,28 @@ the bar as survivors.
      - ``+test=bist +fault=ib``
      - yes. The input buffer is then never compared in March C-, and the
        stuck-at and coupling sessions end with ``mbist_fail`` at 0.
+   * - 97
+     - ``out_buffer.v``: ``reserved != 0`` stuck at 1 in the clock-gate
+       enable
+     - the output traces of every run and of ``eco_resets`` compared with
+       the patched RTL's, and an assertion that no read, queue entry or ROI
+       is pending while the gate is closed
+     - no. The gate only stays open longer. With it closed no flop behind
+       it would change, except the read registers, which reload the
+       macro's held output and are used only behind a fresh read.
+   * - 99
+     - ``fit_seq.v``: ``load_active`` inverted for ``active_tag``
+     - as for 97, and an assertion that the mutant's tag equals the real
+       one whenever ``fit_post`` samples it
+     - no. The tag loads one cycle later, in round 0 phase 2, and is
+       sampled five cycles after that. The next segment loads at least 12
+       cycles later at 5 lanes.
+   * - 111
+     - ``extrap.v``: ``fit_valid`` inverted for ``tag``
+     - as for 97, and the same kind of assertion at the outer-layer compare
+     - no. The tag loads one cycle after ``fit_valid`` and is read six
+       cycles after it, and the next ``fit_valid`` is at least nine cycles
+       later.
    * - 33
      - ``extrap.v``: ``compare_layer`` inverted for ``lookup_chi_flag``
      - the output traces of every run compared with the RTL's
@@ -409,10 +493,15 @@ command does not measure.
    * - reset and scan-enable paths
      - with the flops' clear arcs on, each synchronized reset's assertion
        meets setup and hold into the SRAM pins (in ``func``, of the BIST
-       pins only ``BIST_EN``) and into the clock gates' enables, in
-       ``func``, ``bist`` and ``shift`` at the slow and fast corners;
-       ``scan_en`` meets setup and hold in ``shift`` as an input with the
-       test ports' 10 ns budget (``make check_reset_paths``)
+       pins only ``BIST_EN``), the clock gates' enables, the flops that it
+       does not clear and the outputs, in ``func``, ``bist``, ``shift`` and
+       ``capture`` at the slow and fast corners. A path counts as masked
+       when, with every pin that the reset tree drives other than clear
+       pins held at its asserted value, the timer finds none left, or when
+       the gate's test enable then reads 1; the mask's own path must meet
+       the same edge. ``scan_en`` meets setup and hold in ``shift`` as an
+       input with the test ports' 10 ns budget (``make
+       check_reset_paths``; ``PATHS_DROP_MASK`` leaves named mask pins free)
      - every routed run
    * - floorplan and scan targets
      - utilization, halos and keep-outs, no row under 14 um beside a macro,
@@ -432,6 +521,11 @@ command does not measure.
        accesses on both ports and both BIST paths (``make
        check_sram_models``)
      - after a change of the models
+   * - equivalence of a metal-only change
+     - the patched layout's netlist is proved equal to the patched RTL,
+       and a layer-by-layer XOR of the two GDS files finds no base layer
+       changed (``make release_equiv release_layers``)
+     - every run of a metal-only change
    * - bench from other starts
      - every run of the bench passes from all ones and three random starts
        of the design (``make bench_starts``, which can also take a scratch

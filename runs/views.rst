@@ -406,3 +406,73 @@ corners::
 
     func_slow     0.525292  0.312947  0.525292  0.313100    +1.85 ps pix_out_data[31] setup
     func_fast     2.862685  0.086479  2.864259  0.086479    -1.58 ps roi_data[48] setup
+
+Views of T39 (release 1.3)
+--------------------------
+
+``make views_check`` on T39 (release 1.3, commit ``30bd052``) failed on one
+port. Without a driver on the clock ports, the views read the input hold of
+``seg_valid`` 26.9 ps below flat timing at the slow corner and 12.5 ps below
+at the fast corner. Every other port was within 7.9 ps.
+
+The worst hold path from ``seg_valid`` is the same on both sides. It ends at
+``u_seg_rx.skid_data[6]`` through the skid register's input mux, and not at
+the clock gate of ``seg_rx``, whose gating hold has 2.26 ns of slack. The
+capture clock agrees within 1 ps, and neither side credits reconvergence on
+this path. The difference lies in one arc of the mux cell ``_45727_``
+(``sg13g2_a22oi_1``), whose ``A1`` and ``B2`` inputs both carry
+``seg_valid``::
+
+    flat timing               0.1022   2.7630 v _45727_/Y (sg13g2_a22oi_1)
+    layout tool, as written   0.0775   2.6624 v _45727_/Y (sg13g2_a22oi_1)
+
+By default the layout tool times inputs of a gate that carry one signal as
+switching together, and shortens the early delay of such an arc (27.6 ps
+here). Sign-off and the flat run time every arc alone. The views take their
+checks from the layout tool's timing, so the slow view asked 28.4 ps more
+hold of ``seg_valid`` (13.3 ps at the fast corner). The same setting moved
+the hold tables of about 100 other inputs by up to 9.5 ps. ``flow/views.tcl``
+now has the layout tool time every gate input alone, through the layout
+hooks, before it writes a view. We checked the two suspects of the
+sign-off notes first: each corner's view is written in a session of its
+own, and from constraints without ``set_driving_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, comparison
+     - ``seg_valid`` hold before (ps)
+     - after (ps)
+     - largest other difference after (ps)
+   * - slow, no clock driver
+     - -26.9
+     - +1.5
+     - -7.9 (``seg_data[13]`` setup)
+   * - fast, no clock driver
+     - -12.5
+     - +0.8
+     - -5.4 (``seg_data[13]`` setup)
+   * - slow, sign-off's budgets
+     - -29.1
+     - -0.7
+     - -10.3 (``axi_rdata[10]`` setup)
+   * - fast, sign-off's budgets
+     - -13.7
+     - -0.4
+     - -7.2 (``axi_rdata[26]`` setup)
+
+With sign-off's budgets the slow corner now records 20 differences over
+10 ps, all of them output setups from the driving cell on the clock ports,
+against 48 before. The input holds among those 48 came from the mux timing
+as well as from that cell, so the input holds recorded on T10 and T24 may
+partly have the same cause; we did not time those layouts again. The flat
+figures did not change. These runs were made in a build folder of their
+own, where T39 was routed again from the changed make include, and its
+database, DEF and GDS came out identical to T39's.
+
+The comparison failed on the old views as above. It also failed on the new
+slow view with the falling hold table of ``seg_valid`` raised by 20 ps
+(``seg_valid`` at -18.5 ps, one difference over 10 ps). No sign-off run
+was made on these views of T39. The layout tool's own timing in the other
+stages, hold repair included, still takes such inputs as switching
+together, which errs on the safe side for hold.
