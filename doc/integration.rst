@@ -624,8 +624,9 @@ Known weaknesses
   the clock edge or takes their reset off, and our reset-path check passes
   on T40 in every mode. A block of an earlier release should be reset only
   while its core is idle.
-* From release 1.4, 84 registers have no reset in use (section Scan), and
-  hold unknown values after power-up until their first load.
+* From release 1.4 the 81 request registers of the control port have no
+  reset (section Scan), and hold unknown values after power-up until their
+  first load.
 * The two clock trees reach their registers about 1.06 ns apart at the
   slow corner (``clk`` later), which costs about 325 hold cells on the
   paths from ``ctrl_clk`` into ``clk``. The floorplan notes plan the fix
