@@ -1,6 +1,108 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.4
+-----------
+
+Release 1.4 is a functional ECO on release 1.3's routed layout T39, in
+metal and via layers alone. It closes the reset-assertion misses of
+release 1.3's own reset-path check. Its layout is T40, built from commit
+``71423c1`` by ``make release_1_4``, which rebuilds T39 from release
+1.3's unchanged RTL and scripts and applies the patches of ``eco/`` to it.
+Sign-off passes on its own configuration: R32 (SIGNOFF PASS, 30 checks)
+and R33 (SIGNOFF PASS under ``--release``, 31 checks). The project's own checks pass.
+The bench, the limits and the test vectors are locked as released with
+1.2; the limits gained a clock row for ``capture``.
+
+What changed
+~~~~~~~~~~~~
+
+* Resets: the input buffer's write enable ``wr_en_q``, the BIST write data
+  ``bus_data`` and the request toggle ``mreq_toggle`` clear on the clock
+  edge through their D inputs, with their clear pins tied high, so a reset
+  reaches the SRAM pins and the core's request decode early in the cycle.
+  The control port's request address, data and direction registers have no
+  reset; the core reads them only after a toggle. The specification says
+  so in section Resets.
+* Layout: three spare AND-OR gates (clusters c00, c03, c11) serve as AND
+  gates, and 14 spare buffers tie 84 clear pins high. No cell is added,
+  moved or resized; Via1 to Metal5 change, Metal1 and the base layers do
+  not. No spare flop is used.
+* Checks: the reset-path check judges every class (SRAM pins, gate
+  enables, the other domain's flops, outputs) in ``func``, ``bist``,
+  ``shift`` and ``capture``, and credits the reset trees' in-reset terms as
+  masks, by case analysis in the timer, with the mask's own path judged.
+* Modes: ``capture`` is a sign-off mode in both configurations, and its
+  constraints are delivered with the views.
+* Views: written with every gate input timed alone, as sign-off times them.
+* Hand-off: the spare list marks each spare that the patch took with its
+  function; release 1.3's manifest stays in ``handoff/release_1_3``.
+
+Results of 1.4
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.4
+     - release 1.3
+     - run of 1.4
+   * - frozen against T39
+     - base layers, pins, pin order, outline unchanged
+     - unchanged
+     - (pins, pin order and outline against 1.1: unchanged)
+     - sign-off frozen, R32; ``make release_layers``
+   * - setup and hold slack, every mode and corner
+     - at least 0
+     - +0.727 ns and +0.085 ns
+     - +0.727 ns and +0.085 ns
+     - sign-off slack, R32
+   * - reset assertion through the clears
+     - every judged row at least 0
+     - pass in four modes at slow and fast
+     - -0.130 ns (SRAM pins), -1.303 ns (other flops)
+     - own reset-path check
+   * - register skew, slow, typical, fast
+     - at most 0.30 ns
+     - 0.178, 0.158, 0.141 ns
+     - 0.176, 0.156, 0.140 ns
+     - own clock check
+   * - idle and partial power against full load
+     - at most 15% and 45%
+     - 14.3% and 40.7% (full 36.872 mW)
+     - 14.3% and 40.7% (full 36.869 mW)
+     - routed power runs
+   * - static IR drop
+     - at most 1.6%
+     - 0.29%
+     - 0.29%
+     - sign-off ir, R32
+   * - views against flat timing
+     - within 10 ps
+     - within 10 ps
+     - ``seg_valid`` 26.9 ps
+     - ``make release-views_check``
+   * - the kit's extra DRC rules; strict antenna deck
+     - no marker
+     - 0 markers (862 rules); 0 markers
+     - 0 and 0 markers
+     - run E5; ``make antenna_strict``
+
+Open
+~~~~
+
+* The reset cases run in zero-delay simulation and cannot show a late edge
+  near a clock edge; two planted faults pass them (design review, row
+  DR58).
+* ``clk`` registers are clocked 1.060 ns after ``ctrl_clk`` registers at
+  slow, which costs about 325 hold cells; the fix waits for the next base
+  layers.
+* Carried over: density rules not run, stuck-at coverage not measured, 534
+  of 21,780 compare points on random cycles, the mutant survivors, Liberty
+  views of ``func`` only.
+
 Release 1.3
 -----------
 

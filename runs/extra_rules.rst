@@ -38,6 +38,11 @@ other setting with the regular one and allows three times the time-outs::
      - ``dccc9b9b3fb25419...``
      - 53 minutes
      - PASS, 3 of 3 items, 0 markers (862 rules)
+   * - E5
+     - T40, release 1.4 (``signoff/saffron_roi_eco_extra.toml``)
+     - ``e74b7cfa1ca2e947...``
+     - 48 minutes
+     - PASS, 3 of 3 items, 0 markers (862 rules)
 
 Each run checked the main back-end and front-end rules, the well rules and
 the six parts of the extra rules; every report came out empty, for example
@@ -54,7 +59,8 @@ R17 produced byte for byte. E3's is the GDS of release 1.2 that R23 and R24
 signed off and that the clean rebuild R25 produced byte for byte; its
 extra0 part took 2,404 seconds and extra4 1,428 seconds, with 0 errors in
 every part. E4's is the GDS of release 1.3 that R28 and R29 signed off;
-each of its six reports reads 0 errors.
+each of its six reports reads 0 errors. E5's is the GDS of release 1.4
+that R32 and R33 signed off; it ran beside other runs.
 
 Not checked
 -----------

@@ -12,12 +12,34 @@ saffron_roi,cell_area_um2,855343
 saffron_roi,core_area_um2,3.75557e+06
 saffron_roi,die_area_um2,4.31504e+06
 saffron_roi,excepted_endpoints,0
-saffron_roi,exceptions,9
+saffron_roi,exceptions,12
 saffron_roi,hold_slack_ns,0.084619
 saffron_roi,lane_cycles_per_segment,59.9
 saffron_roi,period_ns,8.695
 saffron_roi,power_mw,60.8613
 saffron_roi,setup_slack_ns,0.726842
 saffron_roi,synth_cells,42550
-saffron_roi,timed_endpoints,57095
+saffron_roi,timed_endpoints,75086
 saffron_roi,wire_length_um,4.144e+06
+saffron_roi_eco,bench_cycles_per_segment,11.98
+saffron_roi_eco,bench_idle_end_ns,60365
+saffron_roi_eco,bench_idle_start_ns,42105.5
+saffron_roi_eco,bench_lanes,5
+saffron_roi_eco,bench_latency_cycles,39
+saffron_roi_eco,bench_partial_end_ns,58739.1
+saffron_roi_eco,bench_partial_start_ns,42105.5
+saffron_roi_eco,bench_workload_end_ns,61225.8
+saffron_roi_eco,bench_workload_start_ns,48722.4
+saffron_roi_eco,cell_area_um2,855343
+saffron_roi_eco,core_area_um2,3.75557e+06
+saffron_roi_eco,die_area_um2,4.31504e+06
+saffron_roi_eco,excepted_endpoints,0
+saffron_roi_eco,exceptions,12
+saffron_roi_eco,hold_slack_ns,0.084624
+saffron_roi_eco,lane_cycles_per_segment,59.9
+saffron_roi_eco,period_ns,8.695
+saffron_roi_eco,power_mw,60.8645
+saffron_roi_eco,setup_slack_ns,0.727454
+saffron_roi_eco,synth_cells,42599
+saffron_roi_eco,timed_endpoints,74750
+saffron_roi_eco,wire_length_um,4.14979e+06
