@@ -87,9 +87,11 @@ $(PATCHED_DB) $(PATCHED_REPORT) &: $(ECO_LAYOUT)/9_eco.hash
 	    || { tail -n 25 $(ECO_LAYOUT)/logs/9_eco.log; exit 1; }
 	@grep '^Metal ECO:' $(ECO_LAYOUT)/logs/9_eco.log
 
-# LAYOUT AND VIEWS
+# SYNTHESIS, LAYOUT AND VIEWS
+# The patched RTL's netlist is the ECO's sign-off netlist and the reference
+# of its equivalence check.
 release_1_4: eco_rtl metal_eco
-	$(call eco_make,route)
+	$(call eco_make,synth route)
 
 # Any target of the flow on release 1.4, for example
 #   make release-own_checks release-power_routed release-handoff
