@@ -431,6 +431,56 @@ before routing.
      - 0
      - as R28; DEF and GDS equal to R28's
      - Release 1.3
+   * - R31
+     - T39, sign-off of timing alone (``--only timing``) with ``capture``
+       added: PARTIAL, 84 of 84 slack items pass
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     -
+     -
+     -
+     - Release 1.4
+   * - R32
+     - T40 (release 1.4), full sign-off of the ECO's configuration with
+       --record: SIGNOFF PASS, 30 checks
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - 855,343 um2, 54,742 cells
+     - Release 1.4
+   * - R33
+     - T40, the ECO's configuration with --release: SIGNOFF PASS, 31
+       checks
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - as R32
+     - Release 1.4
+   * - R34
+     - T39, release 1.3's configuration with ``capture``, --record:
+       SIGNOFF PASS, 30 checks
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - as R28
+     - Release 1.4
+   * - R35
+     - clean clone of 51548cd, make signoff (releases 1.3 and 1.4), exit
+       0 in 54 minutes
+     - +0.727
+     - 0.000
+     - +0.085 (fast)
+     - 0
+     - 0
+     - as R32 and R34; DEF and GDS of T39 and T40 equal
+     - Release 1.4
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -449,6 +499,15 @@ before routing.
      - 0
      -
      - Extra DRC rules
+   * - E5
+     - the kit's extra DRC rules on the GDS of T40
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extra DRC rules
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6% of
 full load (record Power at placement). Power on the routed design of R3:
@@ -459,10 +518,12 @@ drop 0.32% (R6). On T10, the signed-off layout: idle 14.0% and partial load
 13.8% and partial load 40.7%; static IR drop 0.32% (R15). On T27, the layout
 of release 1.2: idle 13.8% and partial load 40.7%; static IR drop 0.32%
 (R23). On T39, the layout of release 1.3: idle 14.3% and partial load
-40.7%; static IR drop 0.29% (R28).
+40.7%; static IR drop 0.29% (R28). On T40, the layout of release 1.4: idle
+14.3% and partial load 40.7%; static IR drop 0.29% (R32).
 
-Other records: Release 1.3 (T28 to T39, R27 to R30); Release 1.2 (T25 to
-T27, R21 to R26); Idle power (T11 to T24); Extra DRC rules (E1 to E4);
+Other records: Release 1.4 (P1 to P4, T40, R31 to R35); Release 1.3 (T28
+to T39, R27 to R30); Release 1.2 (T25 to
+T27, R21 to R26); Idle power (T11 to T24); Extra DRC rules (E1 to E5);
 Testbench, coverage and mutants; Mutant survivors (runs B2 and G1); Own
 checks; Cell classes of the routed layout; Antennas beyond the sign-off
 deck; Timing views at the sign-off RC corners; Hand-off package; Clean
