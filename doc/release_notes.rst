@@ -7,7 +7,7 @@ Release 1.4
 Release 1.4 is a functional ECO on release 1.3's routed layout T39, in
 metal and via layers alone. It closes the reset-assertion misses of
 release 1.3's own reset-path check. Its layout is T40, built from commit
-``71423c1`` by ``make release_1_4``, which rebuilds T39 from release
+``51548cd`` by ``make release_1_4``, which rebuilds T39 from release
 1.3's unchanged RTL and scripts and applies the patches of ``eco/`` to it.
 Sign-off passes on its own configuration: R32 (SIGNOFF PASS, 30 checks)
 and R33 (SIGNOFF PASS under ``--release``, 31 checks). The project's own checks pass.
