@@ -331,9 +331,10 @@ then rebuilt all 22 files of the manifest with the same checksums::
 
     HANDOFF CHECK PASS: all 22 files of handoff/MANIFEST.sha256 rebuilt with the same SHA-256
 
-The test command (``.ci/run``, ``make ci``) passed on a fresh clone of
-``ddfb986`` with an empty HOME in 4 minutes 8 seconds, the reset cases on
-the patched RTL among its steps.
+The test command (``.ci/run``, ``make ci``) passed on fresh clones of
+``ddfb986`` and ``14817e7`` with an empty HOME, in 4 minutes 8 seconds and
+3 minutes 36 seconds, the reset cases on the patched RTL among its
+steps.
 
 Hand-off
 --------
