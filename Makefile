@@ -10,6 +10,16 @@ SDC_SHIFT  = constraints/shift.sdc
 SDC_BIST   = constraints/bist.sdc
 SDC_SHARED = constraints/common.sdc
 
+# SPEED GRADES
+# The constraints take the clock periods of the grade that SPEED_GRADE
+# names, from constraints/grade.sdc alone. The layout is built to the
+# 135 MHz grade, and both grades sign off on it; an analysis of the routed
+# block runs at the grade that GRADE names.
+LAYOUT_GRADE = 135
+GRADE       ?= $(LAYOUT_GRADE)
+SDC_GRADE    = constraints/grade.sdc
+export SPEED_GRADE = $(LAYOUT_GRADE)
+
 # The port budgets source the sign-off SDC procedures from this folder.
 SDC_PROCS_DIR ?= /opt/signoff
 
@@ -60,13 +70,13 @@ endef
 FORCE:
 
 # SYNTHESIS
-SYNTH_INPUTS = $(SYNTH_RTL) $(SDC_FUNC) $(SDC_SHARED) $(SDC_PROCS_DIR)/sdc.tcl \
+SYNTH_INPUTS = $(SYNTH_RTL) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(SDC_PROCS_DIR)/sdc.tcl \
                tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(LEFS)
 
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.hash: FORCE
-	$(call hash_stamp,$(SYNTH_INPUTS),$(TOP) LANES=$(LANES) $(SYNTH_VERSION))
+	$(call hash_stamp,$(SYNTH_INPUTS),$(TOP) LANES=$(LANES) grade=$(LAYOUT_GRADE) $(SYNTH_VERSION))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.hash
 	$(SYNTH_RUN) top $(TOP) lanes $(LANES) out $(SYNTH_DIR) threads $(THREADS) \
@@ -104,8 +114,9 @@ clean_equiv:
 # CONTINUOUS INTEGRATION
 # The README's test command. Each sign-off run gets its own folder, since a
 # run empties the folder that it writes.
-SIGNOFF = signoff run signoff/$(TOP).toml
-CI_DIR  = $(BUILD)/ci
+SIGNOFF     = signoff run signoff/$(TOP).toml
+SIGNOFF_135 = signoff run signoff/$(TOP)_135.toml
+CI_DIR      = $(BUILD)/ci
 
 .PHONY: ci model_check
 
@@ -114,11 +125,13 @@ model_check:
 
 ci: model_check
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+	$(SIGNOFF_135) --only lock,design,bench --out $(CI_DIR)/function_135
 	$(MAKE) reset_bench_rtl RESET_BENCH_DIR=$(CI_DIR)/reset_bench
 	$(MAKE) first_access_rtl FIRST_ACCESS_DIR=$(CI_DIR)/first_access
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
+	$(SIGNOFF_135) --early $(PLACED) --out $(CI_DIR)/early_135
 
 # SIGN-OFF
 # Rebuilds the current release from the committed files up to the GDS and

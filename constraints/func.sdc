@@ -1,5 +1,4 @@
-set clk_period  8.695
-set ctrl_period 17.39
+source [file join [file dirname [info script]] grade.sdc]
 set test_budget 4.3
 
 # TEST INPUTS

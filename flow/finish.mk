@@ -69,7 +69,7 @@ views: $(VIEW_FILES)
 route: views extract final_timing
 
 $(call ROUTE_STAMP,7_global_route): $(ROUTE_START) FORCE
-	$(call hash_stamp,$(ROUTE_START) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/global_route.tcl $(ROUTE_SETTINGS),ideal=$(ROUTE_IDEAL_CLOCKS) $(LAYOUT_VERSION))
+	$(call hash_stamp,$(ROUTE_START) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/global_route.tcl $(ROUTE_SETTINGS),grade=$(LAYOUT_GRADE) ideal=$(ROUTE_IDEAL_CLOCKS) $(LAYOUT_VERSION))
 
 $(GROUTE_DB): $(call ROUTE_STAMP,7_global_route)
 	$(call route_step,$(LAYOUT),global_route.tcl,7_global_route)
@@ -84,7 +84,7 @@ $(DROUTE_DB): $(call ROUTE_STAMP,8_detail_route)
 # Repairs the slew, capacitance and fanout limits and failing setup on the
 # extracted routed design, and routes the changed nets again.
 $(call ROUTE_STAMP,9_eco): $(DROUTE_DB) FORCE
-	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(LAYOUT_HOOKS) $(SPARES_REPORT) $(ROUTE_SETTINGS),$(LAYOUT_VERSION) $(OPENROAD_VERSION))
+	$(call hash_stamp,$(DROUTE_DB) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/extract_def.tcl $(LAYOUT_HOOKS) $(SPARES_REPORT) $(ROUTE_SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION) $(OPENROAD_VERSION))
 
 $(ECO_DB) $(ECO_REPORT) &: $(call ROUTE_STAMP,9_eco)
 	$(call route_step,EXTRACTOR="$(OPENROAD)" $(LAYOUT),eco.tcl,9_eco)
@@ -118,7 +118,7 @@ $(CORNER_SPEFS) $(TYPICAL_SPEF): $(ROUTE_DIR)/final_%.spef: $(ROUTE_DIR)/extract
 	$(call route_step,RC_CORNER=$* $(OPENROAD),extract_corner.tcl,extract_$*)
 
 $(call ROUTE_STAMP,final_timing): $(FINAL_DB) $(CORNER_SPEFS) FORCE
-	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/final_timing.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/final_timing.tcl $(ROUTE_SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(FINAL_TIMING): $(call ROUTE_STAMP,final_timing)
 	$(call route_step,$(LAYOUT),final_timing.tcl,final_timing)

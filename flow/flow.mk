@@ -92,13 +92,13 @@ $(GRID_DB): $(call STAMP,3_power_grid)
 	$(call run_check,3_power_grid,$@)
 
 $(call STAMP,4_global_place): $(GRID_DB) FORCE
-	$(call hash_stamp,$(GRID_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/global_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(GRID_DB) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/global_place.tcl $(SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(GLOBAL_DB): $(call STAMP,4_global_place)
 	$(call run_step,$(LAYOUT),global_place.tcl,4_global_place)
 
 $(call STAMP,4_scan_stitch): $(GLOBAL_DB) FORCE
-	$(call hash_stamp,$(GLOBAL_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/scan_stitch.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(GLOBAL_DB) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/scan_stitch.tcl $(SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(STITCH_DB) $(SCAN_REPORT) &: $(call STAMP,4_scan_stitch)
 	$(call run_step,$(LAYOUT),scan_stitch.tcl,4_scan_stitch)
@@ -114,19 +114,19 @@ $(SPARES_DB) $(SPARES_REPORT) &: $(call STAMP,4_spares)
 # Planned trees of the synchronized resets and the scan enable, held from
 # every later repair
 $(call STAMP,4_signal_trees): $(SPARES_DB) FORCE
-	$(call hash_stamp,$(SPARES_DB) $(FLOW_DIR)/signal_trees.tcl $(SDC_FUNC) $(SDC_SHARED) $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(SPARES_DB) $(FLOW_DIR)/signal_trees.tcl $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(TREES_DB) $(TREES_REPORT) &: $(call STAMP,4_signal_trees)
 	$(call run_step,$(LAYOUT),signal_trees.tcl,4_signal_trees)
 
 $(call STAMP,5_detail_place): $(TREES_DB) FORCE
-	$(call hash_stamp,$(TREES_DB) $(SDC_FUNC) $(SDC_SHARED) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(TREES_DB) $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/detail_place.tcl $(SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(DETAIL_DB) $(PLACED) $(PLACED_NETLIST) &: $(call STAMP,5_detail_place)
 	$(call run_step,$(LAYOUT),detail_place.tcl,5_detail_place)
 
 $(call STAMP,6_cts): $(DETAIL_DB) FORCE
-	$(call hash_stamp,$(DETAIL_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(FLOW_DIR)/cts.tcl $(SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(DETAIL_DB) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED) $(SDC_GRADE) $(FLOW_DIR)/cts.tcl $(SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(CTS_DB) $(CTS_DEF) $(CTS_NETLIST) &: $(call STAMP,6_cts)
 	$(call run_step,$(LAYOUT),cts.tcl,6_cts)

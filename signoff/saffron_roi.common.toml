@@ -1,25 +1,10 @@
-# Sign-off configuration shared by every run of the block: the main one
-# (saffron_roi.toml), and those with the kit's extra DRC rules
-# (saffron_roi_extra.toml) and density rules (saffron_roi_density.toml).
-# Each of those names its own design, files and frozen table.
-include = "signoff/saffron_roi.limits.toml"
+# Sign-off configuration shared by every run of the block, at both speed
+# grades: the 115 MHz configurations (saffron_roi.toml, and those with the
+# kit's extra DRC rules, saffron_roi_extra.toml, and density rules,
+# saffron_roi_density.toml) and the 135 MHz one (saffron_roi_135.toml).
+# Each of those includes its grade's limits and modes, and names its own
+# design, files and frozen table.
 related_clocks = [["clk", "ctrl_clk"]]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["constraints/bist.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/capture.sdc"]
 
 [[timing.port]]
 name = ["rst_n", "ctrl_rst_n"]

@@ -2,7 +2,8 @@
 #   signoff run signoff/saffron_roi_extra.toml --only drc --out build/signoff_extra
 # They take over an hour on this die, mostly on one core, so this run
 # allows three times the regular time-outs.
-include = "signoff/saffron_roi.common.toml"
+include = ["signoff/saffron_roi.common.toml", "signoff/saffron_roi.limits.toml",
+           "signoff/saffron_roi.modes_115.toml"]
 name = "saffron_roi"
 patience = 3
 design = "design.json"
@@ -15,13 +16,13 @@ synth = "$build/synth/saffron_roi.v"
 def = "$build/layout/final.def"
 gds = "$build/layout/final.gds"
 
-# Release 1.5 is laid out anew in the die slot of releases 1.1 to 1.4,
+# Release 1.6 is laid out anew in the die slot of releases 1.1 to 1.5,
 # whose pins are equal. Release 1.1's final DEF is rebuilt from its release
 # commit (make release_1_1_def) and checked against its released GDS.
 [frozen]
 start = "$build/release_1_1/tree/build/layout/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.5 keeps the die slot, pins and pin order of releases 1.1 to 1.4"
+reason = "release 1.6 keeps the die slot, pins and pin order of releases 1.1 to 1.5"
 
 [decks]
 extra_rules = true
