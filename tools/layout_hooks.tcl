@@ -13,3 +13,10 @@ proc balance_routed_clock_tree {max_skew max_slew rules} {
 proc time_gate_inputs_separately {} {
     set_joint_inputs 0
 }
+
+# SETUP REPAIR PAST THE WORST END
+# The router's setup repair stops at an end that it can't close. This lets
+# it go on and close the ends within its reach, holding the worst one.
+proc repair_past_worst_end {} {
+    set_opt_config -close_reachable 1
+}
