@@ -136,19 +136,25 @@ module const_store #(
 
     always @(posedge store_clk or negedge rst_n) begin
         if (!rst_n) begin
-            bank_we      <= 1'b0;
-            bank_wdata   <= 64'd0;
             mem_bank_q   <= 4'd0;
             read_pending <= 3'd0;
         end else begin
-            bank_we      <= mem_go & mem_write;
             read_pending <= {read_pending[1:0], read_go | cov_go | (mem_go & ~mem_write)};
             if (mem_go) begin
                 mem_bank_q <= mem_bank;
             end
-            if (mem_go & mem_write) begin
-                bank_wdata <= mem_wdata;
-            end
+        end
+    end
+
+    // The write enable and data reach every bank's WEN and DIN, so they are
+    // cleared on the clock edge, not from the end of the reset tree, which
+    // would move them inside the banks' setup window.
+    always @(posedge store_clk) begin
+        bank_we <= mem_go & mem_write & rst_n;
+        if (!rst_n) begin
+            bank_wdata <= 64'd0;
+        end else if (mem_go & mem_write) begin
+            bank_wdata <= mem_wdata;
         end
     end
 

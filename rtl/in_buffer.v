@@ -99,14 +99,18 @@ module in_buffer (
     end
 
     // READ ISSUE
+    // The read enable reaches B_MEN of every slice and is cleared on the
+    // clock edge, as the write enable is.
+    always @(posedge buffer_clk) begin
+        rd_en_q <= launch & rst_n;
+    end
+
     always @(posedge buffer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            rd_en_q      <= 1'b0;
             rd_addr_q    <= 8'd0;
             read_pointer <= 8'd0;
             fetch        <= 1'b0;
         end else begin
-            rd_en_q <= launch;
             fetch   <= rd_en_q;
             if (launch) begin
                 rd_addr_q    <= read_pointer;

@@ -172,25 +172,12 @@ module mbist #(
             second_op      <= 1'b0;
             drain_count    <= 2'd0;
             bist_en        <= 1'b0;
-            bist_ib_wr_en  <= 1'b0;
-            bist_ib_rd_en  <= 1'b0;
-            bist_cs_mem_en <= 1'b0;
-            bist_cs_we     <= 1'b0;
-            bist_ob_wr_en  <= 1'b0;
-            bist_ob_rd_en  <= 1'b0;
-            bus_addr       <= 9'd0;
             check_ib       <= 3'd0;
             check_all      <= 3'd0;
             expect_ones    <= 3'd0;
             mbist_done     <= 1'b0;
             mbist_fail     <= 1'b0;
         end else begin
-            bist_ib_wr_en  <= 1'b0;
-            bist_ib_rd_en  <= 1'b0;
-            bist_cs_mem_en <= 1'b0;
-            bist_cs_we     <= 1'b0;
-            bist_ob_wr_en  <= 1'b0;
-            bist_ob_rd_en  <= 1'b0;
             check_ib       <= {check_ib[1:0], 1'b0};
             check_all      <= {check_all[1:0], 1'b0};
             expect_ones    <= {expect_ones[1:0], read_ones};
@@ -224,13 +211,6 @@ module mbist #(
                 end
 
                 MARCH: begin
-                    bist_ib_wr_en  <= ~is_read & in_buffer_op;
-                    bist_ib_rd_en  <= is_read & in_buffer_op;
-                    bist_cs_mem_en <= 1'b1;
-                    bist_cs_we     <= ~is_read;
-                    bist_ob_wr_en  <= ~is_read;
-                    bist_ob_rd_en  <= is_read;
-                    bus_addr       <= address;
                     check_ib[0]    <= is_read & in_buffer_op;
                     check_all[0]   <= is_read;
 
@@ -268,13 +248,33 @@ module mbist #(
         end
     end
 
-    // The write data reaches the BIST data pins of every macro, so it is
-    // cleared on the clock edge, not from the end of the reset tree.
+    // MACRO DRIVES
+    // The enables, address and write data reach the BIST pins of every
+    // macro, so they are cleared on the clock edge, not from the end of the
+    // reset tree.
+    wire march = (state == MARCH);
+
     always @(posedge bist_clk) begin
         if (!rst_n) begin
-            bus_data <= 1'b0;
-        end else if (state == MARCH) begin
-            bus_data <= write_ones;
+            bist_ib_wr_en  <= 1'b0;
+            bist_ib_rd_en  <= 1'b0;
+            bist_cs_mem_en <= 1'b0;
+            bist_cs_we     <= 1'b0;
+            bist_ob_wr_en  <= 1'b0;
+            bist_ob_rd_en  <= 1'b0;
+            bus_addr       <= 9'd0;
+            bus_data       <= 1'b0;
+        end else begin
+            bist_ib_wr_en  <= march & ~is_read & in_buffer_op;
+            bist_ib_rd_en  <= march & is_read & in_buffer_op;
+            bist_cs_mem_en <= march;
+            bist_cs_we     <= march & ~is_read;
+            bist_ob_wr_en  <= march & ~is_read;
+            bist_ob_rd_en  <= march & is_read;
+            if (march) begin
+                bus_addr <= address;
+                bus_data <= write_ones;
+            end
         end
     end
 
