@@ -1,6 +1,6 @@
 # TARGETS
 set skew_limit      0.30    ;# ns, register clock pins, each clock and corner
-set sram_limit      0.50    ;# ns, SRAM clock pin from the mean register arrival
+set sram_limit      0.50    ;# ns, SRAM clock pin from the mean register arrival at typical
 set insertion_limit 2.5     ;# ns, latest clock pin at the slow corner
 set offset_limit    0.10    ;# ns, mean clk from mean ctrl_clk register arrival, slow and fast
 set clock_names     {clk ctrl_clk}
@@ -154,10 +154,15 @@ foreach clock $clock_names {
         lappend misses [format "%s %s: register insertion delay %.3f ns above %.2f ns" $corner $clock $maximum $insertion_limit]
     }
 
-    # SRAM pins of this clock against the mean register arrival
+    # SRAM pins of this clock against the mean register arrival. At slow and
+    # fast each pin must lead that mean by the planned lead of its macro,
+    # within the tolerance; the typical corner has no plan and keeps the
+    # band of the specification.
     set sram_times {}
-    set worst_offset 0.0
+    set worst_miss -1.0
     set worst_pin ""
+    set worst_lead 0.0
+    set worst_aim 0.0
     foreach pin $all_sram_pins {
         set time [arrival $pin $clock]
         if {$time eq ""} {
@@ -165,20 +170,34 @@ foreach clock $clock_names {
         }
         lappend sram_times $time
         incr clocked_sram_pins
-        set offset [expr {$time - $mean}]
-        if {abs($offset) >= abs($worst_offset)} {
-            set worst_offset $offset
+        set lead [expr {$mean - $time}]
+        set master [get_property [$pin instance] ref_name]
+        if {[dict exists $sram_clock_lead $master $corner]} {
+            set aim [dict get $sram_clock_lead $master $corner]
+            set miss [expr {abs($lead - $aim) - $sram_lead_tolerance}]
+        } elseif {[dict exists $sram_clock_lead $master]} {
+            set aim 0.0
+            set miss [expr {abs($lead) - $sram_limit}]
+        } else {
+            lappend misses "$corner $clock: no planned lead for the SRAM [get_full_name [$pin instance]] ($master)"
+            continue
+        }
+        if {$miss > $worst_miss} {
+            set worst_miss $miss
             set worst_pin [get_full_name $pin]
+            set worst_lead $lead
+            set worst_aim $aim
         }
     }
     if {[llength $sram_times] == 0} {
         continue
     }
     lassign [spread $sram_times] sram_min sram_mean sram_max
-    lappend sram_rows [list $corner $clock [llength $sram_times] $sram_min $sram_mean $sram_max $worst_offset $worst_pin]
-    if {abs($worst_offset) > $sram_limit} {
-        lappend misses [format "%s %s: SRAM clock pin %s %+.3f ns from the mean register arrival, limit %.2f ns" \
-            $corner $clock $worst_pin $worst_offset $sram_limit]
+    lappend sram_rows [list $corner $clock [llength $sram_times] [expr {$mean - $sram_max}] [expr {$mean - $sram_min}] \
+        $worst_pin $worst_lead $worst_aim]
+    if {$worst_miss > 0.0} {
+        lappend misses [format "%s %s: SRAM clock pin %s leads by %+.3f ns, %.3f ns beyond its limit around %+.2f ns" \
+            $corner $clock $worst_pin $worst_lead $worst_miss $worst_aim]
     }
     if {$corner eq "slow" && $sram_max > $insertion_limit} {
         lappend misses [format "%s %s: SRAM insertion delay %.3f ns above %.2f ns" $corner $clock $sram_max $insertion_limit]
@@ -201,8 +220,9 @@ foreach clock $clock_names {
 set report [open $report_file w]
 puts $report "Clock tree of $database, $corner corner"
 puts $report "Propagated clocks from $sdc_file, $parasitics, derates 1.0."
-puts $report [format "Targets: register skew %.2f ns, SRAM pin within %.2f ns of the mean register arrival, insertion delay %.2f ns at slow, mean arrivals of the two clocks within %.2f ns at slow and fast." \
-    $skew_limit $sram_limit $insertion_limit $offset_limit]
+puts $report [format "Targets: register skew %.2f ns, SRAM pin within %.2f ns of its macro's planned lead at slow and fast and within %.2f ns of the mean register arrival at typical, insertion delay %.2f ns at slow, mean arrivals of the two clocks within %.2f ns at slow and fast." \
+    $skew_limit $sram_lead_tolerance $sram_limit $insertion_limit $offset_limit]
+puts $report "Planned leads (ns, slow and fast): [join [lmap {master plan} $sram_clock_lead {format "%s %.2f %.2f" $master [dict get $plan slow] [dict get $plan fast]}] {, }]"
 puts $report ""
 puts $report "Latency at the register clock pins (ns)"
 puts $report [format "%-6s %-9s %6s %8s %8s %8s %8s" corner clock pins min mean max skew]
@@ -210,10 +230,11 @@ foreach row $register_rows {
     puts $report [format "%-6s %-9s %6d %8.3f %8.3f %8.3f %8.3f" {*}$row]
 }
 puts $report ""
-puts $report "Latency at the SRAM clock pins (ns), offset from the mean register arrival"
-puts $report [format "%-6s %-9s %6s %8s %8s %8s %8s  %s" corner clock pins min mean max offset "worst pin"]
+puts $report "Lead of the SRAM clock pins before the mean register arrival (ns), and the pin nearest its limit"
+puts $report [format "%-6s %-9s %6s %8s %8s  %s" corner clock pins "least" "most" "pin, its lead and aim"]
 foreach row $sram_rows {
-    puts $report [format "%-6s %-9s %6d %8.3f %8.3f %8.3f %+8.3f  %s" {*}$row]
+    lassign $row row_corner row_clock count least most pin lead aim
+    puts $report [format "%-6s %-9s %6d %8.3f %8.3f  %s %+.3f %+.2f" $row_corner $row_clock $count $least $most $pin $lead $aim]
 }
 puts $report ""
 puts $report "Mean register arrival of clk after ctrl_clk (ns), for the paths between the domains"

@@ -13,6 +13,49 @@ foreach layer {Metal3 Metal4 Metal5} {
     set_layer_rc -layer $layer -resistance $clock_layer_resistance -capacitance $clock_layer_capacitance
 }
 
+# SRAM CLOCK PINS
+# The macros' clock pins leave the gated clock nets before the tree is
+# built, so that the tree builder balances the registers alone; the lead
+# below hangs them on the units' gates again. Each macro must be clocked
+# straight from one clock gate.
+set block [ord::get_db_block]
+set lead_clock_pins {A_CLK B_CLK A_BIST_CLK B_BIST_CLK}
+set lead_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+    }
+    set pins {}
+    set gates {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni $lead_clock_pins || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^sg13g2_s?lgcp_} [[$driver getMaster] getName]]} {
+            error "the clock pin [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
+        }
+        lappend pins [[$iterm getMTerm] getName]
+        lappend gates [$driver getName]
+    }
+    set gates [lsort -unique $gates]
+    if {[llength $pins] == 0 || [llength $gates] != 1} {
+        error "SRAM [$inst getName] has [llength $pins] clock pins on [llength $gates] clock gates, expected one gate"
+    }
+    foreach name $pins {
+        [$inst findITerm $name] disconnect
+    }
+    lappend lead_macros [list [$inst getName] $pins [lindex $gates 0]]
+}
+if {[llength $lead_macros] != $lanes + 7} {
+    error "found [llength $lead_macros] SRAMs, expected [expr {$lanes + 7}]"
+}
+
 # CLOCK TREE
 # Clock gates are not copied, so that each unit keeps its one gate for the
 # equivalence check and sign-off.
@@ -172,6 +215,206 @@ set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set core_pins [register_clock_pins clk]
 set ctrl_pins [register_clock_pins ctrl_clk]
+
+# SRAM CLOCK LEAD
+# The SRAM read paths bind at the 135 MHz grade: clock to DOUT leaves the
+# read register too little of the period (floorplan notes, section The
+# 135 MHz grade). Each unit's clock gate that clocks macros gets a macro
+# root, a small buffer and a large one beside the gate, and every macro a
+# lead buffer of its own on the root's net, which drives all its clock
+# pins. The gate's output reaches the registers through the whole tree
+# below it, so the macros lead them. Each lead buffer is tried beside the
+# root and in quarter steps of the way to the macro, then in each size, all buffers at once,
+# and keeps what comes nearest its macro's planned lead at the slow corner
+# on placement parasitics. The buffers and their nets are then kept from
+# later resizing, removal and tree repair.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+set lead_roots [dict create]
+set lead_buffers {}
+set lead_serial 0
+foreach entry $lead_macros {
+    lassign $entry macro_name pins gate_name
+    set gate [$block findInst $gate_name]
+    set gate_net [[$gate findITerm GCLK] getNet]
+    if {![dict exists $lead_roots $gate_name]} {
+        # A chain of root buffers beside the gate: a small first one that
+        # loads the gate little, then a large one that drives the wires
+        set index [dict size $lead_roots]
+        set box [$gate getBBox]
+        set input_net $gate_net
+        set roots {}
+        set stage 0
+        foreach master $sram_lead_root_masters {
+            set root [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_sram_root_${index}_$stage]
+            set root_net [odb::dbNet_create $block clknet_sram_root_${index}_$stage]
+            $root_net setSigType CLOCK
+            $root setLocation [$box xMin] [$box yMin]
+            $root setPlacementStatus PLACED
+            [$root findITerm A] connect $input_net
+            [$root findITerm X] connect $root_net
+            lappend roots $root $root_net
+            set input_net $root_net
+            incr stage
+        }
+        dict set lead_roots $gate_name $roots
+    }
+    set root_net [lindex [dict get $lead_roots $gate_name] end]
+    set inst [$block findInst $macro_name]
+    set index [incr lead_serial]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $sram_lead_masters 0]] clkbuf_sram_lead_$index]
+    set out_net [odb::dbNet_create $block clknet_sram_lead_$index]
+    $out_net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
+    [$buffer findITerm X] connect $out_net
+    $buffer setPlacementStatus PLACED
+    foreach name $pins {
+        [$inst findITerm $name] connect $out_net
+    }
+    lappend lead_buffers [list $buffer [get_pins $macro_name/[lindex $pins 0]] [list $root_net] $macro_name]
+}
+dict for {name root} $lead_roots {
+    if {[input_loads [lindex $root end]] > $clock_cluster_size} {
+        error "the macro root of $name drives more than $clock_cluster_size lead buffers"
+    }
+}
+
+# Candidates of a buffer: the root's net, with the buffer in quarter
+# steps of the way from the root to the macro's clock pin.
+proc lead_candidates {entry} {
+    lassign $entry buffer pin chain
+    set target [[ord::get_db_block] findITerm [get_full_name $pin]]
+    set pin_box [$target getBBox]
+    set found {}
+    foreach net $chain {
+        set box [[[net_driver $net] getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        foreach share {0.0 0.25 0.5 0.75 1.0} {
+            lappend found [list $net [expr {round($x + $share * ([$pin_box xMin] - $x))}] \
+                [expr {round($y + $share * ([$pin_box yMin] - $y))}] [format "%.0f%%" [expr {100 * $share}]]]
+        }
+    }
+    return $found
+}
+
+proc place_lead {buffer candidate} {
+    lassign $candidate net x y
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+    }
+    $buffer setLocation $x $y
+}
+
+set register_mean [mean_arrival $core_pins clk slow]
+set lead_targets [lmap entry $lead_buffers {
+    set master [get_property [[lindex $entry 1] instance] ref_name]
+    expr {$register_mean - [dict get $sram_clock_lead $master slow]}
+}]
+set candidates [lmap entry $lead_buffers {lead_candidates $entry}]
+set rounds [tcl::mathfunc::max {*}[lmap list $candidates {llength $list}]]
+# by buffer index: candidate and master tried now, and the best so far
+set lead_now [dict create]
+set lead_best [dict create]
+set steps {}
+for {set round 0} {$round < $rounds} {incr round} {
+    lappend steps [list place $round]
+}
+foreach master $sram_lead_masters {
+    lappend steps [list master $master]
+}
+foreach step $steps {
+    lassign $step kind value
+    set index 0
+    foreach entry $lead_buffers {
+        set buffer [lindex $entry 0]
+        set own [lindex $candidates $index]
+        if {$kind eq "place"} {
+            set choice [expr {min($value, [llength $own] - 1)}]
+            set net [lindex $own $choice 0]
+            # The Liberty fanout limit holds on the tapped net too
+            if {[[$buffer findITerm A] getNet] ne $net && [input_loads $net] >= $clock_cluster_size} {
+                set choice [dict get $lead_now $index choice]
+            }
+            set master [[$buffer getMaster] getName]
+        } else {
+            set choice [dict get $lead_best $index choice]
+            set master $value
+        }
+        place_lead $buffer [lindex $own $choice]
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        dict set lead_now $index [dict create choice $choice master $master]
+        incr index
+    }
+    estimate_parasitics -placement
+    set index 0
+    foreach entry $lead_buffers {
+        set pin [lindex $entry 1]
+        set miss [expr {abs([mean_arrival [list $pin] clk slow] - [lindex $lead_targets $index])}]
+        if {![dict exists $lead_best $index] || $miss < [dict get $lead_best $index miss] - 1e-6} {
+            dict set lead_best $index [dict merge [dict get $lead_now $index] [dict create miss $miss]]
+        }
+        incr index
+    }
+}
+
+set index 0
+foreach entry $lead_buffers {
+    set best [dict get $lead_best $index]
+    set buffer [lindex $entry 0]
+    place_lead $buffer [lindex $candidates $index [dict get $best choice]]
+    $buffer swapMaster [[ord::get_db] findMaster [dict get $best master]]
+    incr index
+}
+estimate_parasitics -placement
+
+set register_mean [mean_arrival $core_pins clk slow]
+set register_mean_fast [mean_arrival $core_pins clk fast]
+set report [open $report_dir/sram_lead.rpt w]
+puts $report "# SRAM clock lead of the tree stage: placement parasitics, derates 1, built at the slow corner"
+puts $report [format "# mean clk register arrival %.3f ns slow, %.3f ns fast" $register_mean $register_mean_fast]
+puts $report "# macro buffer master tapped_net place lead_slow_ns planned_slow_ns lead_fast_ns planned_fast_ns"
+set index 0
+foreach entry $lead_buffers {
+    lassign $entry buffer pin chain macro
+    set best [dict get $lead_best $index]
+    lassign [lindex $candidates $index [dict get $best choice]] net x y place
+    set plan [dict get $sram_clock_lead [get_property [$pin instance] ref_name]]
+    set line [format "%s %s %s %s %s %.3f %.2f %.3f %.2f" $macro [$buffer getName] [dict get $best master] \
+        [$net getName] $place [expr {$register_mean - [mean_arrival [list $pin] clk slow]}] [dict get $plan slow] \
+        [expr {$register_mean_fast - [mean_arrival [list $pin] clk fast]}] [dict get $plan fast]]
+    puts $report $line
+    puts "SRAM lead: $line"
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+    incr index
+}
+close $report
+dict for {name roots} $lead_roots {
+    foreach {inst net} $roots {
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+    }
+}
 
 # Counts 0, 1 and 2 are measured first. Each next count is the one that a
 # straight line through the nearest two measured counts predicts to give

@@ -67,29 +67,39 @@ if {$corner eq "typ" && $slew_worst > $tree_slew_limit} {
     lappend misses [format "clock pin slew %.3f ns over %.3f ns at the typical corner" $slew_worst $tree_slew_limit]
 }
 
-set macro_times {}
+# Each SRAM clock pin should lead the mean register arrival by the planned
+# lead of its macro at this corner; the typical corner has none planned
+# and is only reported.
+set macro_leads {}
+set lead_misses 0
 foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
         set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "" && [$iterm getNet] ne "NULL" && [sta::is_clock $pin]} {
+        if {$pin ne "" && [$iterm getNet] ne "NULL" && [sta::is_clock $pin] && $clk_mean ne ""} {
             set time [pin_arrival $pin]
             if {$time ne ""} {
-                lappend macro_times $time
+                set lead [expr {$clk_mean - $time}]
+                lappend macro_leads $lead
+                if {[dict exists $sram_clock_lead $master $corner] &&
+                    abs($lead - [dict get $sram_clock_lead $master $corner]) > $sram_lead_tolerance} {
+                    incr lead_misses
+                }
             }
         }
     }
 }
-if {[llength $macro_times] == 0} {
+if {[llength $macro_leads] == 0} {
     lappend misses "no SRAM clock pin has an arrival"
 } else {
-    set early [tcl::mathfunc::min {*}$macro_times]
-    set late [tcl::mathfunc::max {*}$macro_times]
-    lappend clock_lines [format "SRAM clock pins %d arrival min %.3f max %.3f ns" [llength $macro_times] $early $late]
-    if {$clk_mean ne "" && max($late - $clk_mean, $clk_mean - $early) > $tree_sram_window} {
-        lappend misses [format "SRAM clock pins lie more than %.2f ns from the mean clk register arrival" $tree_sram_window]
+    lappend clock_lines [format "SRAM clock pins %d lead the mean clk register arrival by %.3f to %.3f ns" \
+        [llength $macro_leads] [tcl::mathfunc::min {*}$macro_leads] [tcl::mathfunc::max {*}$macro_leads]]
+    if {$lead_misses > 0} {
+        lappend misses [format "%d SRAM clock pins lie more than %.2f ns from the planned lead of their macro" \
+            $lead_misses $sram_lead_tolerance]
     }
 }
 

@@ -153,14 +153,35 @@ set clock_layer_capacitance 1.46e-4   ;# pF/um, slow corner
 # corners. The tree stage measures the offset (clk minus ctrl_clk) on
 # placement parasitics, and sign-off's extraction reads it later by the
 # correction of each corner: +0.123 and -0.024 ns on T39's tree, +0.138
-# and -0.019 ns on T41's.
+# and -0.019 ns on T41's, and +0.252 and +0.015 ns on T46's, the first
+# tree built at 7.407 ns, whose core branches came out later once routed.
 set clock_balance_buffer     sg13g2_buf_4
 set clock_balance_limit      16
-set clock_balance_correction {slow 0.13 fast -0.02}
+set clock_balance_correction {slow 0.25 fast 0.015}
+
+# SRAM clock lead: every macro clock pin arrives this much before the mean
+# register arrival of its clock, by macro, at the slow and the fast corner,
+# on the sign-off extraction. The floorplan notes derive it (section The
+# 135 MHz grade): the output buffer needs the most, the input buffer none
+# for setup, and its gate sits late in the tree. The tree stage builds the slow figure on placement
+# parasitics: each macro's clock pins get a leaf buffer of their own, fed
+# from higher up its unit's gated tree, at the net, place and size that
+# come nearest the aim. The fast lead follows from the same tree.
+set sram_clock_lead {
+    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.10 fast 0.03}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.30 fast 0.15}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.40 fast 0.17}
+}
+set sram_lead_tolerance 0.15     ;# ns either side of the planned lead
+set sram_lead_masters   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# buf_1 left a slow edge on four clock pins
+# The root of the lead buffers loads its clock gate, and so delays the
+# unit's registers: a buf_16 there put them 0.07 ns late at the gate and
+# about 0.1 ns at the registers. A buf_4 first and a buf_16 after it load
+# the gate little and still drive the wires to the lead buffers.
+set sram_lead_root_masters {sg13g2_buf_4 sg13g2_buf_16}
 
 # Tree targets, checked by the stage's timing reports
 set tree_skew_limit    0.30
-set tree_sram_window   0.50     ;# SRAM clock pins from the mean register arrival
 set tree_delay_limit   2.5      ;# insertion delay at the slow corner
 set tree_port_window   0.30     ;# every register, port registers among them, from the mean
 set tree_slew_limit    0.150    ;# clock pins at the typical corner
