@@ -1,5 +1,8 @@
 source [file join [file dirname [info script]] grade.sdc]
 set test_budget 4.3
+# Half of the 115 MHz grade's periods, kept in ns at every grade
+set core_reset_budget 4.35
+set ctrl_reset_budget 8.7
 
 # TEST INPUTS
 # mbist_en is static and high for the whole BIST run.

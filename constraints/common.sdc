@@ -58,12 +58,12 @@ set_output_delay {*}$ctrl_edge -max 8.7 [get_ports axi_* -filter "direction == o
 set_output_delay {*}$ctrl_edge -min 0.0 [get_ports axi_* -filter "direction == output"]
 
 # Each reset enters a two-stage synchronizer without an asynchronous clear,
-# so it is timed as a port of its domain with half of that clock's period.
-# In shift the synchronizers are bypassed and the same budget then bounds
-# recovery and removal at the clear pins.
-set_input_delay {*}$core_edge -max [expr {0.5 * $clk_period}] [get_ports rst_n]
+# so it is timed as a port of its domain, with the budget that the mode
+# gives. In shift the synchronizers are bypassed and the same budget then
+# bounds recovery and removal at the clear pins.
+set_input_delay {*}$core_edge -max $core_reset_budget [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]
-set_input_delay {*}$ctrl_edge -max [expr {0.5 * $ctrl_period}] [get_ports ctrl_rst_n]
+set_input_delay {*}$ctrl_edge -max $ctrl_reset_budget [get_ports ctrl_rst_n]
 set_input_delay {*}$ctrl_edge -min 0.0 [get_ports ctrl_rst_n]
 
 # Test data ports

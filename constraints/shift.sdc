@@ -1,6 +1,8 @@
 set clk_period  40.0
 set ctrl_period 40.0
 set test_budget 10.0
+set core_reset_budget [expr {0.5 * $clk_period}]
+set ctrl_reset_budget [expr {0.5 * $ctrl_period}]
 
 # TEST INPUTS
 # Test mode bypasses the reset synchronizers, opens the clock gates and deselects the macros.

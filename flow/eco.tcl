@@ -50,6 +50,11 @@ if {[llength $core_clear_pins] == 0} {
 set gate_enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ sg13g2_*lgcp*"] -filter "name == GATE"]
 set_false_path -through $core_clear_pins -to $gate_enables
 
+# The scan outputs carry chain data, which only shift reads with the
+# synchronizers bypassed, so the own check judges no clear into them. At
+# 7.407 ns such a path stopped the setup repair of T46 at -1.34 ns.
+set_false_path -through $clear_pins -to [get_ports scan_out*]
+
 # The ECO aims 5% inside the library's slew limit, because sign-off's
 # extraction reads a few long nets up to 2% slower than this one.
 set_max_transition [expr {2.507 * 0.95}] [current_design]
@@ -324,6 +329,11 @@ dict for {corner kinds} $before_limits {
 # still move clock wires. The fill stays in place for the balancing: with it
 # taken out, the repair's legalizing left a gap that it could not fill
 # (DPL-0002 on T31) and undid its only round.
+# The repair counts the macros' leading clock pins as skew too, but their
+# lead buffers and roots are held, so it moves only the registers' tree.
+# With the lead buffers taken out of timing while it ran, its first round
+# read worse and was undone (T46's routed database, 0.397 ns left against
+# 0.315 ns with them in).
 source $::env(LAYOUT_HOOKS)
 set skew_routed [register_skew clk]
 set skew_routed_fast [register_skew clk fast]
@@ -355,6 +365,7 @@ set eco_hold_margin 0.05
 # margin for that reason, and to the 0.20 ns that the reset-path check
 # asks of every judged reset-assertion path at the slow corner.
 set eco_setup_margin 0.25
+repair_past_worst_end
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set held_hold_pins {}
 set touched [dict create]

@@ -6,8 +6,20 @@
 # design, files and frozen table.
 related_clocks = [["clk", "ctrl_clk"]]
 
+# The resets keep the 115 MHz grade's half periods in ns at both grades
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 4.35]
+
+[[timing.port]]
+name = ["ctrl_rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 8.7]
+
 [[timing.port]]
 name = ["rst_n", "ctrl_rst_n"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 
 [[timing.port]]
