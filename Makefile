@@ -20,6 +20,9 @@ GRADE       ?= $(LAYOUT_GRADE)
 SDC_GRADE    = constraints/grade.sdc
 export SPEED_GRADE = $(LAYOUT_GRADE)
 
+# The clk period of grade $(1), as the constraints give it
+grade_period = $(shell sed -n '/^ *$(1) *{/,/}/s/^ *set clk_period *\([0-9.]*\).*/\1/p' $(SDC_GRADE))
+
 # The port budgets source the sign-off SDC procedures from this folder.
 SDC_PROCS_DIR ?= /opt/signoff
 
@@ -136,21 +139,23 @@ ci: model_check
 # SIGN-OFF
 # Rebuilds the current release from the committed files up to the GDS and
 # the hand-off views, with release 1.1's final DEF that the frozen table
-# reads, and runs the sign-off command on it. Then the project's own
-# checks, the equivalence check of the routed netlist, the reset cases and
-# the first accesses after a reset on the RTL and the routed netlist, the
-# power runs on the routed design, and the timing views against flat
-# timing.
+# reads, and runs the sign-off command on it at both speed grades. Then the
+# project's own checks, the equivalence check of the routed netlist, the
+# reset cases and the first accesses after a reset on the RTL and the
+# routed netlist, the power runs on the routed design at each grade's
+# clock, and the timing views against flat timing at both grades.
 # Every part runs even when an earlier one fails; the target fails if any
 # did.
 .PHONY: signoff
 signoff: route release_1_1_def
 	status=0; \
+	$(SIGNOFF_135) || status=1; \
 	$(SIGNOFF) || status=1; \
 	$(MAKE) own_checks || status=1; \
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) reset_bench || status=1; \
 	$(MAKE) first_access || status=1; \
 	$(MAKE) power_routed || status=1; \
+	$(MAKE) power_routed SPEED_GRADE=115 || status=1; \
 	$(MAKE) views_check || status=1; \
 	exit $$status

@@ -96,24 +96,31 @@ check_clocks: | $(CHECKS_DIR)
 # Reset assertion through the flops' clears in every mode, and the scan
 # enable as a switching input in shift, on the sign-off extraction of the
 # slow and fast corners, one session each.
-CHECK_PATHS_MODES := func bist shift capture
+CHECK_PATHS_MODES  := func bist shift capture
+# Both speed grades are judged on the one layout; SPEED_GRADE selects the
+# clock periods in the constraints.
+CHECK_PATHS_GRADES := 135 115
 
 check_reset_paths: | $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/reset_paths_*.rpt
 	@test -f $(LAYOUT_DIR)/final.odb || { echo "MISS no routed database $(LAYOUT_DIR)/final.odb"; exit 1; }
 	@status=0; \
+	for grade in $(CHECK_PATHS_GRADES); do \
 	for mode in $(CHECK_PATHS_MODES); do \
 	    for corner in slow fast; do \
 	        if [ $$corner = slow ]; then rc=rcmax; else rc=rcmin; fi; \
-	        report=$(CHECKS_DIR)/reset_paths_$${mode}_$$corner.rpt; \
-	        PATHS_DB=$(LAYOUT_DIR)/final.odb PATHS_SPEF=$(LAYOUT_DIR)/final_$$rc.spef \
+	        name=reset_paths_$${grade}_$${mode}_$$corner; \
+	        report=$(CHECKS_DIR)/$$name.rpt; \
+	        echo "Speed grade $$grade MHz:"; \
+	        SPEED_GRADE=$$grade PATHS_DB=$(LAYOUT_DIR)/final.odb PATHS_SPEF=$(LAYOUT_DIR)/final_$$rc.spef \
 	            PATHS_SDC=$(dir $(SDC_FUNC))$$mode.sdc PATHS_MODE=$$mode PATHS_CORNER=$$corner PATHS_REPORT=$$report \
 	            LAYOUT_DIR=$(CHECKS_DIR) timeout $(CHECK_TIMEOUT) $(LAYOUT) $(CHECKS_SRC)/reset_paths.tcl \
-	            > $(CHECKS_DIR)/reset_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	            > $(CHECKS_DIR)/$$name.log 2>&1 || status=1; \
 	        if [ -f $$report ]; then grep -v '^Reset and scan-enable paths of' $$report; \
-	        else echo "MISS $$mode $$corner: no report"; tail -n 20 $(CHECKS_DIR)/reset_paths_$${mode}_$$corner.log; status=1; fi; \
+	        else echo "MISS $$grade MHz $$mode $$corner: no report"; tail -n 20 $(CHECKS_DIR)/$$name.log; status=1; fi; \
 	        grep -q "^Reset paths check $$mode $$corner: PASS" $$report 2>/dev/null || status=1; \
 	    done; \
+	done; \
 	done; \
 	exit $$status
 

@@ -38,7 +38,17 @@ CELL_GDS  = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 LAYER_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 SDC_MODES     = func shift bist capture
-DELIVERED_SDC = $(foreach sdc,$(SDC_MODES) common,$(VIEWS_DIR)/sdc/$(sdc).sdc)
+
+# SPEED GRADES
+# The one layout is delivered for both grades: the constraints and their
+# checks below are made once for each, with SPEED_GRADE set to it. The
+# views themselves do not depend on the period and are written once, at
+# the layout's grade.
+SPEED_GRADES      = $(LAYOUT_GRADE) 115
+sdc_reference_dir = $(ROUTE_DIR)/sdc_references_$(1)
+delivered_dir     = $(VIEWS_DIR)/sdc_$(1)
+delivered_sdc     = $(foreach sdc,$(SDC_MODES) common,$(call delivered_dir,$(1))/$(sdc).sdc)
+DELIVERED_SDC     = $(foreach grade,$(SPEED_GRADES),$(call delivered_sdc,$(grade)))
 VIEW_FILES    = $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef \
                 $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib \
                 $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP)_rcmax.spef $(VIEWS_DIR)/$(TOP)_rcmin.spef \
@@ -137,19 +147,20 @@ $(FINAL_GDS): $(call ROUTE_STAMP,gds)
 # HAND-OFF VIEWS
 # The timing views read a copy of the functional constraints without the
 # set_driving_cell lines. The SDC copies handed off keep them.
-$(VIEW_SDC)/func.sdc: $(SDC_FUNC) $(SDC_SHARED)
+$(VIEW_SDC)/func.sdc: $(SDC_FUNC) $(SDC_SHARED) $(SDC_GRADE)
 	mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $@
 	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_SHARED) > $(@D)/$(notdir $(SDC_SHARED))
+	cp $(SDC_GRADE) $(@D)/$(notdir $(SDC_GRADE))
 
 $(call ROUTE_STAMP,views): $(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc FORCE
-	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc $(VIEW_SDC)/$(notdir $(SDC_SHARED)) $(VIEW_CELL_LIBS) $(FLOW_DIR)/views.tcl $(LAYOUT_HOOKS) $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
+	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(VIEW_SDC)/func.sdc $(VIEW_SDC)/$(notdir $(SDC_SHARED)) $(VIEW_SDC)/$(notdir $(SDC_GRADE)) $(VIEW_CELL_LIBS) $(FLOW_DIR)/views.tcl $(LAYOUT_HOOKS) $(ROUTE_SETTINGS),grade=$(LAYOUT_GRADE) $(LAYOUT_VERSION))
 
 $(VIEWS_DIR)/$(TOP).lef: $(call ROUTE_STAMP,views)
 	$(call route_step,VIEW=abstract $(LAYOUT),views.tcl,view_abstract)
 
 $(VIEWS_DIR)/$(TOP)_%.lib: $(call ROUTE_STAMP,views)
-	$(call route_step,VIEW=$* VIEW_SDC=$(VIEW_SDC)/func.sdc $(LAYOUT),views.tcl,view_$*)
+	$(call route_step,SPEED_GRADE=$(LAYOUT_GRADE) VIEW=$* VIEW_SDC=$(VIEW_SDC)/func.sdc $(LAYOUT),views.tcl,view_$*)
 
 $(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
 	mkdir -p $(@D)
@@ -167,69 +178,86 @@ $(VIEWS_DIR)/$(TOP)_%.spef: $(ROUTE_DIR)/final_%.spef
 # The working SDC sources the sign-off SDC procedures, which the chip team does not
 # have. Each mode is read once on the final layout with both corners loaded,
 # and the procedures' choice of reference pin is written into a copy.
-SDC_REFERENCES = $(foreach mode,$(SDC_MODES),$(VIEW_SDC)/$(mode).references)
-
-$(call ROUTE_STAMP,sdc_references): $(FINAL_DB) $(CORNER_SPEFS) FORCE
-	$(call hash_stamp,$(FINAL_DB) $(CORNER_SPEFS) $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(SDC_SHARED) $(SDC_PROCS_DIR)/sdc.tcl $(FLOW_DIR)/sdc_references.tcl $(ROUTE_SETTINGS),$(LAYOUT_VERSION))
-
-$(SDC_REFERENCES): $(VIEW_SDC)/%.references: $(call ROUTE_STAMP,sdc_references)
-	mkdir -p $(@D)
-	$(call route_step,SDC_MODE=$* SDC_DIR=$(dir $(SDC_FUNC)) REFERENCE_DIR=$(VIEW_SDC) $(LAYOUT),sdc_references.tcl,sdc_references_$*)
-
-$(DELIVERED_SDC) &: $(SDC_REFERENCES) $(FLOW_DIR)/deliver_sdc.py $(SDC_FUNC) $(SDC_SHIFT) $(SDC_BIST) $(SDC_SHARED)
-	$(PYTHON_EXE) $(FLOW_DIR)/deliver_sdc.py --constraints $(dir $(SDC_FUNC)) --references $(VIEW_SDC) \
-	    --out $(VIEWS_DIR)/sdc --modes $(SDC_MODES)
 
 # VIEW AND CONSTRAINT CHECKS
 # Flat port slacks at each corner, timed as sign-off times them, against the
 # views in a wrapper, and the working SDC of each mode against the delivered
 # one. The noclock runs leave the driving cell off the clock ports on both
 # sides, which the views see only as a pin capacitance.
-VIEWS_CHECK_DIR ?= $(BUILD)/views_check
-VIEWS_CHECK_LOG  = $(VIEWS_CHECK_DIR)/logs
-CHECK_NOCLOCK    = $(VIEWS_CHECK_DIR)/noclock/$(notdir $(SDC_FUNC))
-CHECK_RUNS       = $(foreach corner,slow fast,func_$(corner)_noclock \
-                       $(foreach mode,$(SDC_MODES),$(mode)_$(corner)_working $(mode)_$(corner)_delivered))
-CHECK_VIEWS      = $(foreach corner,slow fast,func_$(corner)_view func_$(corner)_viewnoclock)
+VIEWS_CHECK_ROOT ?= $(BUILD)/views_check
+CHECK_RUNS        = $(foreach corner,slow fast,func_$(corner)_noclock \
+                        $(foreach mode,$(SDC_MODES),$(mode)_$(corner)_working $(mode)_$(corner)_delivered))
+CHECK_VIEWS       = $(foreach corner,slow fast,func_$(corner)_view func_$(corner)_viewnoclock)
 
-# $(1) mode, $(2) kind of run
-check_sdc = $(if $(filter working,$(2)),$(dir $(SDC_FUNC))$(1).sdc,$(if $(filter delivered,$(2)),$(VIEWS_DIR)/sdc/$(1).sdc,$(CHECK_NOCLOCK)))
-check_step = mkdir -p $(VIEWS_CHECK_LOG) && $(1) > $(VIEWS_CHECK_LOG)/$(2).log 2>&1 || { tail -n 25 $(VIEWS_CHECK_LOG)/$(2).log; exit 1; }
+# $(1) grade
+define grade_rules
+SDC_REFERENCES_$(1) = $$(foreach mode,$$(SDC_MODES),$$(call sdc_reference_dir,$(1))/$$(mode).references)
 
-$(CHECK_NOCLOCK): $(SDC_FUNC) $(SDC_SHARED)
-	mkdir -p $(@D)
-	cp $(SDC_FUNC) $@
-	sed 's/^set_driving_cell \(.*\)\[all_inputs\]/set_driving_cell \1[all_inputs -no_clocks]/' $(SDC_SHARED) > $(@D)/$(notdir $(SDC_SHARED))
-	grep -q 'all_inputs -no_clocks' $(@D)/$(notdir $(SDC_SHARED))
+$$(call ROUTE_STAMP,sdc_references_$(1)): $$(FINAL_DB) $$(CORNER_SPEFS) FORCE
+	$$(call hash_stamp,$$(FINAL_DB) $$(CORNER_SPEFS) $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_BIST) $$(SDC_SHARED) $$(SDC_GRADE) $$(SDC_PROCS_DIR)/sdc.tcl $$(FLOW_DIR)/sdc_references.tcl $$(ROUTE_SETTINGS),grade=$(1) $$(LAYOUT_VERSION))
 
-$(foreach run,$(CHECK_RUNS),$(VIEWS_CHECK_DIR)/$(run)_ports.tsv): $(VIEWS_CHECK_DIR)/%_ports.tsv: \
-        $(FINAL_DEF) $(CORNER_SPEFS) $(DELIVERED_SDC) $(CHECK_NOCLOCK) $(FLOW_DIR)/port_slacks.tcl
-	$(call check_step,COMPARE_DIR=$(VIEWS_CHECK_DIR) COMPARE_NAME=$* VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	    COMPARE_SDC=$(call check_sdc,$(word 1,$(subst _, ,$*)),$(word 3,$(subst _, ,$*))) \
-	    $(OPENROAD) $(FLOW_DIR)/port_slacks.tcl,$*)
+$$(SDC_REFERENCES_$(1)): $$(call sdc_reference_dir,$(1))/%.references: $$(call ROUTE_STAMP,sdc_references_$(1))
+	mkdir -p $$(@D)
+	$$(call route_step,SPEED_GRADE=$(1) SDC_MODE=$$* SDC_DIR=$$(dir $$(SDC_FUNC)) REFERENCE_DIR=$$(call sdc_reference_dir,$(1)) $$(LAYOUT),sdc_references.tcl,sdc_references_$(1)_$$*)
 
-$(foreach run,$(CHECK_VIEWS),$(VIEWS_CHECK_DIR)/$(run)_ports.tsv): $(VIEWS_CHECK_DIR)/func_%_ports.tsv: \
-        $(VIEW_FILES) $(FLOW_DIR)/view_wrapper.tcl $(foreach run,$(CHECK_RUNS),$(VIEWS_CHECK_DIR)/$(run)_ports.tsv)
-	$(call check_step,COMPARE_DIR=$(VIEWS_CHECK_DIR) COMPARE_NAME=func_$* DESIGN=$(TOP) \
-	    FLAT_NAME=func_$(subst view,working,$(subst viewnoclock,noclock,$*)) \
-	    TECH_LEF=$(PLATFORM_LEF)/sg13g2_tech.lef VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
-	    VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(word 1,$(subst _, ,$*)).lib \
-	    CELL_LIB=$(VIEW_CELL_LIB_$(word 1,$(subst _, ,$*))) \
-	    $(OPENROAD) $(FLOW_DIR)/view_wrapper.tcl,func_$*)
+$$(call delivered_sdc,$(1)) &: $$(SDC_REFERENCES_$(1)) $$(FLOW_DIR)/deliver_sdc.py $$(SDC_FUNC) $$(SDC_SHIFT) $$(SDC_BIST) $$(SDC_SHARED) $$(SDC_GRADE)
+	$$(PYTHON_EXE) $$(FLOW_DIR)/deliver_sdc.py --constraints $$(dir $$(SDC_FUNC)) --references $$(call sdc_reference_dir,$(1)) \
+	    --grade $(1) --out $$(call delivered_dir,$(1)) --modes $$(SDC_MODES)
+
+VIEWS_CHECK_DIR_$(1) = $$(VIEWS_CHECK_ROOT)/$(1)
+CHECK_NOCLOCK_$(1)   = $$(VIEWS_CHECK_DIR_$(1))/noclock/$$(notdir $$(SDC_FUNC))
+
+$$(CHECK_NOCLOCK_$(1)): $$(SDC_FUNC) $$(SDC_SHARED) $$(SDC_GRADE)
+	mkdir -p $$(@D)
+	cp $$(SDC_FUNC) $$@
+	cp $$(SDC_GRADE) $$(@D)/$$(notdir $$(SDC_GRADE))
+	sed 's/^set_driving_cell \(.*\)\[all_inputs\]/set_driving_cell \1[all_inputs -no_clocks]/' $$(SDC_SHARED) > $$(@D)/$$(notdir $$(SDC_SHARED))
+	grep -q 'all_inputs -no_clocks' $$(@D)/$$(notdir $$(SDC_SHARED))
+
+$$(foreach run,$$(CHECK_RUNS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv): $$(VIEWS_CHECK_DIR_$(1))/%_ports.tsv: \
+        $$(FINAL_DEF) $$(CORNER_SPEFS) $$(call delivered_sdc,$(1)) $$(CHECK_NOCLOCK_$(1)) $$(FLOW_DIR)/port_slacks.tcl
+	$$(call check_step,$(1),SPEED_GRADE=$(1) COMPARE_DIR=$$(VIEWS_CHECK_DIR_$(1)) COMPARE_NAME=$$* VIEW_CORNER=$$(word 2,$$(subst _, ,$$*)) \
+	    COMPARE_SDC=$$(call check_sdc,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 3,$$(subst _, ,$$*))) \
+	    $$(OPENROAD) $$(FLOW_DIR)/port_slacks.tcl,$$*)
+
+$$(foreach run,$$(CHECK_VIEWS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv): $$(VIEWS_CHECK_DIR_$(1))/func_%_ports.tsv: \
+        $$(VIEW_FILES) $$(FLOW_DIR)/view_wrapper.tcl $$(foreach run,$$(CHECK_RUNS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv)
+	$$(call check_step,$(1),SPEED_GRADE=$(1) COMPARE_DIR=$$(VIEWS_CHECK_DIR_$(1)) COMPARE_NAME=func_$$* DESIGN=$$(TOP) \
+	    FLAT_NAME=func_$$(subst view,working,$$(subst viewnoclock,noclock,$$*)) \
+	    TECH_LEF=$$(PLATFORM_LEF)/sg13g2_tech.lef VIEW_LEF=$$(VIEWS_DIR)/$$(TOP).lef \
+	    VIEW_LIB=$$(VIEWS_DIR)/$$(TOP)_$$(word 1,$$(subst _, ,$$*)).lib \
+	    CELL_LIB=$$(VIEW_CELL_LIB_$$(word 1,$$(subst _, ,$$*))) \
+	    $$(OPENROAD) $$(FLOW_DIR)/view_wrapper.tcl,func_$$*)
 
 # Only the noclock comparison and the delivered constraints can fail the
 # target. The comparison at sign-off's own budgets is recorded.
-views_check: $(foreach run,$(CHECK_RUNS) $(CHECK_VIEWS),$(VIEWS_CHECK_DIR)/$(run)_ports.tsv)
+views_check_$(1): $$(foreach run,$$(CHECK_RUNS) $$(CHECK_VIEWS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv)
+	@echo "Speed grade $(1) MHz:"
 	status=0; \
 	for corner in slow fast; do \
-	    $(PYTHON_EXE) $(FLOW_DIR)/view_compare.py --label "func $$corner, sign-off's budgets" --record \
-	        --flat $(VIEWS_CHECK_DIR)/func_$${corner}_working_ports.tsv --view $(VIEWS_CHECK_DIR)/func_$${corner}_view_ports.tsv || status=1; \
-	    $(PYTHON_EXE) $(FLOW_DIR)/view_compare.py --label "func $$corner, no driving cell on the clock ports" \
-	        --flat $(VIEWS_CHECK_DIR)/func_$${corner}_noclock_ports.tsv --view $(VIEWS_CHECK_DIR)/func_$${corner}_viewnoclock_ports.tsv || status=1; \
+	    $$(PYTHON_EXE) $$(FLOW_DIR)/view_compare.py --label "$(1) MHz, func $$$$corner, sign-off's budgets" --record \
+	        --flat $$(VIEWS_CHECK_DIR_$(1))/func_$$$${corner}_working_ports.tsv --view $$(VIEWS_CHECK_DIR_$(1))/func_$$$${corner}_view_ports.tsv || status=1; \
+	    $$(PYTHON_EXE) $$(FLOW_DIR)/view_compare.py --label "$(1) MHz, func $$$$corner, no driving cell on the clock ports" \
+	        --flat $$(VIEWS_CHECK_DIR_$(1))/func_$$$${corner}_noclock_ports.tsv --view $$(VIEWS_CHECK_DIR_$(1))/func_$$$${corner}_viewnoclock_ports.tsv || status=1; \
 	done; \
-	$(PYTHON_EXE) $(FLOW_DIR)/sdc_compare.py --label "delivered SDC against the working SDC" \
-	    $(foreach mode,$(SDC_MODES),$(foreach corner,slow fast,$(mode)_$(corner)=$(VIEWS_CHECK_DIR)/$(mode)_$(corner)_working_ports.tsv,$(VIEWS_CHECK_DIR)/$(mode)_$(corner)_delivered_ports.tsv)) \
+	$$(PYTHON_EXE) $$(FLOW_DIR)/sdc_compare.py --label "$(1) MHz, delivered SDC against the working SDC" \
+	    $$(foreach mode,$$(SDC_MODES),$$(foreach corner,slow fast,$$(mode)_$$(corner)=$$(VIEWS_CHECK_DIR_$(1))/$$(mode)_$$(corner)_working_ports.tsv,$$(VIEWS_CHECK_DIR_$(1))/$$(mode)_$$(corner)_delivered_ports.tsv)) \
 	    || status=1; \
+	exit $$$$status
+endef
+
+# $(1) grade, $(2) mode, $(3) kind of run
+check_sdc = $(if $(filter working,$(3)),$(dir $(SDC_FUNC))$(2).sdc,$(if $(filter delivered,$(3)),$(call delivered_dir,$(1))/$(2).sdc,$(CHECK_NOCLOCK_$(1))))
+# $(1) grade, $(2) command, $(3) log name
+check_step = mkdir -p $(VIEWS_CHECK_DIR_$(1))/logs && $(2) > $(VIEWS_CHECK_DIR_$(1))/logs/$(3).log 2>&1 || { tail -n 25 $(VIEWS_CHECK_DIR_$(1))/logs/$(3).log; exit 1; }
+
+$(foreach grade,$(SPEED_GRADES),$(eval $(call grade_rules,$(grade))))
+.PHONY: $(foreach grade,$(SPEED_GRADES),views_check_$(grade))
+
+# Both grades are checked, also after a failure of the first.
+views_check:
+	status=0; \
+	for grade in $(SPEED_GRADES); do $(MAKE) --no-print-directory views_check_$$grade || status=1; done; \
 	exit $$status
 
 # CHECKS
@@ -245,5 +273,5 @@ clean_route:
 	rm -rf $(GROUTE_DB) $(DROUTE_DB) $(ECO_DB) $(FINAL_DB) $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF) $(CORNER_SPEFS) $(TYPICAL_SPEF) \
 	    $(FINAL_GDS) $(FINAL_TIMING) \
 	    $(foreach stage,7_global_route 8_detail_route 9_eco final extract extract_rcmax extract_rcnom extract_rcmin final_timing \
-	        gds views sdc_references,$(call ROUTE_STAMP,$(stage))) \
-	    $(VIEW_SDC) $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
+	        gds views $(foreach grade,$(SPEED_GRADES),sdc_references_$(grade)),$(call ROUTE_STAMP,$(stage))) \
+	    $(VIEW_SDC) $(VIEWS_DIR) $(VIEWS_CHECK_ROOT) $(ROUTE_DIR)/sdc_references_*

@@ -2,12 +2,15 @@
 HANDOFF_DIR    = $(BUILD)/handoff
 HANDOFF_RECORD = handoff
 
-HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v \
-                 $(foreach sdc,$(SDC_MODES) common,sdc/$(sdc).sdc)
+# One layout for both speed grades: the delivered constraints and the
+# routed power runs come once for each grade, in a folder named by it.
+HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v
+HANDOFF_SDC    = $(foreach grade,$(SPEED_GRADES),$(foreach sdc,$(SDC_MODES) common,sdc/$(grade)/$(sdc).sdc))
 HANDOFF_SPEFS  = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
-HANDOFF_POWER  = $(foreach run,$(POWER_RUNS),power/$(run).rpt power/$(run).vcd.gz) power/summary.txt
-HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_SPEFS) $(TOP).lef $(TOP)_scan.txt $(TOP)_spares.txt $(TOP)_spares_left.txt \
-                 $(HANDOFF_POWER)
+HANDOFF_POWER  = $(foreach grade,$(SPEED_GRADES),$(foreach run,$(POWER_RUNS),power/$(grade)/$(run).rpt power/$(grade)/$(run).vcd.gz) \
+                     power/$(grade)/summary.txt)
+HANDOFF_FILES  = $(HANDOFF_COPIES) $(HANDOFF_SDC) $(HANDOFF_SPEFS) $(TOP).lef $(TOP)_scan.txt $(TOP)_spares.txt \
+                 $(TOP)_spares_left.txt $(HANDOFF_POWER)
 
 HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.sha256
 HANDOFF_LEF      = $(HANDOFF_DIR)/$(TOP).lef
@@ -18,16 +21,21 @@ HANDOFF_LEFT     = $(HANDOFF_DIR)/$(TOP)_spares_left.txt
 .PHONY: handoff handoff_record handoff_check abstract_check spare_list
 
 handoff: $(HANDOFF_MANIFEST)
-	@cat $(HANDOFF_DIR)/power/summary.txt
+	@cat $(foreach grade,$(SPEED_GRADES),$(HANDOFF_DIR)/power/$(grade)/summary.txt)
 	@echo "Hand-off: $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 
 $(HANDOFF_MANIFEST): $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) $(FLOW_DIR)/manifest.py
 	python3 $(FLOW_DIR)/manifest.py write --folder $(HANDOFF_DIR) --out $@ $(HANDOFF_FILES)
 
 # VIEWS
-# The SPEF of each RC corner and the delivered SDC of each mode, with the
-# common file that they source, come from the views stage by these names.
+# The SPEF of each RC corner and the delivered SDC of each mode and grade,
+# with the common file that they source, come from the views stage by
+# these names.
 $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES)): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
+
+$(addprefix $(HANDOFF_DIR)/,$(HANDOFF_SDC)): $(HANDOFF_DIR)/sdc/%.sdc: $(VIEWS_DIR)/sdc_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -87,18 +95,27 @@ $(HANDOFF_SPARES) $(HANDOFF_LEFT) &: $(FINAL_DEF) $(SPARES_REPORT) $(FLOW_DIR)/s
 # POWER
 # gzip leaves out the name and time of the dump, so that the archive
 # depends on its content alone.
-$(HANDOFF_DIR)/power/%.rpt: $(ROUTED_DIR)/%.rpt
+# The runs of the other grade are made by a make of its own at that grade,
+# once the layout is complete.
+$(HANDOFF_DIR)/power/%.rpt: $(BUILD)/power_routed_%.rpt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/power/%.vcd.gz: $(ROUTED_DIR)/%.vcd
+$(HANDOFF_DIR)/power/%.vcd.gz: $(BUILD)/power_routed_%.vcd
 	mkdir -p $(@D)
 	gzip -n -c $< > $@.new
 	mv $@.new $@
 
-$(HANDOFF_DIR)/power/summary.txt: $(ROUTED_TABLE)
+$(HANDOFF_DIR)/power/%/summary.txt: $(BUILD)/power_routed_%/ratio.rpt
 	mkdir -p $(@D)
 	cp $< $@
+
+define other_grade_power
+$(BUILD)/power_routed_$(1)/ratio.rpt $(foreach run,$(POWER_RUNS),$(BUILD)/power_routed_$(1)/$(run).rpt $(BUILD)/power_routed_$(1)/$(run).vcd) &: \
+        $(FINAL_DB) $(FINAL_V) $(FINAL_SPEF) FORCE
+	$$(MAKE) --no-print-directory power_routed SPEED_GRADE=$(1)
+endef
+$(foreach grade,$(filter-out $(SPEED_GRADE),$(SPEED_GRADES)),$(eval $(call other_grade_power,$(grade))))
 
 # RECORD AND CHECK
 # The manifest and the power summary of an accepted build of the current
@@ -113,14 +130,14 @@ HANDOFF_EXPORTS     = FLOW_DIR LAYOUT_DIR NETLIST SDC_FUNC SDC_BIST SDC_SHIFT LA
 handoff_record: $(HANDOFF_MANIFEST)
 	mkdir -p $(HANDOFF_RECORD)
 	cp $(HANDOFF_MANIFEST) $(HANDOFF_RECORD)/MANIFEST.sha256
-	cp $(HANDOFF_DIR)/power/summary.txt $(HANDOFF_RECORD)/power_summary.txt
+	$(foreach grade,$(SPEED_GRADES),cp $(HANDOFF_DIR)/power/$(grade)/summary.txt $(HANDOFF_RECORD)/power_summary_$(grade).txt;)
 
 handoff_check:
 	rm -rf $(HANDOFF_CHECK_BUILD)
 	env $(foreach name,$(HANDOFF_EXPORTS),-u $(name)) $(MAKE) --no-print-directory handoff BUILD=$(HANDOFF_CHECK_BUILD)
 	python3 $(FLOW_DIR)/manifest.py compare --manifest $(HANDOFF_RECORD)/MANIFEST.sha256 \
 	    --built $(HANDOFF_CHECK_BUILD)/handoff/MANIFEST.sha256
-	cmp $(HANDOFF_RECORD)/power_summary.txt $(HANDOFF_CHECK_BUILD)/handoff/power/summary.txt
+	$(foreach grade,$(SPEED_GRADES),cmp $(HANDOFF_RECORD)/power_summary_$(grade).txt $(HANDOFF_CHECK_BUILD)/handoff/power/$(grade)/summary.txt &&) true
 
 # A build folder must hold every output of the flow, so that a build
 # elsewhere never writes into this one.

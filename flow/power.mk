@@ -25,7 +25,7 @@ POWER_STAMP   := $(POWER_DIR)/inputs.hash
 FINAL_DB      ?= $(LAYOUT_DIR)/final.odb
 FINAL_V       ?= $(LAYOUT_DIR)/final.v
 FINAL_SPEF    ?= $(LAYOUT_DIR)/final.spef
-ROUTED_DIR    := $(BUILD)/power_routed
+ROUTED_DIR    := $(BUILD)/power_routed_$(SPEED_GRADE)
 ROUTED_REPORTS := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).rpt)
 ROUTED_LOGS   := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).log)
 ROUTED_DUMPS  := $(foreach run,$(POWER_RUNS),$(ROUTED_DIR)/$(run).vcd)
@@ -45,6 +45,10 @@ POWER_MODELS    := $(POWER_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                    $(POWER_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 POWER_FILES     := $(POWER_DIR)/gate.f
+
+# The bench runs at the clock period of the grade that SPEED_GRADE names.
+POWER_PERIOD = $(call grade_period,$(SPEED_GRADE))
+power_test   = $(1) +period_ns=$(or $(POWER_PERIOD),$(error no clock period for speed grade $(SPEED_GRADE)))
 
 # A step writes its log and shows the end of it when it fails.
 # $(1) command, $(2) log
@@ -67,7 +71,7 @@ POWER_INPUTS = $(DETAIL_DB) $(SDC_FUNC) $(SDC_SHARED) $(POWER_BENCH) $(wildcard 
                $(POWER_FLOW_DIR)/power.tcl $(POWER_FLOW_DIR)/power.mk $(TOOLS_DIR)/sim_activity.mk
 
 $(POWER_STAMP): $(DETAIL_DB) FORCE
-	$(call hash_stamp,$(POWER_INPUTS),$(LAYOUT_VERSION) $(SIM_VERSION))
+	$(call hash_stamp,$(POWER_INPUTS) $(SDC_GRADE),grade=$(SPEED_GRADE) $(LAYOUT_VERSION) $(SIM_VERSION))
 
 $(POWER_NETLIST): $(POWER_STAMP)
 	$(power_env) POWER_STAGE=placement POWER_NETLIST=$@ $(call power_step,$(LAYOUT) $(POWER_FLOW_DIR)/power.tcl,$(POWER_DIR)/netlist.log)
@@ -77,7 +81,7 @@ $(POWER_FILES): $(POWER_NETLIST)
 
 # One simulation gives both the window figures and the dump of a run.
 $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd: $(POWER_FILES)
-	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(POWER_FILES),$*,$(POWER_DIR)/$*.vcd),$(POWER_DIR)/$*.log)
+	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(POWER_FILES),$(call power_test,$*),$(POWER_DIR)/$*.vcd),$(POWER_DIR)/$*.log)
 
 $(POWER_REPORTS): $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.log $(POWER_DIR)/%.vcd
 	$(power_env) POWER_STAGE=placement GATE_NETLIST=$(POWER_NETLIST) POWER_RUN=$* RUN_LOG=$(POWER_DIR)/$*.log \
@@ -97,13 +101,13 @@ ROUTED_INPUTS = $(FINAL_DB) $(FINAL_V) $(FINAL_SPEF) $(SDC_FUNC) $(SDC_SHARED) $
                 $(TOOLS_DIR)/sim_activity.mk
 
 $(ROUTED_STAMP): $(FINAL_DB) $(FINAL_V) $(FINAL_SPEF) FORCE
-	$(call hash_stamp,$(ROUTED_INPUTS),$(LAYOUT_VERSION) $(SIM_VERSION))
+	$(call hash_stamp,$(ROUTED_INPUTS) $(SDC_GRADE),grade=$(SPEED_GRADE) $(LAYOUT_VERSION) $(SIM_VERSION))
 
 $(ROUTED_FILES): $(ROUTED_STAMP)
 	printf '%s\n' $(POWER_BENCH) $(FINAL_V) $(POWER_MODELS) > $@
 
 $(ROUTED_DIR)/%.log $(ROUTED_DIR)/%.vcd: $(ROUTED_FILES)
-	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(ROUTED_FILES),$*,$(ROUTED_DIR)/$*.vcd),$(ROUTED_DIR)/$*.log)
+	$(call power_step,$(call sim_activity,$(POWER_BENCH_TOP),$(ROUTED_FILES),$(call power_test,$*),$(ROUTED_DIR)/$*.vcd),$(ROUTED_DIR)/$*.log)
 
 $(ROUTED_REPORTS): $(ROUTED_DIR)/%.rpt: $(ROUTED_DIR)/%.log $(ROUTED_DIR)/%.vcd
 	$(power_env) POWER_STAGE=routed POWER_DB=$(FINAL_DB) POWER_SPEF=$(FINAL_SPEF) GATE_NETLIST=$(FINAL_V) \
