@@ -67,7 +67,12 @@ set_input_delay {*}$ctrl_edge -max $ctrl_reset_budget [get_ports ctrl_rst_n]
 set_input_delay {*}$ctrl_edge -min 0.0 [get_ports ctrl_rst_n]
 
 # Test data ports
-set_input_delay {*}$core_edge -max $test_budget [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0.0 [get_ports scan_in*]
+# Chain 0 starts on the control domain's flops, so its input counts from
+# ctrl_clk; every other chain starts on clk flops.
+set core_scan_inputs [lsearch -all -inline -not -exact [lmap port [get_ports scan_in*] {get_full_name $port}] {scan_in[0]}]
+set_input_delay {*}$ctrl_edge -max $test_budget [get_ports {scan_in[0]}]
+set_input_delay {*}$ctrl_edge -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$core_edge -max $test_budget [get_ports $core_scan_inputs]
+set_input_delay {*}$core_edge -min 0.0 [get_ports $core_scan_inputs]
 set_output_delay {*}$core_edge -max $test_budget [get_ports {scan_out* mbist_done mbist_fail}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out* mbist_done mbist_fail}]
