@@ -223,11 +223,15 @@ set ctrl_pins [register_clock_pins ctrl_clk]
 # root, a small buffer and a large one beside the gate, and every macro a
 # lead buffer of its own on the root's net, which drives all its clock
 # pins. The gate's output reaches the registers through the whole tree
-# below it, so the macros lead them. Each lead buffer is tried beside the
-# root and in quarter steps of the way to the macro, then in each size, all buffers at once,
-# and keeps what comes nearest its macro's planned lead at the slow corner
-# on placement parasitics. The buffers and their nets are then kept from
-# later resizing, removal and tree repair.
+# below it, so the macros lead them. Each lead buffer is tried at the
+# shares of the way to its macro that the settings give, then in each
+# size, all buffers at once, and keeps what comes nearest its macro's
+# planned lead at the slow corner on placement parasitics. Beside the root,
+# each buffer drives its own wire, and the root only the buffers: with the
+# buffers spread out towards the macros (T47), the root's net reached all
+# six banks, and some banks came out later than the registers. The buffers
+# and their nets are then kept from later resizing, removal and tree
+# repair.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -296,8 +300,8 @@ dict for {name root} $lead_roots {
     }
 }
 
-# Candidates of a buffer: the root's net, with the buffer in quarter
-# steps of the way from the root to the macro's clock pin.
+# Candidates of a buffer: the root's net, with the buffer at each share of
+# the way from the root to the macro's clock pin.
 proc lead_candidates {entry} {
     lassign $entry buffer pin chain
     set target [[ord::get_db_block] findITerm [get_full_name $pin]]
@@ -307,7 +311,7 @@ proc lead_candidates {entry} {
         set box [[[net_driver $net] getInst] getBBox]
         set x [$box xMin]
         set y [$box yMin]
-        foreach share {0.0 0.25 0.5 0.75 1.0} {
+        foreach share $::sram_lead_shares {
             lappend found [list $net [expr {round($x + $share * ([$pin_box xMin] - $x))}] \
                 [expr {round($y + $share * ([$pin_box yMin] - $y))}] [format "%.0f%%" [expr {100 * $share}]]]
         }

@@ -162,18 +162,19 @@ set clock_balance_correction {slow 0.25 fast 0.015}
 # SRAM clock lead: every macro clock pin arrives this much before the mean
 # register arrival of its clock, by macro, at the slow and the fast corner,
 # on the sign-off extraction. The floorplan notes derive it (section The
-# 135 MHz grade): the output buffer needs the most, the input buffer none
-# for setup, and its gate sits late in the tree. The tree stage builds the slow figure on placement
+# 135 MHz grade): the banks and the output buffer need it, the input
+# buffer none for setup. The tree stage builds the slow figure on placement
 # parasitics: each macro's clock pins get a leaf buffer of their own, fed
 # from higher up its unit's gated tree, at the net, place and size that
 # come nearest the aim. The fast lead follows from the same tree.
 set sram_clock_lead {
-    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.10 fast 0.03}
-    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.30 fast 0.15}
-    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.40 fast 0.17}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.10 fast 0.02}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.30 fast 0.08}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.30 fast 0.10}
 }
 set sram_lead_tolerance 0.15     ;# ns either side of the planned lead
 set sram_lead_masters   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# buf_1 left a slow edge on four clock pins
+set sram_lead_shares    {0.0}   ;# of the way from the root to the macro: beside the root
 # The root of the lead buffers loads its clock gate, and so delays the
 # unit's registers: a buf_16 there put them 0.07 ns late at the gate and
 # about 0.1 ns at the registers. A buf_4 first and a buf_16 after it load
