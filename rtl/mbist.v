@@ -175,16 +175,10 @@ module mbist #(
             check_ib       <= 3'd0;
             check_all      <= 3'd0;
             expect_ones    <= 3'd0;
-            mbist_done     <= 1'b0;
-            mbist_fail     <= 1'b0;
         end else begin
             check_ib       <= {check_ib[1:0], 1'b0};
             check_all      <= {check_all[1:0], 1'b0};
             expect_ones    <= {expect_ones[1:0], read_ones};
-
-            if (miss_ib | miss_cs | miss_ob) begin
-                mbist_fail <= 1'b1;
-            end
 
             case (state)
                 BOOT0: begin
@@ -238,13 +232,30 @@ module mbist #(
                 end
 
                 EXIT: begin
-                    mbist_done <= 1'b1;
-                    state      <= DONE;
+                    state <= DONE;
                 end
 
                 default: begin
                 end
             endcase
+        end
+    end
+
+    // DONE AND FAIL
+    // The two flags drive output ports, so they are cleared on the clock
+    // edge, not from the end of the reset tree. The clock runs in reset,
+    // because the controller then starts again from BOOT0.
+    always @(posedge bist_clk) begin
+        if (!rst_n) begin
+            mbist_done <= 1'b0;
+            mbist_fail <= 1'b0;
+        end else begin
+            if (state == EXIT) begin
+                mbist_done <= 1'b1;
+            end
+            if (miss_ib | miss_cs | miss_ob) begin
+                mbist_fail <= 1'b1;
+            end
         end
     end
 
