@@ -41,7 +41,7 @@ the transfer.
      - 1
      -
      - south
-     - core clock, 115 MHz
+     - core clock, 115 MHz or, in the faster speed grade, 135 MHz
    * - ``rst_n``
      - in
      - 1
@@ -53,7 +53,8 @@ the transfer.
      - 1
      -
      - south
-     - control clock, 57.5 MHz, rising with every second ``clk`` rising edge
+     - control clock, half of ``clk`` (57.5 or 67.5 MHz), rising with every
+       second ``clk`` rising edge
    * - ``ctrl_rst_n``
      - in
      - 1
@@ -171,10 +172,11 @@ the transfer.
    * - ``scan_in[SCAN_CHAINS-1:0]``
      - in
      - ``SCAN_CHAINS``
-     - ``clk``
+     - ``ctrl_clk`` for ``scan_in[0]``, ``clk`` for the others
      - south
      - scan chain inputs; the control-domain flops lead chain 0, so
-       ``scan_in[0]`` is taken on ``ctrl_clk``
+       ``scan_in[0]`` is taken on ``ctrl_clk`` and its budget counts from
+       the ``ctrl_clk`` reference
    * - ``scan_out[SCAN_CHAINS-1:0]``
      - out
      - ``SCAN_CHAINS``

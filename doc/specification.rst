@@ -25,9 +25,13 @@ Main figures
    * - item
      - value
    * - core clock ``clk``
-     - 115 MHz (8.695 ns)
+     - 115 MHz (8.695 ns), or 135 MHz (7.407 ns) in the faster speed grade
    * - control clock ``ctrl_clk``
-     - 57.5 MHz (17.39 ns), rising edges on every second ``clk`` rising edge
+     - half of ``clk``: 57.5 MHz (17.39 ns) or 67.5 MHz (14.814 ns), rising
+       edges on every second ``clk`` rising edge
+   * - speed grades
+     - one layout signed off at both clocks; port budgets in ns are the same
+       at both
    * - scan shift clock
      - 25 MHz on both clock ports
    * - clock pin skew
@@ -660,7 +664,7 @@ Test modes
      - 0
      - 0
      - 0
-     - ``clk`` 115 MHz, ``ctrl_clk`` 57.5 MHz
+     - ``clk`` 115 or 135 MHz, ``ctrl_clk`` half of it
    * - ``shift``
      - 1
      - 1
@@ -670,7 +674,7 @@ Test modes
      - 0
      - 0
      - 1
-     - ``clk`` 115 MHz, ``ctrl_clk`` 57.5 MHz
+     - ``clk`` 115 or 135 MHz, ``ctrl_clk`` half of it
 
 ``test_mode`` bypasses the reset synchronizers, opens every clock gate and
 deselects every macro. ``scan_en`` also opens the clock gates. Scan capture
@@ -827,8 +831,11 @@ corners:
 
 * skew over the registers' clock pins (clock gates and SRAMs aside) at most
   0.30 ns per clock;
-* the SRAMs' clock pins within 0.50 ns of the mean register arrival, so
-  that each read register sees its macro's clock close to its own;
+* the SRAMs' clock pins ahead of the mean register arrival by the planned
+  lead of their macro row, within 0.15 ns, at the slow and fast corners, so
+  that each read register gets the lead on top of its period; the leads
+  are derived in the Saffron-ROI floorplan notes (section SRAM clock lead),
+  and at the typical corner the pins lie within 0.50 ns of that mean;
 * insertion delay at most 2.5 ns at the slow corner;
 * registers on port paths within 2% of the period or 300 ps of the mean
   arrival (3% or 500 ps with macros), and clock slew at most 150 ps at the
