@@ -159,6 +159,7 @@ foreach clock $clock_names {
     # within the tolerance; the typical corner has no plan and keeps the
     # band of the specification.
     set sram_times {}
+    set missed_pins 0
     set worst_miss -1.0
     set worst_pin ""
     set worst_lead 0.0
@@ -182,6 +183,9 @@ foreach clock $clock_names {
             lappend misses "$corner $clock: no planned lead for the SRAM [get_full_name [$pin instance]] ($master)"
             continue
         }
+        if {$miss > 0.0} {
+            incr missed_pins
+        }
         if {$miss > $worst_miss} {
             set worst_miss $miss
             set worst_pin [get_full_name $pin]
@@ -196,8 +200,8 @@ foreach clock $clock_names {
     lappend sram_rows [list $corner $clock [llength $sram_times] [expr {$mean - $sram_max}] [expr {$mean - $sram_min}] \
         $worst_pin $worst_lead $worst_aim]
     if {$worst_miss > 0.0} {
-        lappend misses [format "%s %s: SRAM clock pin %s leads by %+.3f ns, %.3f ns beyond its limit around %+.2f ns" \
-            $corner $clock $worst_pin $worst_lead $worst_miss $worst_aim]
+        lappend misses [format "%s %s: %d SRAM clock pins beyond their limit, worst %s, which leads by %+.3f ns, %.3f ns beyond its limit around %+.2f ns" \
+            $corner $clock $missed_pins $worst_pin $worst_lead $worst_miss $worst_aim]
     }
     if {$corner eq "slow" && $sram_max > $insertion_limit} {
         lappend misses [format "%s %s: SRAM insertion delay %.3f ns above %.2f ns" $corner $clock $sram_max $insertion_limit]

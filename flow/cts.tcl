@@ -332,7 +332,7 @@ proc place_lead {buffer candidate} {
 set register_mean [mean_arrival $core_pins clk slow]
 set lead_targets [lmap entry $lead_buffers {
     set master [get_property [[lindex $entry 1] instance] ref_name]
-    expr {$register_mean - [dict get $sram_clock_lead $master slow]}
+    expr {$register_mean - [dict get $sram_clock_lead $master slow] + [dict get $sram_lead_correction $master slow]}
 }]
 set candidates [lmap entry $lead_buffers {lead_candidates $entry}]
 set rounds [tcl::mathfunc::max {*}[lmap list $candidates {llength $list}]]
@@ -396,16 +396,20 @@ set register_mean_fast [mean_arrival $core_pins clk fast]
 set report [open $report_dir/sram_lead.rpt w]
 puts $report "# SRAM clock lead of the tree stage: placement parasitics, derates 1, built at the slow corner"
 puts $report [format "# mean clk register arrival %.3f ns slow, %.3f ns fast" $register_mean $register_mean_fast]
-puts $report "# macro buffer master tapped_net place lead_slow_ns planned_slow_ns lead_fast_ns planned_fast_ns"
+puts $report "# macro buffer master tapped_net place lead_slow_ns aim_slow_ns lead_fast_ns aim_fast_ns (aim: planned lead less its correction)"
 set index 0
 foreach entry $lead_buffers {
     lassign $entry buffer pin chain macro
     set best [dict get $lead_best $index]
     lassign [lindex $candidates $index [dict get $best choice]] net x y place
-    set plan [dict get $sram_clock_lead [get_property [$pin instance] ref_name]]
+    set master [get_property [$pin instance] ref_name]
+    set plan [dict get $sram_clock_lead $master]
+    set correction [dict get $sram_lead_correction $master]
     set line [format "%s %s %s %s %s %.3f %.2f %.3f %.2f" $macro [$buffer getName] [dict get $best master] \
-        [$net getName] $place [expr {$register_mean - [mean_arrival [list $pin] clk slow]}] [dict get $plan slow] \
-        [expr {$register_mean_fast - [mean_arrival [list $pin] clk fast]}] [dict get $plan fast]]
+        [$net getName] $place [expr {$register_mean - [mean_arrival [list $pin] clk slow]}] \
+        [expr {[dict get $plan slow] - [dict get $correction slow]}] \
+        [expr {$register_mean_fast - [mean_arrival [list $pin] clk fast]}] \
+        [expr {[dict get $plan fast] - [dict get $correction fast]}]]
     puts $report $line
     puts "SRAM lead: $line"
     $buffer setDoNotTouch 1

@@ -68,8 +68,8 @@ if {$corner eq "typ" && $slew_worst > $tree_slew_limit} {
 }
 
 # Each SRAM clock pin should lead the mean register arrival by the planned
-# lead of its macro at this corner; the typical corner has none planned
-# and is only reported.
+# lead of its macro at this corner less the correction for these
+# parasitics; the typical corner has none planned and is only reported.
 set macro_leads {}
 set lead_misses 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -85,7 +85,8 @@ foreach inst [[ord::get_db_block] getInsts] {
                 set lead [expr {$clk_mean - $time}]
                 lappend macro_leads $lead
                 if {[dict exists $sram_clock_lead $master $corner] &&
-                    abs($lead - [dict get $sram_clock_lead $master $corner]) > $sram_lead_tolerance} {
+                    abs($lead - [dict get $sram_clock_lead $master $corner] + [dict get $sram_lead_correction $master $corner]) \
+                        > $sram_lead_tolerance} {
                     incr lead_misses
                 }
             }
@@ -98,7 +99,7 @@ if {[llength $macro_leads] == 0} {
     lappend clock_lines [format "SRAM clock pins %d lead the mean clk register arrival by %.3f to %.3f ns" \
         [llength $macro_leads] [tcl::mathfunc::min {*}$macro_leads] [tcl::mathfunc::max {*}$macro_leads]]
     if {$lead_misses > 0} {
-        lappend misses [format "%d SRAM clock pins lie more than %.2f ns from the planned lead of their macro" \
+        lappend misses [format "%d SRAM clock pins lie more than %.2f ns from the aim of their macro" \
             $lead_misses $sram_lead_tolerance]
     }
 }

@@ -34,7 +34,8 @@ proc route_design {} {
 # on the sign-off extraction, not here. On T42 this stage's hold repair
 # added about 1,750 cells on global-route estimates, and 1,390 of them sat
 # on paths that met the 0.05 ns margin without them at the fast corner on
-# the sign-off extraction.
+# the sign-off extraction. The setup repair still inserts hold buffers
+# where its own changes would break hold (145 on T43, 56 on T49).
 proc repair_design_timing {} {
     repair_design
     repair_timing -setup -setup_margin $::route_setup_margin

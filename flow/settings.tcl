@@ -161,16 +161,25 @@ set clock_balance_correction {slow 0.25 fast 0.015}
 
 # SRAM clock lead: every macro clock pin arrives this much before the mean
 # register arrival of its clock, by macro, at the slow and the fast corner,
-# on the sign-off extraction. The floorplan notes derive it (section The
-# 135 MHz grade): the banks and the output buffer need it, the input
-# buffer none for setup. The tree stage builds the slow figure on placement
-# parasitics: each macro's clock pins get a leaf buffer of their own, fed
-# from higher up its unit's gated tree, at the net, place and size that
-# come nearest the aim. The fast lead follows from the same tree.
+# on the sign-off extraction, within the tolerance. The floorplan notes
+# derive it (section SRAM clock lead): the banks and the output buffer need
+# it, the input buffer none for setup. The tree stage builds it on
+# placement parasitics: each macro's clock pins get a leaf buffer of their
+# own on a root beside the unit's clock gate, in the size that comes
+# nearest the aim there. Placement parasitics read the routed registers'
+# tree early, so the tree stage aims lower by a correction: on T48 the
+# routed leads came out longer than the tree stage's by 0.21 (banks), 0.22
+# (input buffer) and 0.06 ns (output buffer) at slow, and by 0.10, 0.11
+# and 0.02 ns at fast.
 set sram_clock_lead {
-    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.10 fast 0.02}
-    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.30 fast 0.08}
-    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.30 fast 0.10}
+    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.30 fast 0.13}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.50 fast 0.17}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.35 fast 0.12}
+}
+set sram_lead_correction {
+    RM_IHPSG13_2P_256x32_c2_bm_bist {slow 0.20 fast 0.11}
+    RM_IHPSG13_1P_512x64_c2_bm_bist {slow 0.20 fast 0.10}
+    RM_IHPSG13_2P_512x32_c2_bm_bist {slow 0.05 fast 0.02}
 }
 set sram_lead_tolerance 0.15     ;# ns either side of the planned lead
 set sram_lead_masters   {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# buf_1 left a slow edge on four clock pins
