@@ -24,7 +24,11 @@ layout to measure on. Row DR58 came from the faults planted in the RTL to
 try the new reset cases. Rows DR59 to DR63 came from a reading of the
 balanced clock trees of release 1.5 (floorplan notes, section Clock offset
 between the domains), given the specification and that plan, with the
-routed layout T43 to measure on.
+routed layout T43 to measure on. Rows DR64 to DR71 came from two readings
+of the plan of the 135 MHz grade (floorplan notes, section The 135 MHz
+grade), each given the specification and that section, with the RTL,
+constraints and flow scripts to check it against; neither had a routed
+135 MHz layout to measure on.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -753,6 +757,102 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The floorplan notes (section What the balance moves) give both.
      - the router's timer on T43 at slow; sign-off slack, R39
 
+   * - DR64
+     - The plan let the output buffer's clock pins lead the mean register
+       arrival by its 0.40 ns with 0.15 ns of tolerance, up to 0.55 ns,
+       while the specification held every SRAM clock pin within 0.50 ns of
+       that mean at slow, typical and fast. The plan measured slow and
+       fast only.
+     - high
+     - The specification (section Clock trees) now gives each macro row's
+       planned lead at slow and fast, within 0.15 ns, and keeps the 0.50 ns
+       band at typical, where no lead is planned. The clock-tree check
+       judges all three corners that way.
+     - the plan's table against the specification; the clock-tree check's
+       three corners on each routed layout
+   * - DR65
+     - The lead counts from the mean register arrival, not from each
+       macro's own read registers, and a row at the lower edge of its band
+       can leave a read register short: T43 timed at 7.407 ns lost at
+       least 0.206 ns on its worst read path beyond the macro's own
+       offset.
+     - medium
+     - Sign-off's setup check judges every read register on its own clock
+       arrival; the band bounds the tree, not the read path. The plan
+       gives each row's read margin before wire and skew.
+     - sign-off's slack check at 135 MHz on the routed layout; the plan's
+       margin table
+   * - DR66
+     - The routed ECO's tree repair counts the macro clock pins as sinks
+       and can wear the lead off as skew, and the lead was set on placement
+       parasitics with no correction. On a small routed test layout the
+       repair read 0.453 ns of skew over a 0.262 ns register spread and cut
+       a 0.350 ns lead to 0.295 ns.
+     - medium
+     - The lead buffers and roots are held, so the repair moves only the
+       registers' tree; taking them out of timing during the repair made
+       it undo its only round (T46, 0.397 ns left against 0.315 ns). The
+       routed leads came out 0.06 to 0.22 ns longer than the tree stage's
+       at slow on T48, and the plan now aims the tree stage lower by that
+       correction. The clock-tree check measures the lead after the ECO.
+     - the clock-tree check on the sign-off extraction, T48 and the
+       release layout
+   * - DR67
+     - The plan offered a register on ``mem_rdata`` in ``const_store`` as a
+       cut. Alone, it makes every control-port bank read return the word
+       of the access before it, or X after a reset: ``fit_seq`` still takes
+       ``mack_rdata`` at ``access_step`` 2.
+     - medium
+     - The cut is not made; the floorplan notes say that it would need
+       ``access_done`` of a bank read at step 3 as well. The path met once
+       the routed ECO was no longer stopped.
+     - ``+test=axi`` on a copy of the RTL with the register alone: 8
+       errors, ``+test=resets`` 14; with step 3 as well all 12 runs pass
+       at 39 cycles
+   * - DR68
+     - The plan named the root gates' enables as candidates for an RTL cut.
+       A registered enable breaks the first transfer after idle for
+       ``u_store_gate`` and for ``seg_rx``'s gate.
+     - medium
+     - No enable is registered. The enable paths are long wires behind
+       weak drivers, which the routed ECO repairs; on T46 they failed only
+       because its repair had stopped at a reset path.
+     - ``+test=latency``, ``workload`` and ``axi`` with the store gate's
+       enable registered: 7, 41 and 41 errors; the first segment after
+       idle lost with ``seg_rx``'s
+   * - DR69
+     - The plan took 1.288 ns from every reset-assertion row at 7.407 ns.
+       Rows captured on ``ctrl_clk`` lose 2.499 ns, rows into a macro also
+       its lead and tolerance, so T43's input-buffer row comes to
+       -0.93 ns, and the control reset into ``u_fit_seq``'s gate enable to
+       +0.025 ns, below the check's 0.20 ns.
+     - low
+     - The floorplan notes give the losses by capturing clock and T46's
+       measured rows. The flops that drive SRAM pins and the BIST done and
+       fail flags now clear on the clock edge; the routed ECO repairs the
+       gate-enable rows.
+     - the reset-path check on T46 and on the release layout, at both
+       grades
+   * - DR70
+     - The constraints gave ``rst_n`` and ``ctrl_rst_n`` half their clock's
+       period, 3.70 and 7.41 ns at 135 MHz, while the plan kept every port
+       budget in ns and the integration notes gave the chip 4.35 and
+       8.70 ns.
+     - low
+     - ``func`` and ``bist`` now give the resets 4.35 and 8.7 ns at both
+       grades, and sign-off's port table says so; ``shift`` and ``capture``
+       keep half the test clock.
+     - sign-off's port checks at both grades
+   * - DR71
+     - The lead search started every buffer as ``buf_1``. A ``buf_1``
+       driving a 2P macro's four clock pins (15.2 fF) through about 150 um
+       of wire passes the 150 ps clock slew of the typical corner, and the
+       held buffer can't be repaired later.
+     - low
+     - The lead buffers are at least ``buf_2``.
+     - the router's timer on the kit's typical Liberty: ``buf_1`` 0.130 ns
+       at 30 fF and 0.211 ns at 50 fF, ``buf_4`` 0.048 and 0.067 ns
+
 Checked and found sound
 -----------------------
 
@@ -784,3 +884,27 @@ The reading of release 1.5 worked these cases on T43 and found no fault
   1.06 ns, so the latch stays
 * the control reset into the core gates' enables: the reset-path check
   passes in four modes at slow and fast
+
+The readings of the 135 MHz grade worked these cases and found no fault:
+
+* the curvature's round trip through ``fit_seq`` at 5 lanes: the RTL
+  leaves two spare cycles before ``C`` and one before ``CSQ`` reach the
+  lanes, so one added stage on the broadcast passes and two fail; no stage
+  is added there
+* a segment's latency with every stage the plan names: 39 or 40 cycles
+  against 56, at 11.98 cycles a segment
+* hold from ``DOUT`` into the read registers at fast: the kit's shortest
+  clock to ``DOUT`` (1.87 ns on the 2P 256x32, 2.32 ns on the banks and
+  2.35 ns on the output buffer) leaves at least 1.3 ns after the lead, its
+  tolerance and the flop's hold
+* setup into the macros: ``A_MEN`` has 6.32 ns at 7.407 ns, and about
+  5.8 ns after the largest lead
+* memory BIST at 135 MHz: the BIST clock pins take the same lead buffer as
+  ``A_CLK``, the compares start at the read registers on the register
+  tree, and the ``bist`` run and the three fault runs pass at 7.407 ns
+* ``shift`` and ``capture`` into and out of the leading macros: hold does
+  not depend on the period, and setup at 40 ns has over 30 ns left
+* the pixel input at 63% of the period: 2.484 ns left inside from the mean
+  register arrival
+* the IR-drop scaling to the 135 MHz full load, which the plan gives with
+  the open share (row DR59)

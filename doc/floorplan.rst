@@ -1100,3 +1100,261 @@ The core reset's clear of ``mbist_done`` reached its port through two
 minimum inverters at -0.103 ns on T41, because the routed ECO held reset
 paths into ports false. The ECO now repairs them, and the reset-path check
 judges every row against +0.20 ns at slow.
+
+The 135 MHz grade
+-----------------
+
+Release 1.6 adds a speed grade: the same block in the same die slot, with
+``clk`` at 7.407 ns and ``ctrl_clk`` at 14.814 ns in ``func`` and ``bist``,
+3% of each period as setup uncertainty (0.223 and 0.445 ns), and every port
+budget kept at its figure in ns. One layout serves both grades: it is built
+to the 135 MHz constraints and signs off at 115 MHz as well. The grade's
+periods stand in one place of the constraints, which every mode reads with
+the grade's name.
+
+SRAM margins at 7.407 ns
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read path of section SRAM timing margins, at 7.407 ns and 0.223 ns of
+setup uncertainty, with the same 0.342 ns flop setup and 5% late derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to ``DOUT`` with derate (ns)
+     - left for wire and skew at 8.695 ns (ns)
+     - left at 7.407 ns (ns)
+   * - 2P 256x32 (input buffer)
+     - 5.58
+     - 2.52
+     - 1.26
+   * - 1P 512x64 (constant banks)
+     - 6.79
+     - 1.30
+     - 0.05
+   * - 2P 512x32 (output buffer)
+     - 6.94
+     - 1.16
+     - -0.10
+
+The register beside ``DOUT`` still takes the data with no cell between, so
+logic can't give the banks and the output buffer their time back. Their
+read registers fail on T43 timed at 7.407 ns (219 bank and 64
+output-buffer endpoints, worst -0.406 ns).
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+The macros' clock pins are clocked before the registers, so that the read
+register gets the lead on top of the table's figure. The planned lead, at
+the mean ``clk`` register arrival on the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro row
+     - lead at slow (ns)
+     - lead at fast (ns)
+     - read path left at slow before wire and skew (ns)
+   * - input buffer (north row)
+     - 0.30
+     - 0.13
+     - 1.56
+   * - constant banks (lane rows)
+     - 0.50
+     - 0.17
+     - 0.55
+   * - output buffer (south edge)
+     - 0.35
+     - 0.12
+     - 0.25
+
+Each macro clock pin must lie within 0.15 ns of its row's lead, at slow
+and at fast; the clock-tree check measures it on the sign-off extraction.
+The 0.50 ns band that earlier releases gave the macros holds now at the
+typical corner only, where no lead is planned; registers keep their
+0.30 ns skew limit. Sign-off's setup check judges each read register on
+its own clock arrival, which the band does not cover.
+
+How the tree stage builds it:
+
+* Before the tree is built, the macros' clock pins leave their unit's gated
+  clock net, so the tree builder balances the registers alone. Each macro
+  is clocked by one gate: ``u_in_buffer``'s, ``u_const_store``'s and
+  ``u_out_buffer``'s.
+* After the tree, each of those gates gets a macro root beside it: a
+  ``buf_4``, which loads the weak gate little, and a ``buf_16`` behind it
+  that drives the wires. Every macro gets a lead buffer of its own on the
+  root's net, which drives all its clock pins.
+* The gate's output reaches the registers through the whole gated tree
+  below it, four or five levels and about 0.8 ns at slow, so the macros
+  lead. Every lead buffer sits beside the root and drives its own wire to
+  its macro, and its size, from ``buf_2`` to ``buf_16``, is the one that
+  comes nearest its row's aim at slow on placement parasitics.
+* Placement parasitics read the routed registers' tree early. On T48 the
+  routed leads came out longer than the tree stage's by 0.21 ns (banks),
+  0.22 ns (input buffer) and 0.06 ns (output buffer) at slow, and by 0.10,
+  0.11 and 0.02 ns at fast, the output buffer least because its macros lie
+  beside their gate. The tree stage therefore aims each row at its planned
+  lead less a correction of 0.20, 0.20 and 0.05 ns, that is at 0.30, 0.10
+  and 0.30 ns, and the fast leads are what those cells give.
+* The output buffer's two macros lie close to their gate, so its lead is
+  bounded by the root and the largest lead buffer.
+* The lead buffers and roots are kept from later resizing and removal.
+  The lead buffers are at least ``buf_2``, since a ``buf_1`` on four clock
+  pins leaves a slow edge.
+* The routed ECO's tree repair counts the macro pins as sinks too, but it
+  can't move the held lead buffers. On T46 the leads after the ECO were
+  0.18 to 0.48 ns at slow and 0.03 to 0.18 ns at fast on the flow's
+  extraction, inside every row's tolerance. With the lead buffers taken
+  out of timing during the repair, its only round read worse and was
+  undone, and the register skew stayed at 0.397 ns, against 0.315 ns with
+  them in.
+
+The first builds showed what to avoid. Tapping the lead buffers on the
+units' own tree nets, and a single ``buf_16`` as the root, loaded the
+gates: each gate's output slew rose from 0.14 to 0.24 ns, the three units
+with macros came about 0.1 ns after the rest at the tree stage, and the
+routed register skew read 0.483 ns at slow against T43's 0.280 ns (trial
+T45). A single ``buf_4`` root left it too weak for the wires: the banks'
+lead fell to 0.05 ns. Lead buffers spread out towards their macros made
+the root's net run to all six banks, and on T47's tree stage four banks
+led by -0.12 to 0.18 ns; beside the root they led by 0.27 to 0.33 ns on the
+same placement.
+
+What the lead moves:
+
+* Setup into the macros. The worst pin, ``MEN`` (0.45 ns setup) after a
+  flop's 0.41 ns, had 6.32 ns for logic and wire at 7.407 ns; the lead
+  takes at most 0.65 ns of it (the banks' lead and tolerance), leaving
+  5.7 ns.
+* Hold at the macros' ``ADDR`` and ``DIN`` pins. The kit's hold times (up
+  to 0.99 ns at slow and 0.35 ns at fast) are taken from a clock edge that
+  comes earlier by the lead, so each pin needs that much less delay: about
+  0.3 ns instead of 0.8 ns at slow and 0.13 ns instead of 0.3 ns at fast on
+  the banks. Fewer hold cells follow on those pins.
+* Hold from ``DOUT`` into the read register gets worse by the fast lead,
+  at most 0.32 ns with the tolerance. The kit's shortest clock to ``DOUT``
+  at fast is far above that plus the flop's hold time; sign-off's hold
+  check at fast judges it.
+* BIST runs on the same clock pins, so its writes, reads and compares see
+  the same lead as the functional paths. In ``shift`` and ``capture`` the
+  macros are deselected, and their paths are timed at 40 ns.
+
+Logic paths at 7.407 ns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis, placement and the tree stage's repair now run at 7.407 ns.
+T43's failing logic classes (the fit lanes' ``term`` and partial products,
+``extrap``, ``roi_sizer``, ``fit_post``, the output queue, the BIST word
+compares) come from a layout sized for 8.695 ns: on the first layout
+synthesized and repaired at 7.407 ns (trial T44), the tree stage's repair
+closed setup except the SRAM read registers, which need the lead.
+
+An RTL cut is made only where a routed path that the repair can't close
+shows its cause in the RTL, one reason in each commit. The first routed
+layout (T46) showed one such cause, the reset assertion into the SRAM pins
+(section Reset assertion below). Two other paths failed on T46 only
+because the routed ECO's setup repair stopped at that reset path before it
+reached them, and both are wire and weak drivers, which the repair
+handles:
+
+* The memory-access read data: ``u_const_store.mem_bank_q`` selects one of
+  the six banks' read registers, spread over the die, into
+  ``u_fit_seq.mack_rdata`` (-0.216 ns on T45, through three cells driving
+  0.3 to 0.4 pF at 1.2 to 1.5 ns of slew). A register on ``mem_rdata``
+  would need ``fit_seq`` to finish a bank read one step later as well, or
+  every control-port bank read returns the word before it (design review,
+  row DR67). It is not made.
+* The enables of the root clock gates (section Root clock gates). A
+  registered enable breaks the first transfer after idle for
+  ``u_store_gate`` and ``seg_rx``'s gate (row DR68), so none is made.
+
+The accumulate loop stays in one cycle, and no cut is made on the segment
+path: latency stays 39 cycles and throughput 59.9 lane-cycles a segment
+against the 56 and 72 allowed.
+
+Pixel input
+~~~~~~~~~~~
+
+The 4.7 ns input budget is 63% of 7.407 ns. What is left inside, from the
+mean register arrival, falls from 3.73 ns to 2.48 ns. The first stage
+register sits a third of the way across, behind about 980 um of Metal5 at
+relaxed spacing; on T43 timed at 7.407 ns the path met with +0.334 ns.
+The stage fences and the corridor stay as they are.
+
+Root clock gates
+~~~~~~~~~~~~~~~~
+
+Each unit's gate sits at the top of its gated tree, so its clock pin
+arrives 0.8 to 1.2 ns before the registers that launch its enable. The
+enable has the period less that difference, the gate's setup (about
+0.5 ns at slow) and the uncertainty: about 5.6 ns at 7.407 ns. T43's worst
+gate enable, ``u_const_store.u_store_gate``'s from ``ctrl_clk``, had
++1.704 ns at 8.695 ns and so about +0.42 ns at 7.407 ns before repair. On
+T44 the tree stage's repair started from -0.885 ns on ``u_fit_seq``'s gate
+and closed it. Sign-off's clock-gating checks judge them in every mode.
+
+Reset assertion
+~~~~~~~~~~~~~~~
+
+A reset that asserts on a clock edge must reach the flops' clears and let
+their outputs settle at the SRAM pins and the gates' enables within a
+period. At 7.407 ns every row captured on ``clk`` loses 1.250 ns (the
+period less the smaller uncertainty), a row captured on ``ctrl_clk``
+2.499 ns, and a row into a macro also its lead. T43's thinnest judged
+row, the core reset into the input buffer's ``A_BIST_MEN`` in ``bist``,
+had +0.575 ns at 8.695 ns and so comes to about -0.93 ns with the input
+buffer's lead and tolerance. On T46 the reset-path check read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (slow corner)
+     - 135 MHz (ns)
+     - 115 MHz (ns)
+   * - core reset to SRAM pins, ``func`` (input buffer ``B_MEN``)
+     - -1.183
+     - +0.067
+   * - core reset to SRAM pins, ``bist`` (BIST address)
+     - -1.360
+     - -0.110
+   * - core reset to outputs (``mbist_done``)
+     - -0.742
+     - above 0.20
+   * - control reset to clock gate enables (``u_fit_seq``'s gate)
+     - -0.608
+     - above 0.20
+
+The SRAM rows run through the whole reset tree, which no repair can
+shorten. The flops that drive those pins (the banks' write enable and
+data, the input buffer's read enable and the BIST enables and address)
+are now cleared on the clock edge, as the input buffer's write enable and
+the BIST write data already were, so their pins change as after any other
+edge. The units' clocks run in reset, because ``bist_mode`` is high then.
+The other two rows are long wires behind weak drivers, which the routed
+ECO repairs to 0.25 ns once it is no longer stopped. The reset-path check
+judges every row at both grades against +0.20 ns at slow.
+
+The reset ports keep the budgets that the integration notes give, 4.35 ns
+for ``rst_n`` and 8.7 ns for ``ctrl_rst_n`` in ``func`` and ``bist``, at
+both grades (half of the 115 MHz periods); ``shift`` and ``capture`` keep
+half the test clock.
+
+Power and IR drop at 135 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. T43's routed full load, 36.6 mW of
+standard cells and 16.9 mW of macros, comes to about 42.9 and 19.9 mW at
+135 MHz; idle and partial load scale the same way, so their shares stay
+near 14.2% and 41.0%. Leakage does not scale, which lowers the shares a
+little. Sign-off's IR drop, 0.29% at its 60.6 mW, scales to about 0.34%
+against the 1.6% limit.
+
+The router's own analysis read 0.91% at sign-off's power on T43, which
+scales to 1.07% at 135 MHz and 1.34% at 1.25 times full load, above the
+1.2% that the integration notes give the block (design review, row DR59).
+Either the cause of the difference shows that the lower reading holds, or
+the grid changes, without a maximum-density marker, until the higher one
+holds the share.
