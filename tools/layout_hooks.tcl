@@ -1,9 +1,11 @@
 # ROUTED CLOCK TREE
 # The router's own tree repair evens out a routed tree clock by clock,
 # reroutes what it changes and extracts with the given rules after each
-# round. Rounds that make a clock worse are taken back.
-proc balance_routed_clock_tree {max_skew max_slew rules} {
-    repair_clock_tree -max_skew $max_skew -max_slew $max_slew -no_timing -rounds 6 -more_rounds \
+# round. Rounds that make a clock worse are taken back. Its rounds are not
+# judged by a slew aim: on T50 two clock pins over the tree's 0.15 ns aim
+# undid the only round, which had brought the skew from 0.339 to 0.228 ns.
+proc balance_routed_clock_tree {max_skew rules} {
+    repair_clock_tree -max_skew $max_skew -no_timing -rounds 6 -more_rounds \
         -extract_args "-ext_model_file $rules"
 }
 
