@@ -337,7 +337,7 @@ dict for {corner kinds} $before_limits {
 source $::env(LAYOUT_HOOKS)
 set skew_routed [register_skew clk]
 set skew_routed_fast [register_skew clk fast]
-balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $clock_max_slew $rc_rules
+balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $rc_rules
 read_extracted 9_eco_balanced
 set skew_balanced [register_skew clk]
 set skew_balanced_fast [register_skew clk fast]
