@@ -699,11 +699,18 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The integration notes (section Supply) give both readings and
        share the specification's 2% at 1.25 times full load: the block
        takes at most 1.2%, which covers the higher reading (1.14% at that
-       load), and the chip's grid down to the taps at most 0.8%. The
-       cause of the difference between the two analyses was not found.
-       TopMetal1 stays at 69.35% against 70%, so no strap is removed.
+       load), and the chip's grid down to the taps at most 0.8%. In
+       release 1.6 the cause was found (release 1.6 record, section IR
+       analyses): the router read the platform's metal estimates that the
+       flow stores in the database, Metal1 ten times the LEF's sheet
+       resistance, and sign-off's solver joins each SRAM's supply pins into
+       one node. With the LEF's resistances and the SRAMs' pins left apart,
+       the router reads 0.54% on T43, and the share rests on that reading:
+       0.79% at 1.25 times the 135 MHz full load. TopMetal1 stays at
+       69.35% against 70%, so no strap is removed.
      - sign-off ir, R39 and R40; the router's analysis of T43 with
-       straps removed (release 1.5 record, section Review); density run D2
+       straps removed (release 1.5 record, section Review); density run D2;
+       the step-by-step comparison on T43 (release 1.6 record)
    * - DR60
      - A control reset is synchronized on assertion, so the control port
        can still offer a response (``axi_rvalid``) at up to two

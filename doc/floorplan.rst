@@ -1355,6 +1355,14 @@ against the 1.6% limit.
 The router's own analysis read 0.91% at sign-off's power on T43, which
 scales to 1.07% at 135 MHz and 1.34% at 1.25 times full load, above the
 1.2% that the integration notes give the block (design review, row DR59).
-Either the cause of the difference shows that the lower reading holds, or
-the grid changes, without a maximum-density marker, until the higher one
-holds the share.
+Its inputs explain the difference. It read the layer resistances that the
+flow stores in the database, the platform's metal estimates, which put
+Metal1 at 1.367 ohm a square against the LEF's 0.135 and Metal2 to Metal5
+at 1.2 to 4.9 times the LEF's; that is a factor of 1.62. Sign-off's solver
+joins every supply pin of each SRAM into one node, so each macro acts as an
+ideal bar some 780 um wide, which is another factor of 1.81. With the
+LEF's resistances, the router reads 0.54% on T43 at sign-off's power,
+which scales to 0.63% at the 135 MHz full load and 0.79% at 1.25 times it.
+The block's share rests on that reading, the higher of the two once both
+use the LEF, because no view of the SRAMs describes the internal grid that
+the bar assumes. It holds with room, so the grid does not change.

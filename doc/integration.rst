@@ -17,7 +17,10 @@ Views
 folder and writes the SHA-256 of every file into its manifest
 (``MANIFEST.sha256``). The folder also holds the scan chain definition,
 the spare cell list and the three routed power reports with their activity
-dumps.
+dumps. From release 1.6 one layout serves two speed grades, 115 MHz and
+135 MHz. The layout views are the same for both; the delivered constraints
+and the power runs come once for each grade, in ``sdc/115/`` and
+``sdc/135/``, and ``power/115/`` and ``power/135/``.
 
 .. list-table::
    :header-rows: 1
@@ -60,10 +63,11 @@ dumps.
      - parasitics of the netlist for flat timing at the fast corner
      - fast
      - minimum
-   * - SDC (``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/bist.sdc`` and,
-       from release 1.4, ``sdc/capture.sdc``, each with ``sdc/common.sdc``)
-     - the block's constraints of each mode, for flat timing of the block
-       inside the chip
+   * - SDC (``sdc/GRADE/func.sdc``, ``shift.sdc``, ``bist.sdc`` and
+       ``capture.sdc``, each with ``sdc/GRADE/common.sdc``; before release
+       1.6 without the grade folder)
+     - the block's constraints of each mode at the grade's clocks, for flat
+       timing of the block inside the chip
      - any
      - any
 
@@ -123,13 +127,17 @@ Clocks
      - shift
      - pin
    * - ``clk``
-     - 115 MHz (8.695 ns)
+     - 115 MHz (8.695 ns) or 135 MHz (7.407 ns)
      - 25 MHz (40 ns)
      - south, x = 1,473.12 um, Metal2
    * - ``ctrl_clk``
-     - 57.5 MHz (17.39 ns)
+     - 57.5 MHz (17.39 ns) or 67.5 MHz (14.814 ns)
      - 25 MHz (40 ns)
      - south, x = 592.32 um, Metal2
+
+The chip runs the block at one grade's pair of clocks. The grade changes
+nothing at the block's pins: the port budgets in ns, the 0.10 ns pin skew
+and the insertion below are the same at both.
 
 ``ctrl_clk`` is made by the chip's clock generator from the core clock and
 rises together with every second rising edge of ``clk``. In shift both
@@ -233,10 +241,11 @@ only through clock edges.
 * The clock of a domain must run while its reset is asserted. Without clock
   edges a reset has no effect, and at power-up the flops stay unknown.
 * Each reset must stay asserted for at least four cycles of its own clock,
-  which is 34.8 ns for ``rst_n`` and 69.6 ns for ``ctrl_rst_n``.
-* Each reset input is timed against its own clock with half the period as
-  input budget (4.35 ns for ``rst_n``, 8.70 ns for ``ctrl_rst_n``) and a
-  minimum delay of 0 ns. A reset from a source that is not synchronous to
+  which is 34.8 ns for ``rst_n`` and 69.6 ns for ``ctrl_rst_n`` at
+  115 MHz, and 29.6 ns and 59.3 ns at 135 MHz.
+* Each reset input is timed against its own clock with an input budget of
+  4.35 ns for ``rst_n`` and 8.70 ns for ``ctrl_rst_n``, half of the
+  115 MHz periods, at both grades, and a minimum delay of 0 ns. A reset from a source that is not synchronous to
   the clock is also allowed, because the first synchronizer stage resolves
   it.
 * The two resets may be asserted alone or together, and released in any
