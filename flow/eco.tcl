@@ -363,8 +363,11 @@ set eco_hold_margin 0.05
 # T34 it left a fit-lane path at +0.022 ns, its launch in the late fit_seq
 # branch and its capture in an early lane branch. Setup is repaired to a
 # margin for that reason, and to the 0.20 ns that the reset-path check
-# asks of every judged reset-assertion path at the slow corner.
-set eco_setup_margin 0.25
+# asks of every judged reset-assertion path at the slow corner. This
+# session loads three corners, and the port budgets' reference registers
+# it picks read the ROI port's reset rows about 0.09 ns better than the
+# check's one-corner sessions on T51, hence 0.35 ns.
+set eco_setup_margin 0.35
 repair_past_worst_end
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set held_hold_pins {}
@@ -393,6 +396,34 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
             -buffer_name eco_sram -net_name eco_sram
     }
     repair_timing -setup -setup_margin $eco_setup_margin
+
+    # The port buffers are held, so the repair leaves them alone. The core
+    # reset's clear reaches the output ports through its whole tree, and at
+    # 7.407 ns the ROI port's reset rows came to +0.159 ns behind buf_1 port
+    # buffers on T51, so each output port under the margin gets a buf_4 at
+    # least.
+    if {$round == 1} {
+        set port_buffers 0
+        foreach port [get_ports -filter "direction == output"] {
+            set paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+            if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $eco_setup_margin} {
+                continue
+            }
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                continue
+            }
+            set cell [get_cells -of_objects $driver]
+            if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+                unset_dont_touch $cell
+                replace_cell $cell sg13g2_buf_4
+                set_dont_touch $cell
+                [[ord::get_db_block] findInst [get_full_name $cell]] setPlacementStatus PLACED
+                incr port_buffers
+            }
+        }
+        puts "ECO: $port_buffers output port buffers made buf_4"
+    }
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
     # at the fast corner. The general hold repair also pads paths that
