@@ -706,8 +706,8 @@ so DR15 is a row of this table and R15 a sign-off run.
        resistance, and sign-off's solver joins each SRAM's supply pins into
        one node. With the LEF's resistances and the SRAMs' pins left apart,
        the router reads 0.54% on T43, and the share rests on that reading:
-       0.79% at 1.25 times the 135 MHz full load. TopMetal1 stays at
-       69.35% against 70%, so no strap is removed.
+       0.94% on T52 at 1.25 times the 135 MHz full load. TopMetal1 stays
+       at 69.35% against 70%, so no strap is removed.
      - sign-off ir, R39 and R40; the router's analysis of T43 with
        straps removed (release 1.5 record, section Review); density run D2;
        the step-by-step comparison on T43 (release 1.6 record)

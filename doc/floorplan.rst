@@ -1361,8 +1361,8 @@ Metal1 at 1.367 ohm a square against the LEF's 0.135 and Metal2 to Metal5
 at 1.2 to 4.9 times the LEF's; that is a factor of 1.62. Sign-off's solver
 joins every supply pin of each SRAM into one node, so each macro acts as an
 ideal bar some 780 um wide, which is another factor of 1.81. With the
-LEF's resistances, the router reads 0.54% on T43 at sign-off's power,
-which scales to 0.63% at the 135 MHz full load and 0.79% at 1.25 times it.
+LEF's resistances, the router reads 0.54% on T43 at sign-off's power.
 The block's share rests on that reading, the higher of the two once both
 use the LEF, because no view of the SRAMs describes the internal grid that
-the bar assumes. It holds with room, so the grid does not change.
+the bar assumes. On T52 it reads 0.75% at the 135 MHz full load and 0.94%
+at 1.25 times it, inside the block's 1.2%, so the grid does not change.

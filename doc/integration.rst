@@ -177,7 +177,9 @@ together. A chain of nine clock buffers at the ``ctrl_clk`` pin brings that
 tree to the depth of the ``clk`` tree, so a parent sees about 1.1 ns more
 ``ctrl_clk`` insertion than with release 1.4. The crossings inside the block
 are timed for edges that arrive at the two pins together, which the pin
-skew check above asks of the chip. On T43 the mean register arrivals are:
+skew check above asks of the chip. Insertion does not depend on the grade.
+On T52, the layout of release 1.6, the mean register arrivals are (T43's in
+brackets):
 
 .. list-table::
    :header-rows: 1
@@ -186,21 +188,25 @@ skew check above asks of the chip. On T43 the mean register arrivals are:
      - ``clk`` mean / latest (ns)
      - ``ctrl_clk`` mean / latest (ns)
    * - slow
-     - 2.084 / 2.213
-     - 2.068 / 2.079
+     - 2.013 / 2.152 (2.084 / 2.213)
+     - 2.007 / 2.012 (2.068 / 2.079)
    * - typical
-     - 1.301 / 1.430
-     - 1.293 / 1.302
+     - 1.266 / 1.381 (1.301 / 1.430)
+     - 1.257 / 1.263 (1.293 / 1.302)
    * - fast
-     - 0.855 / 0.969
-     - 0.868 / 0.876
+     - 0.836 / 0.923 (0.855 / 0.969)
+     - 0.846 / 0.853 (0.868 / 0.876)
+
+From release 1.6 the SRAM clock pins lead the ``clk`` registers by 0.2 to
+0.5 ns at slow (floorplan notes, section SRAM clock lead); this is inside
+the block and changes nothing at its pins.
 
 The Liberty views carry these latencies in the control port's arcs, and
 the delivered SDCs place the port budgets at the mean register arrival of
 each clock. The budgets of the control port are still those of the
 Saffron-ROI interface document, 8.7 ns in and out, but they now count from
 a point about 1.1 ns (slow) and 0.45 ns (fast) later than in release 1.4.
-At the pins the views' arcs of T43 ask, in ns from the ``ctrl_clk`` or
+At the pins the views' arcs of T43 (release 1.5) asked, in ns from the ``ctrl_clk`` or
 ``clk`` pin edge, over the views' input slews and output loads:
 
 .. list-table::
@@ -228,7 +234,9 @@ At the pins the views' arcs of T43 ask, in ns from the ``ctrl_clk`` or
 A master that drives the control port from flops clocked at the pin's edge
 needs that much hold delay, as the ``clk`` ports always have. The chip
 should time the port from the views, and balance the block's two clock
-pins by the views' clock-tree arcs (design review, row DR61).
+pins by the views' clock-tree arcs (design review, row DR61). Release 1.6's
+views carry T52's arcs, which the table above does not give; the views
+check holds them within 10 ps of flat timing at both grades.
 
 Resets
 ------
@@ -326,22 +334,58 @@ Metal5 straps and the Metal1 rails, as the Saffron-ROI floorplan notes
 describe in section Power grid.
 
 The chip's TopMetal2 grid must land on all twelve taps through TopVia2. The
-block's static IR drop was signed off with an ideal source at each of them
-(0.29%, 3.5 mV, against the block's limit of 1.6% per rail, runs R39 and
-R40 on T43), so a tap left unfed moves current onto its neighbours and the
-block's figure no longer holds. The current follows from the power in
-sign-off's workload window, 60.6 mW at 1.20 V (R39). That is 50 mA a rail,
-about 8.4 mA a tap on average, and 63 mA a rail at the specification's
-1.25 times full load.
+block's static IR drop was signed off with an ideal source at each of them,
+so a tap left unfed moves current onto its neighbours and the block's
+figure no longer holds. On T52, the layout of release 1.6:
 
-The router's own static analysis of T43, fed at the twelve tap centres,
-reads three times sign-off's figure: 0.80% (9.6 mV) at 53.2 mW, about
-0.91% at sign-off's power and 1.14% at 1.25 times full load (design
-review, row DR59). The cause of the difference was not found. The
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - sign-off's workload power
+     - current a rail, at 1.25 times
+     - sign-off's drop (run)
+   * - 135 MHz
+     - 71.8 mW
+     - 60 mA, 75 mA
+     - 0.45%, 5.4 mV (R43)
+   * - 115 MHz
+     - 61.1 mW
+     - 51 mA, 64 mA
+     - 0.38%, 4.6 mV (R44)
+
+Both lie well under the block's limit of 1.6% per rail at full load. The
 specification's limit, 2% per rail at 1.25 times full load, is shared
-between the levels, since their drops add. The block takes at most 1.2%
-of it, which covers the higher reading, and the chip's grid down to the
-taps may drop at most 0.8% at 1.25 times full load.
+between the levels, since their drops add. The block takes at most 1.2% of
+it, and the chip's grid down to the taps may drop at most 0.8% at 1.25
+times full load, at either grade.
+
+The router's own static analysis read three times sign-off's drop on T43
+(design review, row DR59). Release 1.6 found why: it read the platform's
+metal estimates that the flow stores in the database, Metal1 ten times the
+LEF's sheet resistance, and sign-off's solver joins each SRAM's supply pins
+into one node. The block's share rests on the router's analysis with the
+LEF's resistances and the SRAMs' pins left apart, the higher of the two
+readings once both use the LEF. On T52 it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - at full load (VSS)
+     - at 1.25 times full load (VSS)
+   * - 135 MHz
+     - 0.75% (8.99 mV)
+     - 0.94% (11.24 mV)
+   * - 115 MHz
+     - 0.64% (7.66 mV)
+     - 0.80% (9.57 mV)
+
+So the block's 1.2% share holds at both grades, and the grid is the one of
+release 1.5. The worst pins sit in the cell row south of bank 4 at about
+(1,070, 490) um, beside the constant store's clock root and two SRAM lead
+buffers. With the platform's metal estimates the router would read 1.33%
+at the 135 MHz full load; those values do not describe the grid.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -360,7 +404,7 @@ Density and fill
 ~~~~~~~~~~~~~~~~
 
 The block ships without metal or active fill. The kit's density rules on
-T43's GDS (run D2) find no marker of a maximum-density rule. TopMetal1
+T52's GDS (run D3) find no marker of a maximum-density rule. TopMetal1
 covers 69.35% of the block (2,992,626 um2), against the kit's maximum of
 70%, so the chip's fill must add no TopMetal1 over the block. Every other
 marker is of a minimum-density rule, for the chip's fill to meet. Global
@@ -368,7 +412,7 @@ rules are judged over the whole block and the window rules over windows
 of 800 x 800 um, stepped by 400 um with the last ones flush with the
 block's edge:
 
-.. The table is written by flow/density_windows.py (make density) from the density report of D2 on T43.
+.. The table is written by flow/density_windows.py (make density) from the density report of D3 on T52.
 
 .. list-table::
    :header-rows: 1
@@ -383,43 +427,43 @@ block's edge:
      - whole block
    * - M1.j
      - 35.000 (min)
-     - 25.86
+     - 25.88
      - whole block
    * - M1Fil.h
      - 25.000 (min)
-     - 18.66
-     - 7 of 800 x 800: (0, 0), (0, 674.2), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
+     - 19.11
+     - 6 of 800 x 800: (0, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
    * - M2.j
      - 35.000 (min)
-     - 17.96
+     - 18.07
      - whole block
    * - M2Fil.h
      - 25.000 (min)
-     - 6.45
+     - 6.65
      - 21 of 800 x 800: (0, 0), (0, 400), (0, 674.2), (400, 0), (400, 400), (400, 674.2), (800, 0), (800, 400), (800, 674.2), (1200, 0), (1200, 400), (1200, 674.2), (1600, 0), (1600, 400), (1600, 674.2), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
    * - M3.j
      - 35.000 (min)
-     - 22.58
+     - 23.07
      - whole block
    * - M3Fil.h
      - 25.000 (min)
-     - 7.73
-     - 12 of 800 x 800: (0, 0), (0, 400), (0, 674.2), (400, 0), (1600, 0), (1600, 400), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
+     - 7.86
+     - 11 of 800 x 800: (0, 0), (0, 400), (0, 674.2), (1600, 0), (1600, 400), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
    * - M4.j
      - 35.000 (min)
-     - 20.71
+     - 20.64
      - whole block
    * - M4Fil.h
      - 25.000 (min)
-     - 6.59
-     - 18 of 800 x 800: (0, 0), (0, 400), (0, 674.2), (400, 0), (400, 674.2), (800, 0), (1200, 0), (1200, 400), (1200, 674.2), (1600, 0), (1600, 400), (1600, 674.2), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
+     - 6.74
+     - 17 of 800 x 800: (0, 0), (0, 674.2), (400, 0), (400, 674.2), (800, 0), (1200, 0), (1200, 400), (1200, 674.2), (1600, 0), (1600, 400), (1600, 674.2), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
    * - M5.j
      - 35.000 (min)
-     - 17.25
+     - 17.07
      - whole block
    * - M5Fil.h
      - 25.000 (min)
-     - 10.12
+     - 10.56
      - 21 of 800 x 800: (0, 0), (0, 400), (0, 674.2), (400, 0), (400, 400), (400, 674.2), (800, 0), (800, 400), (800, 674.2), (1200, 0), (1200, 400), (1200, 674.2), (1600, 0), (1600, 400), (1600, 674.2), (2000, 0), (2000, 400), (2000, 674.2), (2127.04, 0), (2127.04, 400), (2127.04, 674.2)
    * - TM2.c
      - 25.000 (min)

@@ -395,6 +395,12 @@ assertion in a scratch copy of the unmutated RTL states why each can
 change no output. None fired in the same runs, and each fired on a copy
 broken further. No formal tool was run, so these rest on simulation.
 
+The draw on release 1.6's RTL (R43) leaves the same six mutants, numbered
+9, 16, 32, 96, 98 and 110 after the RTL changes of release 1.6 (the
+descriptions in the run's notes are those of 10, 16, 32, 97, 99 and 111
+above). The trace comparison and the assertions were not run again on
+release 1.6's RTL; the six rest on the runs above.
+
 .. list-table::
    :header-rows: 1
    :widths: 8 30 30 32

@@ -56,3 +56,26 @@ repository; the commands are those of the Makefile.
      - FIRST ACCESS FAIL, 34 errors ("write to 0008 not answered"), exit
        1; "missing rtl/nonexistent.v", exit 1. The RTL and T43's netlist
        pass
+   * - SRAM clock lead in the clock-tree check (``make check_clocks``,
+       release 1.6)
+     - every SRAM clock pin within 0.15 ns of its macro row's planned
+       lead at slow and fast, within 0.50 ns of the mean at typical; the
+       count of pins beyond
+     - T48's routed layout against the first plan (input buffer 0.10 ns)
+     - "SRAM clock pin u_in_buffer.g_slice[3].u_sram.u_macro/B_CLK leads
+       by +0.399 ns, 0.149 ns beyond its limit", exit 1. T52 passes at
+       three corners
+   * - reset paths at both grades (``make check_reset_paths``, release
+       1.6)
+     - every judged reset-assertion row at least +0.20 ns at slow in four
+       modes, at 135 and at 115 MHz
+     - T46 and T51, routed at 7.407 ns
+     - "MISS func slow u_core_reset to SRAM pins setup: slack -1.183 ns"
+       (T46); "u_core_reset to outputs setup: slack 0.159 ns" (T51), exit
+       1. T52 passes at both grades
+   * - speed grade of the delivered SDC (``flow/deliver_sdc.py``)
+     - the grade's clock periods read from ``constraints/grade.sdc`` and
+       written out in place of its ``source`` line
+     - grade 150, which the file does not hold
+     - "constraints/grade.sdc has no speed grade 150; it has 115, 135",
+       exit 1

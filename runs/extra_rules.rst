@@ -48,6 +48,11 @@ other setting with the regular one and allows three times the time-outs::
      - ``dea502902a0e29cb...``
      - 79 minutes, beside three other runs
      - PASS, 3 of 3 items, 0 markers (862 rules)
+   * - E7
+     - T52, release 1.6 (``signoff/saffron_roi_extra.toml``)
+     - ``9234a96c562fcbcb...``
+     - 61 minutes, beside other runs
+     - PASS, 3 of 3 items, 0 markers (862 rules)
 
 Each run checked the main back-end and front-end rules, the well rules and
 the six parts of the extra rules; every report came out empty, for example
@@ -67,7 +72,8 @@ every part. E4's is the GDS of release 1.3 that R28 and R29 signed off;
 each of its six reports reads 0 errors. E5's is the GDS of release 1.4
 that R32 and R33 signed off; it ran beside other runs. E6's is the GDS of
 release 1.5 that R39 and R40 signed off and that R41 rebuilt byte for
-byte; each of its six reports reads 0 errors.
+byte; each of its six reports reads 0 errors. E7's is the GDS of release
+1.6 that R43 and R44 signed off; each of its six reports reads 0 errors.
 
 Not checked
 -----------
