@@ -748,12 +748,11 @@ so DR15 is a row of this table and R15 a sign-off run.
        lie 17 ps apart at slow, and the port meets hold in ``shift`` by
        +0.111 ns at fast (router's timer on T43).
      - low
-     - Open. The fix is the ``ctrl_clk`` reference for ``scan_in[0]`` in
-       the constraints and in the interface document's port table. The
-       constraints feed every layout stage from global placement on, so
-       the fix waits for the next layout; release 1.5 ships with the
-       present reference, which sign-off passes.
-     - sign-off's port checks in ``shift``, R39 and R40
+     - Release 1.5 shipped with the ``clk`` reference, which sign-off
+       passes. Release 1.6 times ``scan_in[0]`` from the ``ctrl_clk``
+       reference in the constraints, and the interface document's port
+       table says so; the delivered SDC of every mode carries it.
+     - sign-off's port checks in ``shift``, R39 and R40, and R43 to R46
    * - DR63
      - The floorplan notes gave +2.277 ns as the setup of ``ctrl_clk`` to
        ``clk`` paths on T43. That is the worst path between flops. The

@@ -284,7 +284,7 @@ accepts its first access at the fourth. An AXI master whose own reset
 drives ``ctrl_rst_n`` must therefore ignore the port for two ``ctrl_clk``
 edges after it asserts the reset. An access offered in the first cycle
 after either reset is held by the AXI handshake and taken, on either clock
-phase of the release (``make first_access`` on the RTL and on T43's
+phase of the release (``make first_access`` on the RTL and on T52's
 netlist).
 
 Start-up
@@ -674,8 +674,9 @@ against the layout's stitch report and the shift constraints.
   reset through their data input on the next capture edge instead.
 * ``test_mode`` opens every clock gate and deselects every macro, so the
   macros take no part in scan and are tested by BIST.
-* ``scan_in[0]`` feeds the ``ctrl_clk`` flops first, and the 0.10 ns pin
-  skew limit holds in shift as well.
+* ``scan_in[0]`` feeds the ``ctrl_clk`` flops first, and from release 1.6
+  its budget counts from the ``ctrl_clk`` reference; the 0.10 ns pin skew
+  limit holds in shift as well.
 
 Our own scan check shifted a pattern through all 20 chains of the final
 netlist and saw each one at its ``scan_out`` after exactly the chain length
@@ -800,24 +801,24 @@ unit lie among its flops and the clusters do too.
 Known weaknesses
 ----------------
 
-* Idle standard-cell power is 14.2% of full load (5.208 of 36.569 mW,
-  routed power runs on T43, release 1.5; 14.3% on T40, release 1.4)
-  against the limit of 15%. Most of it is the pixel stream, which runs at
-  full rate in idle. Release 1.3 aimed at 13.9% and missed it (release 1.3
+* Idle standard-cell power is 14.1% of full load at both grades (6.178 of
+  43.730 mW at 135 MHz, 5.264 of 37.254 mW at 115 MHz, routed power runs on
+  T52, release 1.6; 14.2% on T43, release 1.5) against the limit of 15%.
+  Most of it is the pixel stream, which runs at full rate in idle. Release 1.3 aimed at 13.9% and missed it (release 1.3
   record).
 * The equivalence of the final netlist with the RTL is not a full proof in
-  sign-off: 533 of 21,780 compare points rest on 20,000 random cycles
-  (R39). Our own equivalence run proves T43's routed netlist equal to the
+  sign-off: 532 of 21,780 compare points rest on 20,000 random cycles
+  (R43). Our own equivalence run proves T52's routed netlist equal to the
   RTL, with ``scan_en`` and ``test_mode`` held at 0; glitches on clocks and
   resets lie outside it.
 * The kit's extra DRC rules and its density rules run apart from the
   sign-off runs of a release, each from a configuration of its own. On
-  release 1.5's GDS (T43) the extra rules found no marker in 862 rules (run
-  E6). The
+  release 1.6's GDS (T52) the extra rules found no marker in 862 rules (run
+  E7). The
   stricter antenna deck of the sign-off notes is recorded in the antenna
   record.
-* The block ships without fill. The density rules on T43's GDS (run D2)
-  find 86 markers of 12 minimum-density rules and none of a maximum-density
+* The block ships without fill. The density rules on T52's GDS (run D3)
+  find 83 markers of 12 minimum-density rules and none of a maximum-density
   rule (section Density and fill). TopMetal1 covers 69.35% of the block,
   0.65 points under the kit's maximum of 70%, so a grid change that adds
   TopMetal1 must run the density rules again.
@@ -833,22 +834,29 @@ Known weaknesses
   extraction (0.227 ns) and read 0.339 ns on the sign-off extraction at the
   slow corner. On the sign-off extraction at the slow, typical and fast
   corners, release 1.3 reads 0.176, 0.156 and 0.140 ns (T39), release 1.4
-  0.178, 0.158 and 0.141 ns (T40) and release 1.5 0.195, 0.174 and
-  0.154 ns (T43).
+  0.178, 0.158 and 0.141 ns (T40), release 1.5 0.195, 0.174 and 0.154 ns
+  (T43) and release 1.6 0.233, 0.185 and 0.140 ns (T52).
 * Sign-off times no path through a flop's clear. With the clear arcs on,
   releases 1.0 to 1.3 let the core reset's assertion reach ``u_in_buffer``
   slice 3's ``A_MEN`` late at the slow corner (0.130 ns on T39), and the
   control reset reach core registers and, unmasked, the ``const_store``
   gate's enable. Release 1.4 clears the registers behind these paths on the
   clock edge or takes their reset off, and our reset-path check passes on
-  T40 and T43 in every mode. A block of an earlier release should be reset
+  T40 and T43 in every mode. At 135 MHz release 1.6 clears the flops that
+  drive SRAM pins and the BIST flags on the clock edge too, and the check
+  passes on T52 in every mode at both grades. A block of an earlier release should be reset
   only while its core is idle.
 * From release 1.4 the 81 request registers of the control port have no
   reset (section Scan), and hold unknown values after power-up until their
   first load.
-* The mutants check, drawn on release 1.4's RTL, catches 27 of 30 (90%)
+* The mutants check, drawn on release 1.6's RTL, catches 27 of 30 (90%)
   against at least 85%, and 17 of 20 control mutants (85%) against at
-  least 70% (runs R32 and R39). Six mutants survive: 10, 16 and 32 of all
-  mutants and 97, 99 and 111 of the control mutants. That they change no
-  output rests on simulation, not on a proof (verification plan, section
-  Mutant survivors). No item of sign-off is open.
+  least 70% (runs R43 and R44). Six mutants survive: 9, 16 and 32 of all
+  mutants and 96, 98 and 110 of the control mutants, the six of release
+  1.4's draw renumbered. That they change no
+  output rests on simulation of release 1.4's RTL, not on a proof
+  (verification plan, section Mutant survivors). No item of sign-off is
+  open.
+* The SRAM clock lead is aimed at the tree stage with a correction
+  measured on one layout (T48); the clock-tree check judges the leads of
+  each layout on the sign-off extraction.

@@ -1,6 +1,216 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds a 135 MHz speed grade of the block. It lays release 1.5's
+function out anew in the same die slot to ``clk`` at 7.407 ns and
+``ctrl_clk`` at 14.814 ns, and the same layout, T52, signs off at 135 MHz
+and at 115 MHz. Its layout and scripts are those of commit ``70b3b7d``.
+Sign-off passes with both configurations: R43 and R45 at 135 MHz
+(``signoff/saffron_roi_135.toml``), R44 and R46 at 115 MHz
+(``signoff/saffron_roi.toml``), each with ``--record`` and then
+``--release``. The own checks pass on T52 at both grades. Nothing of
+release 1.6 stands in the pending list, which holds the lock's row ``*``
+alone. The bench and the test vectors are those locked with release 1.5;
+the lock gained the limits of the 135 MHz grade. The floorplan notes give
+the plan (section The 135 MHz grade), the design review rows DR64 to DR71
+on its review, and the release 1.6 record its trials and runs (T44 to
+T52, R42 to R47, D3, E7).
+
+What changed
+~~~~~~~~~~~~
+
+* Configuration: ``signoff/saffron_roi_135.toml`` with the grade's locked
+  limits and design file; the clock periods of both grades stand in
+  ``constraints/grade.sdc``, selected by ``SPEED_GRADE``; the layout is
+  built to 135 MHz.
+* SRAM clock lead: the macros' clock pins leave the gated clock nets
+  before the tree is built and hang on lead buffers beside a root at each
+  unit's gate, planned to lead the registers by 0.30, 0.50 and 0.35 ns at
+  slow (input buffer, banks, output buffer) on the sign-off extraction.
+  The own clock check judges each pin against its row's lead at slow and
+  fast and keeps the 0.50 ns band at typical.
+* RTL: the flops that drive SRAM pins (the banks' write enable and data,
+  the input buffer's read enable, the BIST enables and address) and the
+  BIST done and fail flags clear on the clock edge, not from the end of
+  the reset tree. No cycle moved at a port; latency stays 39 cycles.
+* Constraints: ``scan_in[0]`` is timed from the ``ctrl_clk`` reference
+  (row DR62); the reset ports keep 4.35 and 8.7 ns in ``func`` and
+  ``bist`` at both grades; the layout's free scan enable has no setup
+  budget.
+* Routed ECO: the setup repair goes past an end it can't close and is no
+  longer stopped by clears into ``scan_out``; it repairs to 0.35 ns and
+  gives slow output ports a ``buf_4`` port buffer; the tree repair is not
+  judged by a slew aim. The global-route stage's comment says that its
+  setup repair inserts hold buffers (56 on T49).
+* Hand-off: the delivered SDC and the routed power runs come for both
+  grades, in ``sdc/GRADE/`` and ``power/GRADE/``; the views check and the
+  reset-path check run at both grades.
+* IR: the cause of the router's three-fold reading is found (row DR59),
+  and the block's share rests on the router's reading with the LEF's
+  resistances.
+* Release 1.5 is built from its release commit (``make release_1_5``),
+  and its manifest moved to ``handoff/release_1_5/``.
+
+Results of 1.6
+~~~~~~~~~~~~~~
+
+Release 1.6's figures are from layout T52. Where they differ by grade the
+135 MHz figure comes first; release 1.5's (layout T43 at 115 MHz, runs R39
+and R40) stand beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - release 1.6, 135 / 115 MHz
+     - release 1.5
+     - run of 1.6
+   * - setup and hold slack, every mode (``capture`` included) and corner
+     - at least 0
+     - +0.157 and +0.065 ns / +1.407 and +0.065 ns
+     - +0.832 ns and +0.065 ns
+     - sign-off slack, R43 and R44
+   * - latency and throughput, locked bench
+     - at most 56 cycles and 72 lane-cycles a segment
+     - 39 and 59.9 at both
+     - 39 and 59.9
+     - sign-off bench, R43 and R44
+   * - clock offset, mean ``clk`` after mean ``ctrl_clk`` register arrival
+     - within 0.10 ns at slow and fast
+     - +0.005 ns (slow), -0.011 ns (fast)
+     - +0.017 ns, -0.013 ns
+     - own clock check on T52
+   * - register skew on the sign-off extraction, slow, typical, fast
+     - at most 0.30 ns
+     - 0.233, 0.185, 0.140 ns
+     - 0.195, 0.174, 0.154 ns
+     - own clock check on T52
+   * - SRAM clock pins' lead before the mean register arrival
+     - within 0.15 ns of the row's planned lead at slow and fast; within
+       0.50 ns at typical
+     - 0.206 to 0.494 ns (slow), 0.117 to 0.187 ns (fast), 0.147 to 0.299 ns
+       (typical), every pin in its band
+     - -0.100 ns (within 0.50 ns)
+     - own clock check on T52
+   * - insertion at slow
+     - at most 2.5 ns
+     - 2.152 ns (``clk``), 2.012 ns (``ctrl_clk``)
+     - 2.213 ns, 2.079 ns
+     - own clock check on T52
+   * - reset assertion through the clears, every mode, both grades
+     - every judged row at least +0.20 ns at slow
+     - pass; thinnest judged row +0.242 ns at 135 MHz (core reset to
+       ``roi_valid``), +0.815 ns at 115 MHz
+     - pass; +0.575 ns
+     - own reset-path check on T52
+   * - idle standard-cell power, share of full load
+     - at most 15%; at most 14.5% at 115 MHz
+     - 14.1% (6.178 of 43.730 mW) / 14.1% (5.264 of 37.254 mW)
+     - 14.2%
+     - routed power runs on T52
+   * - standard-cell power at one segment per 48 cycles, share of full load
+     - at most 45%
+     - 40.6% / 40.6%
+     - 41.0%
+     - routed power runs on T52
+   * - static IR drop at full load
+     - at most 1.6% per rail
+     - 0.45% / 0.38%
+     - 0.29%
+     - sign-off ir, R43 and R44
+   * - cell area, routed cells, hold cells
+     - area at most 10% above 835,754 um2; at most 1,200 hold cells
+     - 840,339 um2, 54,353 cells, 889 hold cells (12,200 um2)
+     - 835,754 um2, 53,291 cells, 854 hold cells
+     - sign-off, R43; ``make crossing_holds``
+   * - scan
+     - 20 chains of at most 300 flops with all scan flops
+     - 20 chains of 299 and 300, 5,993 flops, shift simulation passes
+     - the same
+     - own scan check on T52
+   * - frozen pins, pin order, outline
+     - unchanged against release 1.1's final DEF
+     - pass
+     - pass
+     - sign-off frozen, R43 and R44
+   * - DRC markers, LVS, router violations, antennas
+     - clean
+     - 0, clean, 0, 0
+     - 0, clean, 0, 0
+     - sign-off, R43 and R44
+   * - strict antenna deck on the final GDS
+     - no marker
+     - 0 markers
+     - 0 markers
+     - ``make antenna_strict`` on T52's GDS
+   * - the kit's extra DRC rules
+     - no marker
+     - 0 markers (862 rules)
+     - 0 markers (862 rules)
+     - E7
+   * - the kit's density rules
+     - no maximum-density marker
+     - none; 83 minimum-density markers of 12 rules, TopMetal1 69.35%
+     - none; 86 minimum-density markers
+     - D3
+   * - views against flat timing
+     - within 10 ps on every port, at both grades
+     - pass at both grades
+     - pass
+     - ``make views_check`` on T52
+
+Open
+~~~~
+
+* The SRAM clock lead is aimed at the tree stage with a correction
+  measured on one layout (T48). The clock-tree check judges each layout's
+  leads on the sign-off extraction; on T52 every pin is in its band.
+* The reset cases run in zero-delay simulation (row DR58); the reset-path
+  check and sign-off judge their timing.
+* The block ships without fill, and fill's effect on timing is not
+  measured; the minimum-density markers stand for the chip's fill.
+* The IR comparison of the two analyses was run from scratch scripts,
+  which are not kept in the repository (release 1.6 record, section IR
+  analyses).
+* Carried over: stuck-at coverage not measured, 532 of 21,780 compare
+  points on random cycles (R43), the six mutant survivors on simulation
+  evidence from release 1.4's RTL (verification plan, section Mutant
+  survivors), Liberty views of ``func`` only, no noise analysis.
+
+Building 1.6
+~~~~~~~~~~~~
+
+``make signoff`` in the release commit builds release 1.6 and release
+1.1's final DEF from the committed files, runs sign-off with both
+configurations, and runs the own checks, the equivalence, the reset cases,
+the first accesses, the routed power runs at both grades and the views
+check at both grades. ``make handoff`` collects the hand-off folder, whose
+manifest and power summaries are kept in ``handoff/``.
+
+A fresh clone of ``7c658ff`` with an empty build folder and the lock
+beside it ran ``make signoff`` and exited 0 in 66 minutes 36 seconds,
+beside other runs (run R47). It rebuilt release 1.1's final DEF and T52, whose DEF,
+GDS and routed netlist came out equal byte for byte to the project build's
+(SHA-256 ``8c857540...`` for the DEF, ``9234a96c...`` for the GDS). Both
+sign-off runs ended SIGNOFF PASS with 31 checks, the lock and the record
+included, and 139 of their 140 figures each equal to R45's and R46's; the
+other is the RTL simulation's seconds. The own checks, the equivalence
+(EQUIVALENT), the reset cases and the first accesses on the RTL and the
+netlist, the routed power runs of both grades (summaries equal to the
+project build's) and the views check at both grades passed. The commits
+after ``70b3b7d`` change no file that the layout reads.
+
+``make release_1_1`` to ``make release_1_5`` rebuilt each earlier release
+from its release commit and compared it with its manifest in
+``handoff/release_1_N/``; all came out with the same SHA-256 (release 1.6
+record, section Clean rebuild and earlier releases). The test command
+passed on a fresh clone of ``bd99e15`` with an empty HOME in 6 minutes 52
+seconds.
+
 Release 1.5
 -----------
 

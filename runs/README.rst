@@ -563,6 +563,152 @@ before routing.
      - 0
      - as R39; DEF, GDS and netlist equal to R40's
      - Release 1.5
+   * - T44
+     - global route, synthesized and placed at 7.407 ns, no SRAM clock
+       lead (135 MHz grade)
+     - -1.803 (estimate)
+     - -25.3 (estimate)
+     - -0.030 (estimate)
+     - 0
+     - not run
+     - the tree stage's repair left -0.195 ns, all on SRAM read registers
+     - Release 1.6
+   * - T45
+     - routed, first SRAM clock lead tapped on the units' tree nets
+     - -0.216 (router's timer)
+     - -0.347
+     - +0.063 (fast)
+     - 0
+     - not run
+     - routed register skew 0.483 ns; the ECO's repair stopped at a
+       layout-only scan path
+     - Release 1.6
+   * - T46
+     - routed, macros off the tree before it is built, lead from macro
+       roots at the gates
+     - -0.649 (router's timer)
+     - -0.714
+     - +0.152 (slow)
+     - 0
+     - not run
+     - SRAM read paths met; reset-path check -1.36 ns (BIST address);
+       register skew 0.315 ns
+     - Release 1.6
+   * - T47
+     - tree stage only: lead buffers spread towards their macros
+     -
+     -
+     -
+     -
+     -
+     - banks led by -0.12 to 0.18 ns against 0.30 ns
+     - Release 1.6
+   * - T48
+     - routed, lead buffers beside their root, SRAM pin drivers cleared on
+       the clock edge
+     - +0.187 (R42, 135 MHz)
+     - 0.000
+     - +0.071 (R42)
+     - 0
+     - not run
+     - register skew 0.212 ns; reset-path check -1.468 ns (BIST flags to
+       their ports)
+     - Release 1.6
+   * - R42
+     - T48, sign-off of timing alone (``--only timing``) with both
+       configurations
+     - +0.187 (135 MHz)
+     - 0.000
+     - +0.071
+     -
+     -
+     - SIGNOFF PARTIAL, 8 checks passed at each grade
+     - Release 1.6
+   * - T49
+     - through the ECO: T48 with the BIST flags cleared on the clock edge
+     -
+     -
+     -
+     -
+     -
+     - the global route's setup repair inserted 56 hold buffers
+     - Release 1.6
+   * - T50
+     - routed, T49 with the lead planned on the sign-off extraction (same
+       aims)
+     - +0.132 (ECO's extraction)
+     - 0.000
+     -
+     - 0
+     - not run
+     - the tree repair undid its only round: register skew 0.339 ns
+     - Release 1.6
+   * - T51
+     - T50's route, ECO tree repair without a slew aim
+     - +0.138 (router's timer)
+     - 0.000
+     - +0.031 (fast)
+     - 0
+     - not run
+     - register skew 0.228 ns; reset row into the ROI port +0.159 ns
+     - Release 1.6
+   * - T52
+     - T50's route, ECO at 0.35 ns with ``buf_4`` port buffers: release
+       1.6
+     - +0.157 (R43, 135 MHz)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - 840,339 um2, 54,353 cells, 889 hold cells
+     - Release 1.6
+   * - R43
+     - T52, ``saffron_roi_135`` with --record: SIGNOFF PASS, 30 checks
+     - +0.157
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - IR 0.45% at 71.8 mW
+     - Release 1.6
+   * - R44
+     - T52, ``saffron_roi`` (115 MHz) with --record: SIGNOFF PASS, 30
+       checks
+     - +1.407
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - IR 0.38% at 61.1 mW
+     - Release 1.6
+   * - R45
+     - T52, ``saffron_roi_135`` with --release: SIGNOFF PASS, 31 checks
+     - +0.157
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R43
+     - Release 1.6
+   * - R46
+     - T52, ``saffron_roi`` with --release: SIGNOFF PASS, 31 checks
+     - +1.407
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R44
+     - Release 1.6
+   * - R47
+     - fresh clone of 7c658ff, make signoff at both grades: exit 0 in 67
+       minutes, SIGNOFF PASS, 31 checks each
+     - +0.157 (135 MHz)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - DEF, GDS and netlist equal to R45's
+     - Release 1.6
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -599,6 +745,15 @@ before routing.
      - 0
      -
      - Extra DRC rules
+   * - E7
+     - the kit's extra DRC rules on the GDS of T52
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Extra DRC rules
    * - D1
      - the kit's density rules on the GDS of T40
      -
@@ -618,6 +773,16 @@ before routing.
        marker
      -
      - Release 1.5
+   * - D3
+     - the kit's density rules on the GDS of T52
+     -
+     -
+     -
+     -
+     - minimum density only: 83 markers of 12 rules, no maximum-density
+       marker
+     -
+     - Release 1.6
 
 Power at placement (run W1, estimates): idle 7.7% and partial load 35.6% of
 full load (record Power at placement). Power on the routed design of R3:
@@ -631,12 +796,15 @@ of release 1.2: idle 13.8% and partial load 40.7%; static IR drop 0.32%
 40.7%; static IR drop 0.29% (R28). On T40, the layout of release 1.4: idle
 14.3% and partial load 40.7%; static IR drop 0.29% (R32). On T43, the
 layout of release 1.5: idle 14.2% and partial load 41.0%; static IR drop
-0.29% (R39).
+0.29% (R39). On T52, the layout of release 1.6: idle 14.1% and partial load
+40.6% at both grades; static IR drop 0.45% at 135 MHz and 0.38% at 115 MHz
+(R43, R44).
 
-Other records: Release 1.5 (T41 to T43, R36 to R41, D1, D2, E6); Release 1.4
+Other records: Release 1.6 (T44 to T52, R42 to R47, D3, E7); Release 1.5
+(T41 to T43, R36 to R41, D1, D2, E6); Release 1.4
 (P1 to P4, T40, R31 to R35); Release 1.3 (T28 to T39, R27 to R30); Release
 1.2 (T25 to T27, R21 to R26); Idle power (T11 to T24); Extra DRC rules (E1
-to E6); Testbench, coverage and mutants; Mutant survivors (runs B2 and G1);
+to E7); Testbench, coverage and mutants; Mutant survivors (runs B2 and G1);
 Own checks; Cell classes of the routed layout; Antennas beyond the sign-off
 deck; Timing views at the sign-off RC corners; Hand-off package; Clean
 rebuild.
