@@ -2,6 +2,7 @@ CHECKS_SRC := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_DIR := $(BUILD)/checks
 
 include tools/sim_checks.mk
+include $(CHECKS_SRC)/ir_share.mk
 
 # INPUTS
 # The netlist and database of the last layout stage that exists.
@@ -130,7 +131,7 @@ check_reset_paths: | $(CHECKS_DIR)
 # lines are copied next to ours. A check that fails and stands in the
 # pending list under its own name is OPEN, as sign-off treats its listed
 # items; any other failure fails the target.
-OWN_CHECKS   := place_check check_scan check_reset check_clocks check_reset_paths
+OWN_CHECKS   := place_check check_scan check_reset check_clocks check_reset_paths check_ir_share
 PENDING_LIST := $(firstword $(wildcard signoff/pending tb/pending))
 
 own_checks: | $(CHECKS_DIR)

@@ -705,12 +705,17 @@ so DR15 is a row of this table and R15 a sign-off run.
        flow stores in the database, Metal1 ten times the LEF's sheet
        resistance, and sign-off's solver joins each SRAM's supply pins into
        one node. With the LEF's resistances and the SRAMs' pins left apart,
-       the router reads 0.54% on T43, and the share rests on that reading:
-       0.94% on T52 at 1.25 times the 135 MHz full load. TopMetal1 stays
-       at 69.35% against 70%, so no strap is removed.
+       the router reads 0.54% on T43, and the share rests on that reading.
+       The own check ``make check_ir_share`` makes it at both grades with
+       sign-off's per-instance power at 1.25 times and fails over 1.2%. On
+       T52 it reads 0.94% (VSS) at 135 MHz and 0.80% at 115 MHz (run I1).
+       TopMetal1 stays at 69.35% against 70%, so no strap is removed.
      - sign-off ir, R39 and R40; the router's analysis of T43 with
        straps removed (release 1.5 record, section Review); density run D2;
-       the step-by-step comparison on T43 (release 1.6 record)
+       the step-by-step comparison on T43 (release 1.6 record); own check
+       ``make check_ir_share``, run I1 on T52, which fails on a copy with
+       three Metal5 straps in four removed (run I2, IR-drop share check
+       record)
    * - DR60
      - A control reset is synchronized on assertion, so the control port
        can still offer a response (``axi_rvalid``) at up to two

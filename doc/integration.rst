@@ -366,26 +366,33 @@ metal estimates that the flow stores in the database, Metal1 ten times the
 LEF's sheet resistance, and sign-off's solver joins each SRAM's supply pins
 into one node. The block's share rests on the router's analysis with the
 LEF's resistances and the SRAMs' pins left apart, the higher of the two
-readings once both use the LEF. On T52 it reads:
+readings once both use the LEF. The own check ``make check_ir_share``
+makes this reading from sign-off's per-instance power of each grade, fed
+at the twelve taps, and fails when either rail reads over 1.2% at 1.25
+times full load. On T52 it reads (run I1, the full-load column with the
+load factor set to 1):
 
 .. list-table::
    :header-rows: 1
 
    * - grade
-     - at full load (VSS)
-     - at 1.25 times full load (VSS)
+     - at full load, VDD / VSS
+     - at 1.25 times full load, VDD / VSS
    * - 135 MHz
-     - 0.75% (8.99 mV)
-     - 0.94% (11.24 mV)
+     - 0.65% / 0.75% (8.99 mV)
+     - 0.82% / 0.94% (11.24 mV)
    * - 115 MHz
-     - 0.64% (7.66 mV)
-     - 0.80% (9.57 mV)
+     - 0.56% / 0.64% (7.66 mV)
+     - 0.70% / 0.80% (9.57 mV)
 
 So the block's 1.2% share holds at both grades, and the grid is the one of
 release 1.5. The worst pins sit in the cell row south of bank 4 at about
 (1,070, 490) um, beside the constant store's clock root and two SRAM lead
-buffers. With the platform's metal estimates the router would read 1.33%
-at the 135 MHz full load; those values do not describe the grid.
+buffers. With the south VSS tap at x = 1,480.32 um left unfed, VSS reads
+1.11% at 1.25 times the 135 MHz full load (run I3). With the platform's
+metal estimates the router would read 1.33% at the 135 MHz full load
+(release 1.6 record, section IR analyses), and those values do not
+describe the grid.
 
 Routing over the block
 ~~~~~~~~~~~~~~~~~~~~~~
