@@ -37,8 +37,10 @@ include flow/releases.mk
 -include checks/reset_bench.mk
 -include checks/first_access.mk
 -include tb/tb.mk
+include flow/mode_views.mk
 -include flow/handoff.mk
 -include flow/reports.mk
+include flow/fill.mk
 -include doc/docs.mk
 
 # KIT

@@ -4,7 +4,7 @@ HANDOFF_RECORD = handoff
 
 # One layout for both speed grades: the delivered constraints and the
 # routed power runs come once for each grade, in a folder named by it.
-HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v
+HANDOFF_COPIES = $(TOP).gds $(TOP)_slow.lib $(TOP)_fast.lib $(TOP).v $(notdir $(MODE_VIEW_FILES))
 HANDOFF_SDC    = $(foreach grade,$(SPEED_GRADES),$(foreach sdc,$(SDC_MODES) common,sdc/$(grade)/$(sdc).sdc))
 HANDOFF_SPEFS  = $(TOP)_rcmax.spef $(TOP)_rcmin.spef
 HANDOFF_POWER  = $(foreach grade,$(SPEED_GRADES),$(foreach run,$(POWER_RUNS),power/$(grade)/$(run).rpt power/$(grade)/$(run).vcd.gz) \

@@ -47,5 +47,10 @@ if {$view eq "abstract"} {
     # too pessimistic on T39.
     source $::env(LAYOUT_HOOKS)
     time_gate_inputs_separately
-    write_timing_model -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
+    # A test mode's view is named after its mode, and grade where it has one
+    set name $view
+    if {[info exists ::env(VIEW_NAME)]} {
+        set name $::env(VIEW_NAME)
+    }
+    write_timing_model -library_name ${design}_$name -cell_name $design $views_dir/${design}_$name.lib
 }
