@@ -41,16 +41,17 @@ control port.
 Commands
 --------
 
-From the project's root, with a build folder of its own::
+From the project's root, with a build folder of its own outside the
+repository (``SCRATCH`` below)::
 
-    make bench_starts BUILD=/var/cache/saffron_tb12 \
-        BENCH_DIR=/var/cache/saffron_tb12/b12 BENCH_STARTS=1
-    make bench_starts BUILD=/var/cache/saffron_tb12 \
-        BENCH_DIR=/var/cache/saffron_tb12/b11 BENCH_STARTS=1 \
+    make bench_starts BUILD=$SCRATCH \
+        BENCH_DIR=$SCRATCH/b12 BENCH_STARTS=1
+    make bench_starts BUILD=$SCRATCH \
+        BENCH_DIR=$SCRATCH/b11 BENCH_STARTS=1 \
         BENCH_RTL="<design.json's files, with rtl/mbist.v, rtl/ctrl_regs.v
                    and rtl/saffron_roi.v taken from rtl/release_1_1/>"
     signoff run signoff/saffron_roi.toml --only bench,coverage,mutants -j 4 \
-        --out /var/cache/saffron_tb12/so_function
+        --out $SCRATCH/so_function
 
 The first two run every run of ``design.json`` in the simulator from an
 all-ones start. The sign-off run was limited to 4 cores.

@@ -24,7 +24,7 @@ RTL simulation took. The final DEF and GDS and the power table are the same
 byte for byte. ``make handoff`` in the clone then reproduced the committed
 manifest::
 
-    HANDOFF CHECK PASS: all 20 files of /work/main/handoff/MANIFEST.sha256 rebuilt with the same SHA-256
+    HANDOFF CHECK PASS: all 20 files of handoff/MANIFEST.sha256 rebuilt with the same SHA-256
 
 R15 (``--record``, 19 minutes) and R16 (``--release``, 28 minutes) ran in
 the project's checkout, where ``lock`` is compared::

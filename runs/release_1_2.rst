@@ -20,9 +20,10 @@ manifest of release 1.1 as released::
     START CHECK PASS: build/layout/final.gds equals saffron_roi.gds of
     handoff/release_1_1/MANIFEST.sha256 (79191314f25acaeb...)
 
-Given the final DEF in place of the GDS, the check stops the stage::
+Given the final DEF in place of the GDS, the check stops the stage (the
+run's scratch folder cut from the path)::
 
-    START CHECK FAIL: /tmp/eco/run1/final.def has SHA-256 4261ddc391c429d6,
+    START CHECK FAIL: run1/final.def has SHA-256 4261ddc391c429d6,
     handoff/release_1_1/MANIFEST.sha256 gives 79191314f25acaeb for saffron_roi.gds
 
 Release 1.1's RTL is the design's RTL with ``rtl/release_1_1/mbist.v``,
