@@ -50,6 +50,14 @@ and the power runs come once for each grade, in ``sdc/115/`` and
      - chip hold timing
      - fast, 1.32 V, -40 C (cells), -55 C (SRAMs)
      - minimum
+   * - Liberty of the test modes, slow and fast
+       (``saffron_roi_shift_slow.lib``, ``saffron_roi_capture_slow.lib``,
+       ``saffron_roi_bist_135_slow.lib``, ``saffron_roi_bist_115_slow.lib``
+       and their ``_fast`` twins)
+     - chip timing of scan shift, scan capture and memory BIST, setup from
+       the slow view and hold from the fast one (see below)
+     - as the func views
+     - as the func views
    * - netlist (``saffron_roi.v``)
      - flat timing with a SPEF, gate-level simulation, scan patterns.
        It holds the stitched scan chains and has no supply ports
@@ -76,13 +84,47 @@ Like sign-off, the flow forms maximum RC by scaling every capacitance by
 1.12 and minimum RC by 0.88, and the two SPEFs carry that scale in their
 capacitance unit. Each Liberty view is made from the SPEF of its corner.
 
-Both Liberty views are timing models of mode ``func``, written with the
-functional constraints less their driving cells. Shift, capture and BIST
-timing at chip level is therefore taken flat, from the netlist, the SPEF
-and the mode's SDC. From release 1.4 every gate input is timed alone when
-a view is written, as sign-off times it. The delivered SDC files state
-the port budgets as plain delay commands referenced to a register clock
-pin, so they need nothing beyond the netlist.
+Every Liberty view is a timing model of one mode, written on T52's
+sign-off extraction from that mode's constraints less their driving cells,
+one session a corner. Each mode holds ``test_mode``, ``scan_en`` and
+``mbist_en`` by case analysis, so a view is only valid with the chip's
+copies of these ports at the same values (Test hand-off below). From
+release 1.4 every gate input is timed alone when a view is written, as
+sign-off times it. The delivered SDC files state the port budgets as plain
+delay commands referenced to a register clock pin, so they need nothing
+beyond the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip-level analysis
+     - views
+     - what differs from ``func`` in the block
+   * - functional timing at either grade
+     - ``saffron_roi_slow.lib``, ``saffron_roi_fast.lib``
+     - nothing
+   * - scan shift (``test_mode`` and ``scan_en`` high, both clocks 25 MHz)
+     - ``saffron_roi_shift_*.lib``
+     - clock gates open, reset synchronizers bypassed, so both resets
+       reach the flops' clears, with setup and hold arcs on both clocks;
+       chain 0 starting on a ``ctrl_clk`` flop
+   * - scan capture (``test_mode`` high, ``scan_en`` low, 25 MHz)
+     - ``saffron_roi_capture_*.lib``
+     - as shift, with the chains capturing
+   * - memory BIST at a grade (``mbist_en`` high)
+     - ``saffron_roi_bist_135_*.lib`` or ``saffron_roi_bist_115_*.lib``
+     - the macros' BIST pins selected, gates and synchronizers in use
+
+Shift and capture run at 40 ns whatever the grade, so their views serve
+both grades. BIST runs at the grade's clocks and has a view for each grade.
+The two differ only in their minimum-period arcs (38 ps on ``clk`` and
+77 ps on ``ctrl_clk``, from the period-scaled setup uncertainty); every
+other arc is the same to 0.5 ps (section Pin-level arcs of the views).
+``make views_check`` compares every mode's views in a wrapper with flat
+timing of T52 in that mode at both grades and holds every port to 10 ps.
+On T52 the worst port of every mode is ``seg_data[24]`` setup, 7.0 ps
+under flat at slow and 4.7 ps at fast, at both grades. The func and test
+views then agree on that port, because its path is the same in every mode.
 
 Pins
 ----
@@ -206,37 +248,25 @@ the delivered SDCs place the port budgets at the mean register arrival of
 each clock. The budgets of the control port are still those of the
 Saffron-ROI interface document, 8.7 ns in and out, but they now count from
 a point about 1.1 ns (slow) and 0.45 ns (fast) later than in release 1.4.
-At the pins the views' arcs of T43 (release 1.5) asked, in ns from the ``ctrl_clk`` or
-``clk`` pin edge, over the views' input slews and output loads:
-
-.. list-table::
-   :header-rows: 1
-
-   * - arc at the pins
-     - slow
-     - fast
-   * - control-port inputs, setup before the next edge
-     - -1.209 to +0.931
-     - -0.541 to +0.253
-   * - control-port inputs, hold after the edge
-     - 0.894 to 1.533
-     - 0.372 to 0.674
-   * - ``ctrl_rst_n``, hold after the edge
-     - 1.180 to 1.592
-     - 0.467 to 0.668
-   * - control-port outputs, clock to output
-     - 2.449 to 4.274
-     - 1.037 to 1.751
-   * - segment inputs (``clk``), hold after the edge
-     - up to 1.498
-     - up to 0.629
+At the pins the views' arcs ask, in ns from the ``ctrl_clk`` or ``clk``
+pin edge, over the views' input slews and output loads, what the tables
+of section Pin-level arcs of the views give for every mode.
 
 A master that drives the control port from flops clocked at the pin's edge
-needs that much hold delay, as the ``clk`` ports always have. The chip
-should time the port from the views, and balance the block's two clock
-pins by the views' clock-tree arcs (design review, row DR61). Release 1.6's
-views carry T52's arcs, which the table above does not give; the views
-check holds them within 10 ps of flat timing at both grades.
+needs the hold delay that the control-port inputs' hold arcs give, as the
+``clk`` ports always have. The chip should time the port from the views,
+and balance the block's two clock pins by the views' clock-tree arcs
+(design review, row DR61).
+
+Pin-level arcs of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables below are written by ``make arcs_table`` from T52's views and
+checked against them by ``make views_check``. Each range runs over every
+entry of the arc's tables, so it spans the views' full input slews and
+output loads.
+
+.. include:: view_arcs.rst
 
 Resets
 ------
@@ -502,7 +532,8 @@ and the output budget is 3.5 ns.
 Test hand-off
 -------------
 
-The block has three modes, set by static ports.
+The block has three modes, set by static ports. Scan test splits into
+shift and capture, which sign-off and the views treat as modes of their own.
 
 .. list-table::
    :header-rows: 1
@@ -516,17 +547,22 @@ The block has three modes, set by static ports.
      - 0
      - 0
      - 0
-     - 115 MHz and 57.5 MHz
+     - the grade's, 135 and 67.5 MHz or 115 and 57.5 MHz
    * - shift
      - 1
      - 1
+     - 0
+     - both 25 MHz
+   * - capture
+     - 1
+     - 0
      - 0
      - both 25 MHz
    * - bist
      - 0
      - 0
      - 1
-     - 115 MHz and 57.5 MHz
+     - the grade's
 
 Each mode's SDC holds ``test_mode``, ``scan_en`` and ``mbist_en`` by case
 analysis, so they carry no timing budget and must be settled before the

@@ -89,14 +89,21 @@ views_check_modes:
 	status=0; \
 	for grade in $(SPEED_GRADES); do $(MAKE) --no-print-directory views_check_modes_$$grade || status=1; done; \
 	exit $$status
-views_check: views_check_modes
+views_check: views_check_modes arcs_table
 
 # ARCS TABLE
-# The pin-level arcs of every mode's views, for the integration notes
-ARCS_TABLE = $(BUILD)/views/arcs_table.rst
+# The pin-level arcs of every mode's views. The integration notes include
+# the committed copy, which must equal the one written from the views.
+ARCS_TABLE  = $(BUILD)/views/arcs_table.rst
+ARCS_RECORD = doc/view_arcs.rst
 
 arcs_table: $(ARCS_TABLE)
-	@cat $<
+	@if cmp -s $(ARCS_TABLE) $(ARCS_RECORD); then \
+	    echo "ARCS TABLE PASS: $(ARCS_RECORD) equals the arcs of the views"; \
+	else \
+	    diff $(ARCS_RECORD) $(ARCS_TABLE) | head -n 40; \
+	    echo "ARCS TABLE FAIL: $(ARCS_RECORD) differs from $(ARCS_TABLE), written from the views"; exit 1; \
+	fi
 
 $(ARCS_TABLE): $(VIEW_FILES) $(MODE_VIEW_FILES) $(FLOW_DIR)/arcs_table.py
 	$(PYTHON_EXE) $(FLOW_DIR)/arcs_table.py --folder $(VIEWS_DIR) \
