@@ -9,6 +9,7 @@ module saffron_roi_tb;
   localparam CASE_ROIS     = 4096;
   localparam STREAM_MAX    = 4096;
   localparam LATENCY_LIMIT = 56;
+  localparam IDLE_SETTLE   = 100;      // clk cycles from the last access to the gate check
   localparam AXI_TIMEOUT   = 2000;     // ctrl_clk cycles for one access
   localparam OKAY          = 0;
   localparam SLVERR        = 2;
@@ -521,6 +522,28 @@ module saffron_roi_tb;
     end
   end
 
+  // CLOCK GATES IN IDLE
+  // The monitors of tb/idle_gates.sv, bound to every clock-gate cell, count
+  // themselves and their gated edges while gate_watch is set. Sign-off's
+  // bench may not reach inside the design, so it builds without them, and
+  // then no monitor reports.
+
+  reg     gate_watch;
+  integer gate_cells;          // monitors that saw the watch window
+  integer gate_edges;          // gated clock edges inside the window
+  string  gate_first;          // monitor that saw the first of them
+
+  task automatic check_idle_gates(input integer watched);
+    if (gate_cells == 0)
+      $display("BENCH INFO idle: no clock-gate monitor in this build, the idle gate check did not run");
+    else if (gate_cells != 12 + lanes)
+      fail($sformatf("idle: %0d clock-gate cells reported, %0d units have one", gate_cells, 12 + lanes));
+    else if (gate_edges != 0)
+      fail($sformatf("idle: %0d gated clock edges in %0d idle cycles, the first at %0s", gate_edges, watched, gate_first));
+    else
+      $display("BENCH INFO idle: all %0d unit clock gates closed for %0d cycles", gate_cells, watched);
+  endtask
+
   // SEGMENT DRIVER
 
   integer drive_count;
@@ -930,10 +953,17 @@ module saffron_roi_tb;
     start_engine;
     roi_forbidden = 1'b1;
     start_ns = $realtime;
-    repeat (2100)
+
+    // Every unit's clock gate closed once the last access has settled
+    repeat (IDLE_SETTLE)
       @(posedge clk);
+    gate_watch = 1'b1;
+    repeat (2100 - IDLE_SETTLE)
+      @(posedge clk);
+    gate_watch = 1'b0;
     $display("FIGURE idle_start_ns %0.3f", start_ns);
     $display("FIGURE idle_end_ns %0.3f", $realtime);
+    check_idle_gates(2100 - IDLE_SETTLE);
     if (roi_since_reset != 0)
       fail("ROIs left with no segment sent");
     if (pix_checked < 2000)
@@ -2072,6 +2102,10 @@ module saffron_roi_tb;
     quiet_from = NEVER;
     quiet_to = -1;
     quiet_failures = 0;
+    gate_watch = 1'b0;
+    gate_cells = 0;
+    gate_edges = 0;
+    gate_first = "";
     axi_quiet_from = NEVER;
     axi_quiet_to = -1;
     axi_quiet_failures = 0;
