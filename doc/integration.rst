@@ -509,9 +509,52 @@ block's edge:
 
 These windows lie inside the block, where the abstract blocks Metal1 to
 TopMetal1 for routing. The chip's fill must therefore be drawn into the
-block's area on the merged GDS, on every layer but TopMetal1. The block's
-parasitics were extracted without fill, so the capacitance that fill adds
-next to signal wires is not in the block's timing; no run has measured it.
+block's area on the merged GDS, on every layer but TopMetal1.
+
+The block's views and SPEFs are extracted without fill. We measured what
+fill takes from the timing on copies of T52 (run F4, record Metal fill
+and timing). The copies were filled by the router's density fill with the
+platform's rules on Metal1 to Metal5 and TopMetal2. Sign-off's extraction
+does not see fill shapes, so the fill was also drawn as wires of VSS,
+which bounds its capacitance from above. That adds 3.3% to the block's net
+capacitance, and both grades stay met at both corners. The figures are
+the router's timer on the sign-off extraction, which reads up to 2 ps
+below sign-off on the unfilled block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - worst setup, slow (ns)
+     - worst hold, fast (ns)
+   * - 135 MHz, without fill
+     - +0.157
+     - +0.064
+   * - 135 MHz, with fill as VSS
+     - +0.158
+     - +0.064
+   * - 115 MHz, without fill
+     - +1.407
+     - +0.064
+   * - 115 MHz, with fill as VSS
+     - +1.408
+     - +0.064
+
+* The block's timing needs no keep-out in the chip's fill beyond the one
+  on TopMetal1. Fill at the sizes and spacings of the kit's own metal
+  filler, drawn as VSS, adds 4.6% and also stays met.
+* The pixel inputs lose the most, up to 77 ps of their +0.658 ns at the
+  slow corner, on the long nets behind their input buffers. If the chip
+  wants that margin back for its pixel source, it can keep Metal2 to
+  Metal5 fill out of the pixel corridor (y = 1,177.68 to 1,296.78 um over
+  the whole width), which wins back 60 ps. Metal5 fill alone there makes
+  no difference, because only 81 shapes fit beside the 129 pixel wires.
+* Not covered are fill as a floating net, coupling between signal nets
+  through floating fill, a fill denser than the kit filler's, and the
+  modes other than ``func``. The kit's density rules on the filled copy
+  (run F11) still find Metal1 to Metal3 and Metal5 under the global
+  minimum of 35% and six windows of Metal1 to Metal3 under 25%, so a chip
+  fill that meets them adds more than we measured.
 
 Pixel stream
 ------------
