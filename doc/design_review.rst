@@ -28,7 +28,11 @@ routed layout T43 to measure on. Rows DR64 to DR71 came from two readings
 of the plan of the 135 MHz grade (floorplan notes, section The 135 MHz
 grade), each given the specification and that section, with the RTL,
 constraints and flow scripts to check it against; neither had a routed
-135 MHz layout to measure on.
+135 MHz layout to measure on. Rows DR72 to DR79 came from a reading of the
+test-mode views, the IR-share check and the fill study of release 1.7,
+given the specification and the integration notes, with T52 and the
+checks' results to measure on; its timing and IR runs were made in a
+scratch folder and are not in the repository.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -863,6 +867,149 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The lead buffers are at least ``buf_2``.
      - the router's timer on the kit's typical Liberty: ``buf_1`` 0.130 ns
        at 30 fF and 0.211 ns at 50 fF, ``buf_4`` 0.048 and 0.067 ns
+   * - DR72
+     - Shift at the fast corner with the clock gates open, every
+       ``scan_in`` budget placed at its clock pin instead of the mean
+       register arrival, and a minimum delay of 0 ns. Every one of the 20
+       ports fails hold: ``scan_in[10]`` needs 0.723 ns after the ``clk``
+       pin edge, ``scan_in[0]`` 0.666 ns after the ``ctrl_clk`` edge, and
+       the least, ``scan_in[8]``, 0.299 ns. The shift view asks the same
+       to 1 ps. At the slow corner the ports need 0.49 to 1.66 ns. The
+       integration notes (Test hand-off) give the test ports a minimum
+       delay of 0 ns from the mean clock arrival and say nowhere
+       that a scan source clocked at the pin edge needs hold delay, as
+       they do for the control port.
+     - medium
+     - No layout change. The integration notes (Test hand-off) give the
+       hold that the ``scan_in`` bits need after the pin edge, 0.30 to
+       0.72 ns at fast and 0.49 to 1.66 ns at slow, and ask a scan source
+       clocked at the pin edge to add it. The views check now also
+       compares each port against each clock (DR78).
+     - OpenROAD's timer (``sta``) on T52 (netlist and both SPEFs, ``shift``
+       with the budgets at the pins): flat against the shift views in a
+       wrapper, all 20 ports within 0.9 ps at fast and 1.7 ps at slow
+   * - DR73
+     - Chain 0 shifted with ``scan_in[0]`` launched from the chip's
+       ``clk`` edge, as the Test hand-off table says the test ports are
+       timed. At the fast corner ``scan_in[0]`` then needs 0.766 ns of
+       hold with the pins aligned (the constraints add the 0.10 ns pin
+       skew between the clocks), 0.866 ns with ``ctrl_clk`` 0.10 ns
+       late and 0.666 ns with it 0.10 ns early. ``scan_out[0]`` is timed
+       on ``clk`` and does not move (hold +1.027 ns). The table says the
+       test data ports are timed on ``clk``, and only a later bullet says
+       that ``scan_in[0]`` counts from ``ctrl_clk``.
+     - low
+     - The Test hand-off section names ``scan_in[0]`` with ``ctrl_clk``
+       and the other test ports with ``clk``, and gives the hold of
+       ``scan_in[0]`` when the chip launches it from ``clk`` (0.766 ns at
+       fast, 0.866 ns with ``ctrl_clk`` 0.10 ns late).
+     - OpenROAD's timer (``sta``) on T52 at fast, ``shift`` with ``ctrl_clk``
+       source latency 0 and ±0.10 ns
+   * - DR74
+     - ``scan_en`` switched between the last shift edge and the capture
+       edge. No view has an arc on ``scan_en`` (each mode holds it by
+       case analysis), so the chip can time it neither way. With
+       ``scan_en`` left free in ``shift``, it reaches the 6,010 ``SCE``
+       pins 0.557 to 1.077 ns after the pin at fast (1.261 to 2.214 ns at
+       slow), while the register clocks arrive about 0.85 ns after the
+       clock pin. Changed at a clock pin edge, it fails hold by 0.289 ns
+       at ``u_geom_table.table_word[7][13]`` at fast and by 0.728 ns at
+       ``u_fit_seq.mack_rdata[59]`` at slow, where the clock takes
+       2.23 ns and ``scan_en`` 1.32 ns. The notes only ask that
+       the test ports be settled before the mode's first clock edge.
+     - medium
+     - Open in part. The Test hand-off section gives the window in which
+       ``scan_en`` may change at the pin, and Known weaknesses lists the
+       missing arc. Views with ``scan_en`` free, which would carry its
+       arcs, are not written in this release.
+     - OpenROAD's timer (``sta``) on T52 at slow and fast, ``shift`` without the
+       case analysis on ``scan_en`` and a budget of 0 ns at the ``clk``
+       pin
+   * - DR75
+     - The IR share check on copies of the sign-off configuration with
+       one tap removed, for each of the twelve taps in turn. Every copy
+       fails, but only through ``MISS ... pin ... has no tap``. The
+       readings stay under 1.2%: the worst is the north ``VSS`` tap at
+       x = 1,480.32 um, 1.131% at 1.25 times the 135 MHz load, above the
+       south tap's 1.111% that the notes and run I3 give as the case
+       nearest the hot spot. ``VDD`` reads at most 1.018% (south tap at
+       1,460.32 um). The notes also say that with a tap unfed the
+       block's figure no longer holds, while its 1.2% share does.
+     - low
+     - The Supply section gives the worst single unfed tap (north VSS at
+       x = 1,480.32 um, 1.13%) and says that the share holds with any one
+       tap unfed while the check fails on the missing tap.
+     - ``make check_ir_share`` with ``IR_SHARE_SIGNOFF`` on twelve
+       scratch configurations, both grades
+   * - DR76
+     - The chip lands a tap through few TopVia2 cuts, or with its
+       landing shifted on the tap. The check feeds each tap as an ideal
+       source, and the notes give no tap current or cut count. The
+       solver's wire currents put 9.2 to 15.3 mA through the taps at
+       1.25 times the 135 MHz load (north ``VDD`` tap at 500.32 um the
+       most). TopVia2 has 2.2 ohm a cut and a DC limit of about 8 mA a
+       cut in the LEF, so one cut drops 33.7 mV (2.8%) and breaks the
+       current limit, two cuts drop 16.8 mV, and the chip's 0.8%
+       (9.6 mV) needs at least four cuts before its own grid. The full
+       array of 7 by 3 cuts on a 14 x 6 um tap drops 1.6 mV. A tap moved
+       by -5, +5 or +6.9 um in x, or by 2.9 um in y, inside its pin,
+       reads the same to 0.001 mV and passes.
+     - medium
+     - The Supply section gives the tap currents at 1.25 times the
+       135 MHz load, asks for the full TopVia2 array on each tap (21 cuts,
+       1.6 mV) and counts the via drop into the chip's 0.8%. The check does
+       not yet print each tap's current; that stays open.
+     - a scratch copy of the check with the solver's wire currents
+       written (same readings as I1); the kit LEF's TopVia2 values
+   * - DR77
+     - The pixel corridor filled on Metal5 at the kit's minimum width
+       and space (lines 0.2 um wide, 0.21 um apart, as a ground net),
+       on top of the platform fill elsewhere. It places 50,771 shapes
+       (13.6% of the corridor) where the platform rules place 81, and
+       brings the block's Metal5 to about 35.9% against the kit's global
+       minimum of 35%. The worst pixel input at 135 MHz slow falls from
+       +0.580 to +0.392 ns (-187 ps, -263 ps against the unfilled
+       block), and the block's worst hold at fast from +0.064 to
+       +0.055 ns (``u_seg_rx.skid_data[100]``). The 81 shapes are few
+       because the corridor's Metal5 holds 262 mm of signal wire from
+       936 nets, of which the 129 pixel nets are 50 mm, not because of
+       the pixel wires. The notes say that Metal5 fill alone there makes
+       no difference.
+     - medium
+     - No layout change. The Density and fill section gives the dense case
+       and asks the chip to keep fill out of the corridor on Metal2 to
+       Metal5, or no denser than the kit's filler there, until a dense fill
+       is measured. The fill record notes the limit of its Metal5 case.
+     - the layout tool's density fill on a copy of T52 with a
+       scratch rule for Metal5 in the corridor, OpenROAD's extraction
+       scaled as sign-off does, and OpenROAD's timer (``sta``) in ``func`` at
+       135 MHz, slow and fast
+   * - DR78
+     - The views check compares only each port's worst setup and worst
+       hold slack. ``rst_n`` and ``ctrl_rst_n`` have arcs to both clocks
+       in the shift and capture views, and the arc of the clock that is
+       not the worst is never compared. A copy of the fast shift view
+       without the hold arc of ``rst_n`` to ``ctrl_clk`` passes
+       (``PASS ... every difference within 10 ps``). Without both
+       ``ctrl_clk`` arcs it fails only because setup was the worst there
+       (+160.6 ps).
+     - low
+     - The judged runs of the views check now also write each port's worst
+       setup and hold slack against each clock, in flat timing and in the
+       wrapper, and the check fails on a difference over 10 ps or on an arc
+       that only one side has (run V4). The copy without the hold arc of
+       ``rst_n`` to ``ctrl_clk`` fails it (V5).
+     - the views check's own wrapper script and compare script on the
+       two scratch views
+   * - DR79
+     - The integration notes, section Known weaknesses, still say that
+       the Liberty views are of mode ``func`` only, while section Views
+       delivers views of ``shift``, ``capture`` and ``bist`` at both
+       grades and the views check compares them.
+     - low
+     - The bullet now says that every mode has views and that ``scan_en``
+       has no arc in any of them.
+     - reading of the notes against ``build/views``
 
 Checked and found sound
 -----------------------

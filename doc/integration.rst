@@ -418,8 +418,17 @@ load factor set to 1):
 So the block's 1.2% share holds at both grades, and the grid is the one of
 release 1.5. The worst pins sit in the cell row south of bank 4 at about
 (1,070, 490) um, beside the constant store's clock root and two SRAM lead
-buffers. With the south VSS tap at x = 1,480.32 um left unfed, VSS reads
-1.11% at 1.25 times the 135 MHz full load (run I3). With the platform's
+buffers. With one tap unfed the reading stays under 1.2%, and the check
+fails because a supply pin then has no tap. The worst such case is the
+north VSS tap at x = 1,480.32 um, 1.13% at 1.25 times the 135 MHz full
+load; the south one reads 1.11% (run I3, row DR75).
+
+The check feeds each tap as an ideal source. At 1.25 times the 135 MHz
+full load each tap carries 9.2 to 15.3 mA (the north VDD tap at
+x = 500.32 um the most). TopVia2 has 2.2 ohm a cut, so the chip must land
+each tap with the full array of TopVia2 cuts that the tap takes (21 on a
+14 by 6 um tap, 1.6 mV), and count that drop into its own 0.8%. One cut
+alone would drop 33.7 mV and pass the LEF's current limit (row DR76). With the platform's
 metal estimates the router would read 1.33% at the 135 MHz full load
 (release 1.6 record, section IR analyses), and those values do not
 describe the grid.
@@ -547,8 +556,14 @@ below sign-off on the unfilled block:
   slow corner, on the long nets behind their input buffers. If the chip
   wants that margin back for its pixel source, it can keep Metal2 to
   Metal5 fill out of the pixel corridor (y = 1,177.68 to 1,296.78 um over
-  the whole width), which wins back 60 ps. Metal5 fill alone there makes
-  no difference, because only 81 shapes fit beside the 129 pixel wires.
+  the whole width), which wins back 60 ps. With the platform's rules only
+  81 Metal5 fill shapes fit in the corridor, whose Metal5 holds 262 mm of
+  signal wire from 936 nets. A dense Metal5 fill there at the kit's minimum
+  width and space (50,771 shapes) takes the pixel inputs to +0.392 ns and
+  the block's worst hold at fast to +0.055 ns at 135 MHz: still met, but
+  until a dense fill of Metal2 to Metal5 is measured, we ask the chip to
+  keep fill out of the corridor on Metal2 to Metal5, or to fill it no
+  denser than the kit's filler (row DR77).
 * Not covered are fill as a floating net, coupling between signal nets
   through floating fill, a fill denser than the kit filler's, and the
   modes other than ``func``. The kit's density rules on the filled copy
@@ -609,8 +624,11 @@ shift and capture, which sign-off and the views treat as modes of their own.
 
 Each mode's SDC holds ``test_mode``, ``scan_en`` and ``mbist_en`` by case
 analysis, so they carry no timing budget and must be settled before the
-mode's first clock edge. The test data ports are timed on ``clk`` from the
-mean clock arrival at the registers, with minimum delays of 0 ns.
+mode's first clock edge. The test data ports are timed from the mean clock
+arrival at the registers of their clock, with minimum delays of 0 ns:
+``scan_in[0]`` on ``ctrl_clk``, because chain 0 starts on a ``ctrl_clk``
+flop, and the other ``scan_in`` bits, ``scan_out``, ``mbist_done`` and
+``mbist_fail`` on ``clk``.
 
 .. list-table::
    :header-rows: 1
@@ -627,6 +645,23 @@ mean clock arrival at the registers, with minimum delays of 0 ns.
    * - the other signal ports, resets aside
      - as in func
      - 3.5 ns
+
+Measured from the clock pins, these budgets ask hold delay at every
+``scan_in`` bit. In shift at the fast corner the inputs need 0.30 to
+0.72 ns after the pin edge (``scan_in[0]`` 0.666 ns after the ``ctrl_clk``
+edge), and 0.49 to 1.66 ns at slow, as the shift views give. A scan source
+clocked at the pin edge must add that delay on the chip side, as for the
+control port. A chip that launches ``scan_in[0]`` from ``clk`` adds its
+pin skew between the clocks: 0.766 ns at fast with the pins aligned, and
+0.866 ns with ``ctrl_clk`` 0.10 ns late (design review, rows DR72 and
+DR73).
+
+No view has an arc on ``scan_en``, because every mode holds it by case
+analysis. Between the last shift edge and the capture edge it reaches the
+scan flops 0.56 to 1.08 ns after the pin at fast and 1.26 to 2.21 ns at
+slow. Driven from the chip's clock edge, it must change no earlier than
+0.73 ns after the edge at the ``clk`` pin (0.29 ns at fast), and settle
+1.88 ns before the next edge at slow (row DR74).
 
 Memory BIST
 ~~~~~~~~~~~
@@ -910,7 +945,9 @@ Known weaknesses
   TopMetal1 must run the density rules again.
 * Stuck-at coverage is not measured, because no pattern generator is
   installed.
-* The Liberty views are of mode ``func`` only.
+* Every mode has Liberty views, but none has an arc on ``scan_en``,
+  which every mode holds by case analysis (section Test hand-off, row
+  DR74).
 * The 520 spare gates, flops included, are not tested until a fix uses
   them, and a spare flop that a fix uses is on no scan chain. In release
   1.2 the twelve ``MBIST_MAP`` flops were such flops, so after a scan test

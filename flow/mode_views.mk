@@ -36,9 +36,10 @@ $(foreach name,$(MODE_VIEW_NAMES),$(eval $(call mode_view_rule,$(name))))
 
 # VIEW CHECKS OF THE TEST MODES
 # As for func: the flat block with no driving cell on its clock ports
-# against the mode's view in a wrapper, judged at 10 ps on every port; the
-# comparison at sign-off's budgets is recorded. The func runs come from the
-# rules of the func views.
+# against the mode's view in a wrapper, judged at 10 ps on every port and,
+# from the judged runs' slacks by clock, on every arc of a port to each
+# clock; the comparison at sign-off's budgets is recorded. The func runs
+# come from the rules of the func views.
 MODE_CHECK_RUNS  = $(foreach mode,$(TEST_MODES),$(foreach corner,slow fast,$(mode)_$(corner)_noclock))
 MODE_CHECK_VIEWS = $(foreach mode,$(TEST_MODES),$(foreach corner,slow fast,$(mode)_$(corner)_view $(mode)_$(corner)_viewnoclock))
 
@@ -63,6 +64,9 @@ $$(foreach run,$$(MODE_CHECK_VIEWS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv):
 	    VIEW_LIB=$$(VIEWS_DIR)/$$(TOP)_$$(call mode_view,$$(word 1,$$(subst _, ,$$*)),$(1))_$$(word 2,$$(subst _, ,$$*)).lib \
 	    CELL_LIB=$$(VIEW_CELL_LIB_$$(word 2,$$(subst _, ,$$*))) \
 	    $$(OPENROAD) $$(FLOW_DIR)/view_wrapper.tcl,$$*)
+
+$$(foreach mode,func $$(TEST_MODES),$$(foreach corner,slow fast,$$(VIEWS_CHECK_DIR_$(1))/$$(mode)_$$(corner)_noclock_ports.tsv \
+        $$(VIEWS_CHECK_DIR_$(1))/$$(mode)_$$(corner)_viewnoclock_ports.tsv)): $$(FLOW_DIR)/clock_slacks.tcl
 
 views_check_modes_$(1): $$(foreach run,$$(CHECK_RUNS) $$(CHECK_VIEWS) $$(MODE_CHECK_RUNS) $$(MODE_CHECK_VIEWS),$$(VIEWS_CHECK_DIR_$(1))/$$(run)_ports.tsv)
 	@echo "Speed grade $(1) MHz, test modes:"

@@ -62,3 +62,8 @@ foreach port [get_ports *] {
     puts $file [join [list [get_full_name $port] $direction {*}$slacks] \t]
 }
 close $file
+
+if {[string match *_noclock $name]} {
+    source $::env(FLOW_DIR)/clock_slacks.tcl
+    write_clock_slacks $work/${name}_clocks.tsv
+}

@@ -82,3 +82,8 @@ foreach port [get_ports *] {
         [get_property $port slack_max] [get_property $port slack_min]] \t]
 }
 close $file
+
+if {[string match *_viewnoclock $::env(COMPARE_NAME)]} {
+    source [file join [file dirname [info script]] clock_slacks.tcl]
+    write_clock_slacks $work/$::env(COMPARE_NAME)_clocks.tsv
+}
