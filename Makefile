@@ -42,6 +42,7 @@ include flow/mode_views.mk
 -include flow/reports.mk
 include flow/fill.mk
 -include doc/docs.mk
+-include tests/mutants.mk
 
 # KIT
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -378,101 +378,116 @@ Both are sign-off checks on the twelve runs together:
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-Five mutants of the draw survived the bench before the BIST fault runs
-(record Mutant survivors). One is now caught. The other four changed no
-output in any run of the bench, from zeros, all ones and random starts,
-with the mutant applied to a scratch copy of the RTL, and they stay within
-the bar as survivors.
+Five mutants of the first draw survived the bench before the BIST fault
+runs (record Mutant survivors). The fault runs catch one of them, and the
+draws on the RTL of releases 1.3 and 1.4 (R28, R32) left six, whose output
+traces matched the unmutated RTL's in every run.
 
-The draw on release 1.4's patched RTL (R32) leaves six survivors: 10, 16
-and 32 of all mutants (32 is 30 of the earlier draw, and 33 is not drawn),
-and 97, 99 and 111 of the control mutants, which release 1.3's draw (R28)
-also left and which had no row here. For each of the six, the output
-traces of all twelve locked runs and of ``eco_resets``, taken on every
-``clk`` falling edge, were compared with the unmutated patched RTL's, from
-X, all ones and three random starts: none differs (65 runs a mutant). An
-assertion in a scratch copy of the unmutated RTL states why each can
-change no output. None fired in the same runs, and each fired on a copy
-broken further. No formal tool was run, so these rest on simulation.
+The draw on release 1.6's RTL (commit ``b523164``, R43 and R44) leaves the
+same six, numbered 9, 16 and 32 of all mutants and 96, 98 and 110 of the
+control mutants. Release 1.6 changed ``const_store``, ``in_buffer`` and
+``mbist``, so every argument below was run again on that RTL (record Mutant
+survivors on release 1.6's RTL, runs M1 to M8). Three kinds of evidence
+are used:
 
-The draw on release 1.6's RTL (R43) leaves the same six mutants, numbered
-9, 16, 32, 96, 98 and 110 after the RTL changes of release 1.6 (the
-descriptions in the run's notes are those of 10, 16, 32, 97, 99 and 111
-above). The trace comparison and the assertions were not run again on
-release 1.6's RTL; the six rest on the runs above.
+* Output traces. ``make mutant_traces`` applies each survivor to its own
+  copy of the RTL and runs the twelve runs of the bench and ``eco_resets``
+  on it and on an unchanged copy, from X, zeros, all ones and three random
+  starts. The output ports are taken on every ``clk`` falling edge and
+  compared. No survivor changes an output in any of its 78 runs (M4).
+* The idle gate check. The ``idle`` run waits 100 cycles after its last
+  control access, and every unit's clock gate must then stay closed for
+  the remaining 2,000 cycles. Monitors bound to the ``sg13g2_slgcp_1`` cells
+  count the gates and their gated edges, and there must be 12 + ``LANES``
+  gates. Sign-off's bench may not reach inside the design, so the monitors
+  stand in a file of their own that sign-off does not build, and its bench
+  reports that the check did not run. ``make idle_gates`` runs the check on
+  the RTL from six starts and on the routed netlist from three (M5).
+* Proofs on the unit. ``make mutant_proofs`` checks a miter of the unit
+  against the survivor's copy from reset, with stand-ins for the clock-gate
+  cell and the single-port SRAM. Task ``unit`` compares every output port
+  under free inputs and finds the difference there. Task ``context`` adds
+  the rules that the neighbouring units keep, compares what they take, and
+  must be proved for every depth within 1,500 s. Task ``reach`` covers a
+  case that the rules must leave possible, so that contradicting rules
+  cannot pass, and task ``bounded`` checks the context to a fixed depth
+  where the proof for every depth is hard. An undecided task fails the
+  target, and it fails now for 32 and 16 (M8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 30 32
+   :widths: 8 28 34 30
 
    * - number
      - mutant
-     - test written for it
-     - caught
-   * - 10
+     - test or proof
+     - caught or shown
+   * - 9
      - ``saffron_roi.v``: ``core_in_reset`` inverted in the clock-gate test
        enable of lane 0
-     - every run from all ones and eight random starts (``make
-       bench_starts``), and the output traces of every run compared with the
-       RTL's
-     - no. Every flop behind the gate has an asynchronous reset and loads
-       data only with its valid, so the extra and missing clock edges change
-       no register that an output reads. The term matters only where the
-       reset has no falling edge (a start with the synchronizer already
-       low), and there the lane's data registers are overwritten by the
-       first job before any use.
-   * - 30
-     - ``fit_seq.v``: the terms ``ib_pop`` to ``wait_valid`` of
-       ``seq_busy`` stuck at 0
-     - as for 10, and an assertion in a scratch copy that these terms are
-       never high while every other term of the gate enable is low
-     - no. The in-flight count, or ``ib_valid`` with RUN, is high in every
-       cycle in which these terms are, so the gate enable does not change.
-   * - 16
-     - ``sram_1p_512x64.v``: ``A_REN`` stuck at 1 in bank 3
-     - the output traces of every run compared with the RTL's
-     - no. A write then reaches bank 3's read register, but every use of
-       that register (lane 3's coefficients, a control-port read of the
-       bank) follows a read of its own, which replaces the written word.
-   * - 27
-     - ``mbist.v``: the match of ``MARCH`` inverted for ``check_ib``
-     - ``+test=bist +fault=ib``
-     - yes. The input buffer is then never compared in March C-, and the
-       stuck-at and coupling sessions end with ``mbist_fail`` at 0.
-   * - 97
+     - the idle gate check
+     - caught by ``make idle_gates`` from every start (M6), not by
+       sign-off's bench. Lane 0's gate stays open out of reset. No output
+       changes (M4), since every flop behind the gate loads only with its
+       valid.
+   * - 96
      - ``out_buffer.v``: ``reserved != 0`` stuck at 1 in the clock-gate
        enable
-     - the output traces of every run and of ``eco_resets`` compared with
-       the patched RTL's, and an assertion that no read, queue entry or ROI
-       is pending while the gate is closed
-     - no. The gate only stays open longer. With it closed no flop behind
-       it would change, except the read registers, which reload the
-       macro's held output and are used only behind a fresh read.
-   * - 99
+     - the idle gate check
+     - caught by ``make idle_gates`` from every start (M7), not by
+       sign-off's bench. The output buffer's gate never closes. No output
+       changes (M4).
+   * - 32
+     - ``fit_seq.v``: the terms ``ib_pop`` to ``wait_valid`` of
+       ``seq_busy`` stuck at 0
+     - traces, and a proof on ``fit_seq`` that these terms are never high
+       while the rest of the gate enable is low, with ``seg_done`` never
+       ahead of the segments whose last half sums have left
+     - not caught. No violation in the first 200 cycles after a reset
+       (M8), and no output change in the traces (M4). The proof for every
+       depth did not finish in 1,500 s. Beyond 200 cycles the claim rests
+       on the in-flight count, which is not 0 while a segment is in its
+       rounds.
+   * - 16
+     - ``sram_1p_512x64.v``: ``A_REN`` stuck at 1 in bank 3
+     - traces, and a miter of ``const_store`` with ``fit_seq`` and the
+       lanes in each copy, compared at the sequencer's ports, the
+       covariance words and BIST read data
+     - not caught. No output change in the traces (M4), and no difference
+       in the first 11 cycles of the miter (M8). The proof for every depth
+       did not finish. A write reaches bank 3's read register, but every
+       use of that register (lane 3's coefficients, a control-port read of
+       the bank) follows a read of its own, since writes are granted only
+       with the engine drained.
+   * - 98
      - ``fit_seq.v``: ``load_active`` inverted for ``active_tag``
-     - as for 97, and an assertion that the mutant's tag equals the real
-       one whenever ``fit_post`` samples it
-     - no. The tag loads one cycle later, in round 0 phase 2, and is
-       sampled five cycles after that. The next segment loads at least 12
-       cycles later at 5 lanes.
-   * - 111
+     - traces, and a miter of ``fit_seq`` with ``post_tag`` compared when
+       ``fit_post`` takes it
+     - proved harmless for every depth (M8). The tag loads one cycle
+       later, in round 0 phase 2, and ``fit_post`` takes it with the round-0
+       half sums, when both copies hold the same tag.
+   * - 110
      - ``extrap.v``: ``fit_valid`` inverted for ``tag``
-     - as for 97, and the same kind of assertion at the outer-layer compare
-     - no. The tag loads one cycle after ``fit_valid`` and is read six
-       cycles after it, and the next ``fit_valid`` is at least nine cycles
-       later.
-   * - 33
-     - ``extrap.v``: ``compare_layer`` inverted for ``lookup_chi_flag``
-     - the output traces of every run compared with the RTL's
-     - no. The flag is then loaded one cycle before ``lookup_valid``, from
-       ``chi_flag``, which changes only with ``fit_valid``, at most once in
-       12 cycles at 5 lanes. ``roi_format`` reads it from ``lookup_valid``
-       on, when both versions hold the same value.
+     - traces, and a miter of ``extrap`` with ``fit_tag`` loaded only with
+       the one-cycle ``fit_valid``, at least nine cycles apart
+     - proved harmless for every depth (M8). The tag loads one cycle after
+       ``fit_valid`` and is read six cycles after it, before the next
+       ``fit_valid``.
+
+The rules of the context tasks come from the neighbouring units' RTL and
+from this document, and are not proved in the same runs. The SRAM stand-in
+keeps four words a bank, indexed by the low address bits, ignores the bit
+masks and starts at zero. Survivor 16 acts on the macro's output register,
+not on its array, and both copies see the same writes. The proofs run at
+five lanes.
+
+Sign-off's mutants check still counts all six as survivors, 90% of all
+mutants and 85% of the control mutants caught (M2, M3), above the bars.
 
 The mutants check runs its simulations from all ones and its proofs from
 zeros. A change that showed only from a random start would therefore not
-be caught by it, which is why survivors 10 and 30 were also run from random
-starts.
+be caught by it, which is why the trace comparison runs from random starts
+as well.
 
 Mutants are run from the first landing whose testbench passes, and coverage
 from RTL freeze on. Until then each miss stands in ``tb/pending`` with its
