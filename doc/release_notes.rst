@@ -1,6 +1,124 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.7
+-----------
+
+Release 1.7 completes the hand-off of release 1.6's layout, T52, which is
+unchanged: its DEF and GDS keep release 1.6's SHA-256, and so do the
+views, netlist and SPEFs of release 1.6. Neither the RTL nor the
+constraints that the layout and sign-off read have changed. Sign-off
+passes with both configurations: R48 and R50 at 135 MHz, R49 and R51 at
+115 MHz, each with ``--record`` and then ``--release``, with every
+recorded figure equal to release 1.6's. The bench is no longer locked for
+this release and gained the idle clock-gate check; the limits, the pending
+list, the bench's make include, the SRAM models and the test vectors stay
+locked. The release 1.7 record gives the runs (V2 to V5, I1 to I3, F1 to
+F12, M1 to M8, R48 to R52) and the design review rows DR72 to DR79.
+
+What changed
+~~~~~~~~~~~~
+
+* Views: Liberty views of ``shift``, ``capture`` and ``bist`` at slow and
+  fast, made as the func views are; ``bist`` has a view for each grade,
+  differing only in the minimum-period arcs. ``make views_check`` compares
+  every mode's views with flat timing at both grades, by port and by clock.
+  The integration notes say which view serves which chip-level analysis
+  and include the pin-level arcs of every view, written by ``make
+  arcs_table``. The hand-off carries the eight new views (42 files).
+* IR share: ``make check_ir_share``, one of the own checks, makes the
+  router's reading with the LEF's resistances, the SRAMs' supply pins
+  apart and sign-off's per-instance power at 1.25 times, and fails over
+  1.2% (row DR59).
+* Fill: ``make fill_timing`` fills copies of T52, extracts them as
+  sign-off does and times them at both grades; ``make fill_density`` runs
+  the kit's density rules on a filled copy.
+* Mutant survivors: the ``idle`` run checks that every unit's clock gate
+  stays closed, with monitors that ``make idle_gates`` builds in;
+  ``make mutant_traces`` compares the survivors' output traces on the
+  current RTL; ``make mutant_proofs`` checks each survivor's unit against
+  its mutated copy.
+* Release 1.6 is built from its release commit (``make release_1_6``), and
+  its manifest moved to ``handoff/release_1_6/``. Run records keep only
+  paths inside the repository.
+
+Results of 1.7
+~~~~~~~~~~~~~~
+
+The figures of release 1.6 (layout T52) hold unchanged; R48 to R51 give
+them again. The new items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - bar
+     - release 1.7
+     - run
+   * - views of ``func``, ``shift``, ``capture``, ``bist`` against flat
+       timing
+     - within 10 ps on every port and every arc to each clock, both
+       grades, slow and fast
+     - every mode within 7.0 ps (slow) and 4.7 ps (fast), at
+       ``seg_data[24]`` setup
+     - V4; V3 and V5 fail on bad views
+   * - IR share at 1.25 times full load, router's reading with the LEF
+     - at most 1.2% per rail
+     - 0.816% VDD, 0.937% VSS at 135 MHz; 0.695%, 0.798% at 115 MHz
+     - I1; I2 fails on a thinned grid
+   * - setup and hold with fill, both grades, slow and fast
+     - met, with the fill seen by the extractor
+     - open: the extractor does not see fill. Fill drawn as VSS:
+       +0.158 / +0.064 ns at 135 MHz, +1.408 / +0.064 ns at 115 MHz
+     - F4
+   * - mutant survivors on the current RTL
+     - each caught by a test, proven harmless, or listed
+     - no output differs in any run; 9 and 96 caught by the idle gate
+       check; 98 and 110 proven; 32 and 16 bounded to 200 and 11 cycles,
+       open
+     - M4 to M8
+   * - earlier releases
+     - 1.1 to 1.6 rebuild to their manifests
+     - all equal
+     - ``make release_1_N``
+
+Open
+~~~~
+
+* Fill: sign-off's extractor does not see fill shapes, so no run times
+  the block with fill as the chip draws it; ``make fill_timing`` ends in
+  FILL TIMING NOT PASSED. The grounded fill bounds the capacitance and
+  leaves both grades met. A dense fill of Metal2 to Metal5 over the pixel
+  corridor is unmeasured, so the integration notes ask the chip to keep it
+  out or to fill no denser than the kit's filler there (row DR77).
+* No view times ``scan_en``; the integration notes give its window (row
+  DR74). The IR check does not print each tap's current (row DR76).
+* Mutants: sign-off's bench can't carry the idle gate monitors, so its
+  draw still leaves the six survivors; the proofs of 32 and 16 did not
+  finish, and ``make mutant_proofs`` fails on them. Their context rules
+  are assumed from the neighbouring units, not proved.
+* Carried over: reset cases in zero-delay simulation (row DR58), 532 of
+  21,780 compare points on random cycles, stuck-at coverage not measured,
+  no noise analysis, the SRAM lead correction measured on one layout.
+
+Building 1.7
+~~~~~~~~~~~~
+
+``make signoff`` in the release commit builds T52 and release 1.1's final
+DEF from the committed files, runs sign-off with both configurations, and
+runs the own checks (the IR share among them), the equivalence, the reset
+cases, the first accesses, the routed power runs at both grades and the
+views check of every mode at both grades.
+
+Fresh clones with an empty build folder and the lock beside them ran
+``make signoff`` and exited 0: ``7043ea4`` in 52 minutes 39 seconds
+(R52) and ``e2e4a8b``, with the views check by clock and the mutant
+targets, with ``-j4`` (R53). Each rebuilt T52 with release 1.6's DEF, GDS
+and netlist byte for byte, and both sign-off runs ended SIGNOFF PASS with
+31 checks, 139 of 140 figures equal to R50's and R51's (the other is the
+RTL simulation's seconds). ``make release_1_1`` to ``make release_1_6``
+rebuilt every earlier release to its manifest from empty folders.
+
 Release 1.6
 -----------
 
@@ -189,7 +307,9 @@ Building 1.6
 configurations, and runs the own checks, the equivalence, the reset cases,
 the first accesses, the routed power runs at both grades and the views
 check at both grades. ``make handoff`` collects the hand-off folder, whose
-manifest and power summaries are kept in ``handoff/``.
+manifest and power summaries are kept in ``handoff/release_1_6/``, and
+``make release_1_6`` builds the release from ``b523164`` and compares it
+with them.
 
 A fresh clone of ``7c658ff`` with an empty build folder and the lock
 beside it ran ``make signoff`` and exited 0 in 66 minutes 36 seconds,

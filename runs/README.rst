@@ -709,6 +709,52 @@ before routing.
      - 0
      - DEF, GDS and netlist equal to R45's
      - Release 1.6
+   * - R48
+     - T52, ``saffron_roi_135`` with --record: SIGNOFF PASS, 30 checks
+     - +0.157
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R43
+     - Release 1.7
+   * - R49
+     - T52, ``saffron_roi`` with --record: SIGNOFF PASS, 30 checks
+     - +1.407
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R44
+     - Release 1.7
+   * - R50
+     - T52, ``saffron_roi_135`` with --release: SIGNOFF PASS, 31 checks
+     - +0.157
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R43
+     - Release 1.7
+   * - R51
+     - T52, ``saffron_roi`` with --release: SIGNOFF PASS, 31 checks
+     - +1.407
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - as R44
+     - Release 1.7
+   * - R52, R53
+     - fresh clones of 7043ea4 and e2e4a8b, make signoff at both grades:
+       exit 0, SIGNOFF PASS, 31 checks each
+     - +0.157 (135 MHz)
+     - 0.000
+     - +0.065 (fast)
+     - 0
+     - 0
+     - DEF, GDS and netlist equal to release 1.6's
+     - Release 1.7
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -800,7 +846,9 @@ layout of release 1.5: idle 14.2% and partial load 41.0%; static IR drop
 40.6% at both grades; static IR drop 0.45% at 135 MHz and 0.38% at 115 MHz
 (R43, R44).
 
-Other records: Release 1.6 (T44 to T52, R42 to R47, D3, E7); Release 1.5
+Other records: Release 1.7 (R48 to R53, views V2 to V5); IR-drop share
+check (I1 to I3); Metal fill and timing (F1 to F12); Mutant survivors on
+release 1.6's RTL (M1 to M8); Release 1.6 (T44 to T52, R42 to R47, D3, E7); Release 1.5
 (T41 to T43, R36 to R41, D1, D2, E6); Release 1.4
 (P1 to P4, T40, R31 to R35); Release 1.3 (T28 to T39, R27 to R30); Release
 1.2 (T25 to T27, R21 to R26); Idle power (T11 to T24); Extra DRC rules (E1

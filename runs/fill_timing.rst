@@ -478,3 +478,16 @@ Not measured
   chip's own TopMetal2 wiring over the block is not part of these runs.
 * Only ``func`` was timed, not ``shift``, ``bist`` or ``capture``, and not
   the typical corner.
+
+Review
+------
+
+A later reading (design review, row DR77) filled the pixel corridor's
+Metal5 at the kit's minimum width and space, 50,771 shapes where the
+platform's rules place 81, and timed it at 135 MHz. The pixel inputs fell
+to +0.392 ns at slow and the block's worst hold to +0.055 ns at fast:
+still met, but more than the cases above. The finding on Metal5 over the
+corridor holds for the platform's rules only, and the integration notes
+ask the chip to keep dense fill out of the corridor on Metal2 to Metal5.
+That run was made in a scratch folder and is not a case of the target.
+
