@@ -571,9 +571,28 @@ command does not measure.
        of the design (``make bench_starts``, which can also take a scratch
        copy of the RTL)
      - after a change of the bench
+   * - IR share
+     - both rails at most 1.2% at 1.25 times each grade's full load, on the
+       router's static reading with the LEF's resistances, the SRAMs'
+       supply pins apart, sign-off's per-instance power and the taps as
+       sources; every tap on a supply pin and every pin fed (``make
+       check_ir_share``)
+     - every routed run, after sign-off
+   * - timing views
+     - the views of ``func``, ``shift``, ``capture`` and ``bist`` in a
+       wrapper within 10 ps of flat timing on every port and every arc to
+       each clock, at both grades and corners; the delivered SDC against
+       the working SDC; the committed arcs tables equal to the views
+       (``make views_check``)
+     - every routed run
+   * - idle clock gates
+     - in the ``idle`` run every unit's clock gate passes no edge for
+       2,000 cycles, with monitors bound to the gate cells, on the RTL and
+       the routed netlist (``make idle_gates``)
+     - after a change of the RTL or the bench
 
 A check that cannot run counts as failed, and so does a missing report or
 an unparsed line. ``make own_checks`` runs the clock tree, scan shift,
-four-state reset, placement and reset-path checks; a failed check whose
+four-state reset, placement, reset-path and IR-share checks; a failed check whose
 miss stands in the pending list under its name reads OPEN. The chip-level pin skew between ``clk`` and ``ctrl_clk``
 is outside the block and is left to the chip's own timing.
