@@ -289,7 +289,15 @@ among them), the equivalence, the reset cases, the first accesses, the
 power runs of both grades and the views check of every mode passed.
 
 R53: the same from a clone of ``e2e4a8b``, which adds the views check by
-clock and the mutant targets, with ``make -j4 signoff``. R53_RESULT
+clock and the mutant targets, with ``make -j4 signoff``: exit 0 in 37
+minutes 10 seconds, with the same results. Its DEF, GDS and netlist are
+again T52's, both sign-off runs ended SIGNOFF PASS with 31 checks and 139
+of 140 figures equal, its ten Liberty views and GDS have the SHA-256 of
+the 1.7 manifest, and the views check's worst-port tables equal V4's at
+both grades.
+
+The test command (``.ci/run``, which runs ``make ci``) passed on a fresh
+clone of ``aa1853a`` with an empty HOME in 4 minutes 3 seconds.
 
 ``make release_1_6`` is new: it exports release 1.6's release commit
 ``b523164``, builds its hand-off and compares it with the manifest, now
