@@ -112,11 +112,12 @@ views check of every mode at both grades.
 
 Fresh clones with an empty build folder and the lock beside them ran
 ``make signoff`` and exited 0: ``7043ea4`` in 52 minutes 39 seconds
-(R52) and ``e2e4a8b``, with the views check by clock and the mutant
-targets, with ``-j4`` (R53). Each rebuilt T52 with release 1.6's DEF, GDS
-and netlist byte for byte, and both sign-off runs ended SIGNOFF PASS with
-31 checks, 139 of 140 figures equal to R50's and R51's (the other is the
-RTL simulation's seconds). ``make release_1_1`` to ``make release_1_6``
+(R52), and ``e2e4a8b``, with the views check by clock and the mutant
+targets, with ``-j4`` in 37 minutes 10 seconds (R53). Each rebuilt T52
+with release 1.6's DEF, GDS and netlist byte for byte, and both sign-off
+runs ended SIGNOFF PASS with 31 checks and 139 of 140 figures equal to
+R50's and R51's (the other is the RTL simulation's seconds). The test
+command passed on a clone of ``aa1853a`` with an empty HOME. ``make release_1_1`` to ``make release_1_6``
 rebuilt every earlier release to its manifest from empty folders.
 
 Release 1.6
