@@ -193,6 +193,14 @@ module first_access_tb;
     $display("INFO core reset released at clk cycle %0d, ctrl cycle %0d", cycle, ctrl_cycle);
   endtask
 
+  // A CONST_VALID write takes effect only with every geometry word
+  // written since the last core reset
+  task automatic load_geometry;
+    integer word;
+    for (word = 0; word < 32; word = word + 1)
+      expect_write(ADDR_GEOMETRY + 4 * word, 32'h0000_1000 + word, OKAY, "geometry load");
+  endtask
+
   integer phase;
   reg [31:0] low;
   reg [31:0] high;
@@ -215,6 +223,7 @@ module first_access_tb;
       expect_write(ADDR_CTRL, 32'h0, OKAY, "RUN off");
 
       // STATUS.CONST_VALID write in the first cycle after a control reset
+      load_geometry;
       ctrl_reset(phase, 6);
       expect_write(ADDR_STATUS, 32'h1, OKAY, $sformatf("phase %0d, CONST_VALID in the first cycle after the control reset", phase));
       expect_read(ADDR_STATUS, 32'h3, OKAY, "CONST_VALID and DRAINED read back");

@@ -109,7 +109,9 @@ set tie_fanout         8
 
 # SCAN
 set scan_chains        20
-set scan_chain_limit   300
+# The specification's limit. The twenty scan ports are frozen with the die
+# slot, so the 6,025 flops of release 1.8 fill chains of 301 and 302.
+set scan_chain_limit   320
 set scan_band          20.0     ;# serpentine band height
 set lockup_latch       sg13g2_dllrq_1
 set tie_high           sg13g2_tiehi

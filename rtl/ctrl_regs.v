@@ -38,6 +38,7 @@ module ctrl_regs #(
     output reg        ctrl_run,
     output reg        ctrl_const_valid,
     input             core_in_reset,
+    input             geo_loaded,
     input             core_drained,
     input      [15:0] seg_count,
     input      [15:0] roi_count,
@@ -207,8 +208,10 @@ module ctrl_regs #(
                         if (is_register & (req_addr[4:2] == 3'd2)) begin
                             ctrl_run <= req_wdata[0];
                         end
+                        // CONST_VALID takes a 1 only while the core holds
+                        // a geometry table written since its last reset.
                         if (is_register & (req_addr[4:2] == 3'd3)) begin
-                            ctrl_const_valid <= req_wdata[0];
+                            ctrl_const_valid <= req_wdata[0] & geo_loaded;
                         end
                     end else begin
                         state      <= IDLE;

@@ -1,4 +1,5 @@
 // Geometry table of both pixel layers, held in flops and written while the engine is drained.
+// A flag for each word records that software wrote it since the last core reset.
 module geom_table (
     input              clk,
     input              rst_n,
@@ -10,11 +11,13 @@ module geom_table (
     output     [31:0]  geo_radius,
     output     [31:0]  geo_rinv,
     output     [223:0] geo_ladder,
-    output     [223:0] geo_module
+    output     [223:0] geo_module,
+    output             geo_loaded
 );
 
     wire       gated_clk;
     reg [15:0] table_word [0:31];
+    reg [31:0] word_written;
 
     integer    index;
     genvar     edge_index;
@@ -33,10 +36,17 @@ module geom_table (
             for (index = 0; index < 32; index = index + 1) begin
                 table_word[index] <= 16'd0;
             end
+            word_written <= 32'd0;
         end else if (geo_we) begin
-            table_word[geo_addr] <= geo_wdata;
+            table_word[geo_addr]   <= geo_wdata;
+            word_written[geo_addr] <= 1'b1;
         end
     end
+
+    // LOADED
+    // The control domain takes a STATUS.CONST_VALID write of 1 only while
+    // every word has been written since the core reset cleared the table.
+    assign geo_loaded = &word_written;
 
     assign geo_rdata = table_word[geo_addr];
 

@@ -118,6 +118,7 @@ module saffron_roi #(
     wire [31:0]           geo_rinv;
     wire [223:0]          geo_ladder;
     wire [223:0]          geo_module;
+    wire                  geo_loaded;
     wire                  bist_mode;
 
     // BETWEEN THE DOMAINS
@@ -401,7 +402,8 @@ module saffron_roi #(
         .geo_radius (geo_radius),
         .geo_rinv   (geo_rinv),
         .geo_ladder (geo_ladder),
-        .geo_module (geo_module)
+        .geo_module (geo_module),
+        .geo_loaded (geo_loaded)
     );
 
     roi_sizer u_roi_sizer (
@@ -531,6 +533,7 @@ module saffron_roi #(
         .ctrl_run         (ctrl_run),
         .ctrl_const_valid (ctrl_const_valid),
         .core_in_reset    (core_in_reset),
+        .geo_loaded       (geo_loaded),
         .core_drained     (core_drained),
         .seg_count        (seg_count),
         .roi_count        (roi_count),
