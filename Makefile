@@ -36,6 +36,7 @@ include flow/releases.mk
 -include checks/checks.mk
 -include checks/reset_bench.mk
 -include checks/first_access.mk
+-include checks/table_loss.mk
 -include tb/tb.mk
 include flow/mode_views.mk
 -include flow/handoff.mk
@@ -134,6 +135,7 @@ ci: model_check
 	$(SIGNOFF_135) --only lock,design,bench --out $(CI_DIR)/function_135
 	$(MAKE) reset_bench_rtl RESET_BENCH_DIR=$(CI_DIR)/reset_bench
 	$(MAKE) first_access_rtl FIRST_ACCESS_DIR=$(CI_DIR)/first_access
+	$(MAKE) table_loss_rtl TABLE_LOSS_DIR=$(CI_DIR)/table_loss
 	$(MAKE) place
 	$(MAKE) equiv EQUIV_NETLIST=$(PLACED_NETLIST)
 	$(SIGNOFF) --early $(PLACED) --out $(CI_DIR)/early
@@ -144,9 +146,10 @@ ci: model_check
 # the hand-off views, with release 1.1's final DEF that the frozen table
 # reads, and runs the sign-off command on it at both speed grades. Then the
 # project's own checks, the equivalence check of the routed netlist, the
-# reset cases and the first accesses after a reset on the RTL and the
-# routed netlist, the power runs on the routed design at each grade's
-# clock, and the timing views against flat timing at both grades.
+# reset cases, the first accesses after a reset and the geometry table
+# lost in a reset, on the RTL and the routed netlist, the power runs on the
+# routed design at each grade's clock, and the timing views against flat
+# timing at both grades.
 # Every part runs even when an earlier one fails; the target fails if any
 # did.
 .PHONY: signoff
@@ -158,6 +161,7 @@ signoff: route release_1_1_def
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_V) || status=1; \
 	$(MAKE) reset_bench || status=1; \
 	$(MAKE) first_access || status=1; \
+	$(MAKE) table_loss || status=1; \
 	$(MAKE) power_routed || status=1; \
 	$(MAKE) power_routed SPEED_GRADE=115 || status=1; \
 	$(MAKE) views_check || status=1; \
