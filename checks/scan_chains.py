@@ -49,7 +49,7 @@ def main():
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--lengths', required=True)
     parser.add_argument('--chains', type=int, default=20)
-    parser.add_argument('--max-length', type=int, default=300)
+    parser.add_argument('--max-length', type=int, default=320)
     parser.add_argument('--first-stages', default=r'\.(sync|func)_first\b')
     args = parser.parse_args()
 

@@ -5,7 +5,7 @@ module scan_shift_tb #(
   parameter SCAN_CHAINS = 20
 );
 
-  localparam MAX_LENGTH  = 300;
+  localparam MAX_LENGTH  = 320;
   localparam PERIOD_NS   = 40.0;
   localparam FILL        = 320;      // zeros ahead of the header, more than any chain holds
   localparam HEADER      = 12'b1110_0101_1001;
