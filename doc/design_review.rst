@@ -32,7 +32,9 @@ constraints and flow scripts to check it against; neither had a routed
 test-mode views, the IR-share check and the fill study of release 1.7,
 given the specification and the integration notes, with T52 and the
 checks' results to measure on; its timing and IR runs were made in a
-scratch folder and are not in the repository.
+scratch folder and are not in the repository. Row DR80 came from a reading
+of the resets against the start-up steps of the integration notes, with the
+RTL to run.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -176,8 +178,9 @@ so DR15 is a row of this table and R15 a sign-off run.
      - high
      - The control domain clears ``CTRL.RUN`` and ``STATUS.CONST_VALID``
        while it sees the core in reset, and ``fit_seq`` pops only while its
-       copy of ``CONST_VALID`` is 1.
-     - ``bist``, ``hazards``
+       copy of ``CONST_VALID`` is 1. From release 1.8 ``CONST_VALID`` takes
+       a 1 only over a geometry table written since the core reset (DR80).
+     - ``bist``, ``hazards``, ``make table_loss``
    * - DR11
      - ``rst_n`` asserted asynchronously during a constant-bank read moves
        the address and enable pins inside the macro's setup and hold window,
@@ -1010,6 +1013,21 @@ so DR15 is a row of this table and R15 a sign-off run.
      - The bullet now says that every mode has views and that ``scan_en``
        has no arc in any of them.
      - reading of the notes against ``build/views``
+   * - DR80
+     - A core reset between the table load and the ``CONST_VALID`` write
+       clears the geometry table, and the later write of 1 arms the engine
+       anyway: the segments are fitted against a table of zeros, with every
+       access answered OKAY. A BIST run, or a core reset in the middle of
+       the load, does the same. DR10's fix protects only a ``CONST_VALID``
+       that is already 1 when the reset comes.
+     - high
+     - The geometry table keeps a flag for each word, cleared by the core
+       reset and set by the word's granted write, and a write of 1 to
+       ``CONST_VALID`` takes effect only while all 32 are set. Software
+       reads ``CONST_VALID`` back at start-up and reloads the tables when
+       it reads 0. A control reset keeps the flags.
+     - ``make table_loss`` on the RTL and the routed netlist; fails on the
+       RTL of release 1.7
 
 Checked and found sound
 -----------------------

@@ -44,7 +44,10 @@ and the power runs come once for each grade, in ``sdc/115/`` and
      - none
    * - Liberty, slow (``saffron_roi_slow.lib``)
      - chip setup timing
-     - slow, 1.08 V, 125 C (cells and SRAMs)
+     - slow, 1.08 V, 125 C (cells and SRAMs). The views and the sign-off
+       figures use the platform's cell Liberty of revision 0.1.3, and the
+       kit's revision 0.1.4 made the slow view up to 105 ps slower on input
+       setup
      - maximum
    * - Liberty, fast (``saffron_roi_fast.lib``)
      - chip hold timing
@@ -106,8 +109,8 @@ beyond the netlist.
    * - scan shift (``test_mode`` and ``scan_en`` high, both clocks 25 MHz)
      - ``saffron_roi_shift_*.lib``
      - clock gates open, reset synchronizers bypassed, so both resets
-       reach the flops' clears, with setup and hold arcs on both clocks;
-       chain 0 starting on a ``ctrl_clk`` flop
+       act directly as section Resets says, with setup and hold arcs on
+       both clocks; chain 0 starting on a ``ctrl_clk`` flop
    * - scan capture (``test_mode`` high, ``scan_en`` low, 25 MHz)
      - ``saffron_roi_capture_*.lib``
      - as shift, with the chains capturing
@@ -215,13 +218,13 @@ Insertion inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.5 the block clocks its ``clk`` and ``ctrl_clk`` registers
-together. A chain of nine clock buffers at the ``ctrl_clk`` pin brings that
-tree to the depth of the ``clk`` tree, so a parent sees about 1.1 ns more
+together. A chain of eight or nine clock buffers (eight on T53) at the
+``ctrl_clk`` pin brings that tree to the depth of the ``clk`` tree, so a parent sees about 1.1 ns more
 ``ctrl_clk`` insertion than with release 1.4. The crossings inside the block
 are timed for edges that arrive at the two pins together, which the pin
 skew check above asks of the chip. Insertion does not depend on the grade.
-On T52, the layout of release 1.6, the mean register arrivals are (T43's in
-brackets):
+On T53, the layout of release 1.8, the mean register arrivals are (T52's of
+releases 1.6 and 1.7 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -230,14 +233,19 @@ brackets):
      - ``clk`` mean / latest (ns)
      - ``ctrl_clk`` mean / latest (ns)
    * - slow
-     - 2.013 / 2.152 (2.084 / 2.213)
-     - 2.007 / 2.012 (2.068 / 2.079)
+     - 2.390 / 2.541 (2.013 / 2.152)
+     - 2.252 / 2.293 (2.007 / 2.012)
    * - typical
-     - 1.266 / 1.381 (1.301 / 1.430)
-     - 1.257 / 1.263 (1.293 / 1.302)
+     - 1.492 / 1.622 (1.266 / 1.381)
+     - 1.413 / 1.418 (1.257 / 1.263)
    * - fast
-     - 0.836 / 0.923 (0.855 / 0.969)
-     - 0.846 / 0.853 (0.868 / 0.876)
+     - 0.975 / 1.088 (0.836 / 0.923)
+     - 0.953 / 0.958 (0.846 / 0.853)
+
+On T53 the ``clk`` registers come 0.138 ns after the ``ctrl_clk`` ones at
+slow, over the 0.10 ns that the tree stage aims at, and the latest
+``clk`` register at 2.541 ns, over its 2.5 ns. Sign-off times the
+crossings with these arrivals (Known weaknesses).
 
 From release 1.6 the SRAM clock pins lead the ``clk`` registers by 0.2 to
 0.5 ns at slow (floorplan notes, section SRAM clock lead); this is inside
@@ -290,7 +298,10 @@ only through clock edges.
   order.
 * In ``test_mode`` the synchronizers are bypassed and both resets reach the
   flops' clear pins directly, with a budget of 20 ns against the 40 ns
-  shift clock.
+  shift clock. The flops that drive SRAM pins, the request toggle and the
+  BIST flags have their clear pins tied high and clear only at the next
+  edge of their clock, and the control port's request registers have no
+  reset.
 
 A core reset alone loses the segments and ROIs held in the block and the
 geometry table, and keeps the constant banks. The control domain clears
@@ -326,7 +337,9 @@ Start-up
    release them.
 #. Write the lane banks, the covariance bank and the geometry table over the
    control port, each bank word as its low half followed by its high half.
-#. Set ``STATUS.CONST_VALID``, then ``CTRL.RUN``.
+#. Set ``STATUS.CONST_VALID`` and read it back. It reads 0 unless all 32
+   geometry words have been written since the last core reset (a BIST run
+   included), and steps 3 and 4 are then repeated. Set ``CTRL.RUN``.
 
 To change a table later, clear ``CTRL.RUN``, poll ``STATUS.DRAINED`` until it
 reads 1, write the table, and set ``CTRL.RUN`` again. After any core reset,
@@ -675,7 +688,7 @@ BIST never starts on live traffic.
    low.
 #. Assert ``rst_n`` and raise ``mbist_en``.
 #. Release ``rst_n``. The controller starts after the reset synchronizer.
-#. Wait 5,132 ``clk`` cycles, then read ``mbist_done`` and ``mbist_fail``
+#. Wait 5,132 ``clk`` cycles (at every lane count), then read ``mbist_done`` and ``mbist_fail``
    (also ``STATUS.MBIST_DONE`` and ``STATUS.MBIST_FAIL`` over the control
    port).
 #. Assert ``rst_n`` and lower ``mbist_en``.
@@ -686,7 +699,7 @@ BIST never starts on live traffic.
 
    * - output
      - before the end
-     - from cycle 5,132 until the next core reset
+     - from cycle 5,132 until the third ``clk`` edge after ``rst_n`` falls
    * - ``mbist_done``
      - 0
      - 1
@@ -758,19 +771,19 @@ the layout flow. The chains exist only in the final netlist. The RTL ties
      - flops each
      - content
    * - 0
-     - 300
+     - 302
      - the 211 ``ctrl_clk`` flops, the lock-up latch ``scan_lockup_0``
-       (``sg13g2_dllrq_1``), then 89 ``clk`` flops
-   * - 1 to 12
-     - 300
+       (``sg13g2_dllrq_1``), then 91 ``clk`` flops
+   * - 1 to 4
+     - 302
      - ``clk`` flops
-   * - 13 to 19
-     - 299
+   * - 5 to 19
+     - 301
      - ``clk`` flops
 
-From release 1.3 the twelve ``MBIST_MAP`` flops are ordinary scan flops.
-The chains hold 5,993 flops, so a full load or unload takes 300 shift
-cycles. The lock-up latch is open while ``ctrl_clk`` is low. It holds the
+From release 1.3 the twelve ``MBIST_MAP`` flops are ordinary scan flops,
+and from release 1.8 the 32 geometry flags. The chains hold 6,025 flops,
+so a full load or unload takes 302 shift cycles. The lock-up latch is open while ``ctrl_clk`` is low. It holds the
 last ``ctrl_clk`` flop's bit for half a cycle, so chain 0 shifts correctly
 whichever tree reaches its flops first. Up to release 1.4 ``clk`` reached
 its flops about 1 ns later; from release 1.5 the two trees are balanced.
@@ -788,11 +801,11 @@ against the layout's stitch report and the shift constraints.
 * Capture with ``test_mode`` at 1 and ``scan_en`` at 0 on the same clocks.
   From release 1.4 capture is a sign-off mode of its own, and its
   constraints are delivered as ``sdc/capture.sdc``.
-* From release 1.4, 84 scan flops have their clear pins tied high and are
-  not cleared by a reset in capture: the control port's request address,
-  data and direction registers, the request toggle, the input buffer's
-  write enable and the BIST write data. The last three are cleared by the
-  reset through their data input on the next capture edge instead.
+* 167 scan flops have their clear pins tied high, as section Resets says:
+  the 81 request registers of the control port, which have no reset, and
+  the 86 flops that drive SRAM pins, the request toggle and the BIST done
+  and fail flags, which a reset in capture clears through their data
+  input at the next capture edge.
 * ``test_mode`` opens every clock gate and deselects every macro, so the
   macros take no part in scan and are tested by BIST.
 * ``scan_in[0]`` feeds the ``ctrl_clk`` flops first, and from release 1.6
@@ -801,7 +814,7 @@ against the layout's stitch report and the shift constraints.
 
 Our own scan check shifted a pattern through all 20 chains of the final
 netlist and saw each one at its ``scan_out`` after exactly the chain length
-(runs R3 and T10).
+(runs R3 and T10, and on T53 of release 1.8).
 
 Unless a pattern generator is installed, stuck-at coverage is not
 measured. None is installed here, so the block is handed off with its

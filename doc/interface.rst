@@ -18,7 +18,7 @@ Parameters
      - multiply-accumulate lanes, 5 to 8; also the number of lane banks
    * - ``SCAN_CHAINS``
      - 20
-     - scan chains, each of at most 300 flops
+     - scan chains, each of at most 320 flops
 
 Ports
 -----
@@ -204,7 +204,8 @@ The control port is an AXI4-Lite slave with a 16-bit byte address and 32-bit
 data. It takes one write and one read at a time. Addresses must be word
 aligned; an address that is not gives SLVERR, with read data 0. ``wstrb`` must be ``4'b1111``; any other write strobe gives SLVERR and
 changes nothing, the staging register included. When a write and a read are both waiting, the write is taken
-first.
+first. Every access is answered within five ``ctrl_clk`` cycles of its
+handshake (for a write, the later of AW and W).
 
 Address map
 ~~~~~~~~~~~
@@ -256,7 +257,8 @@ Registers
      - ``STATUS``
      - RW bit 0, RO others
      - ``0x2``
-     - 0 ``CONST_VALID`` (written by software); 1 ``DRAINED``; 2 ``CORE_RESET``
+     - 0 ``CONST_VALID`` (written by software, and 1 only with the geometry
+       table loaded since the core reset); 1 ``DRAINED``; 2 ``CORE_RESET``
        (core domain in reset); 3 ``MBIST_DONE``; 4 ``MBIST_FAIL``; 27:16
        ``MBIST_MAP`` at 5 lanes (from release 1.2)
    * - ``0x0010``
@@ -271,14 +273,18 @@ Registers
      - 15:0 ROIs sent since the core reset, wrapping
 
 A write to a read-only register gives SLVERR and changes nothing. Unused bits
-read 0 and are ignored on writes; a write to ``STATUS`` sets bit 0 and
-ignores bits 31:1. While the core domain is in reset, ``CTRL.RUN`` and
+read 0 and are ignored on writes; a write to ``STATUS`` writes bit 0 and
+ignores bits 31:1. ``CONST_VALID`` takes a 1 only while every one of the 32
+geometry words has been written since the last core reset, BIST included;
+otherwise the write is answered OKAY and ``CONST_VALID`` stays 0. Software
+therefore reads it back after setting it. While the core domain is in reset, ``CTRL.RUN`` and
 ``STATUS.CONST_VALID`` are held at 0, and writes to them are answered OKAY
 and have no effect. ``DRAINED`` is 1 while no segment is in flight. While the
 core domain is in reset, ``DRAINED``, ``MBIST_DONE``, ``MBIST_FAIL``,
 ``MBIST_MAP``, ``SEG_COUNT`` and ``ROI_COUNT`` read 0 and ``CORE_RESET``
 reads 1. A control reset alone leaves ``SEG_COUNT``, ``ROI_COUNT`` and the
-BIST fields of ``STATUS`` unchanged.
+BIST fields of ``STATUS`` unchanged. ``SEG_COUNT`` and ``ROI_COUNT``
+return the count at the ``clk`` edge after the read's address handshake.
 
 Memory BIST map
 ~~~~~~~~~~~~~~~
@@ -409,7 +415,8 @@ A constant bank word (lane bank or covariance bank) at word index ``a`` (0 to
 half, bits 63:32) of its region. A write of the low half goes into a staging
 register and is answered OKAY. A write of the high half writes the staged low
 half and the written high half to the bank as one word. A read of either half
-reads the word from the bank and returns that half.
+reads the word from the bank and returns that half. A control reset clears
+the staging register to 0.
 
 The geometry table holds 16-bit values in the low half of 32-bit words, at
 ``0xA000 + 0x40*L + 4*w`` for layer ``L``: ``w`` = 0 radius ``R``, 1 ``RINV``,
@@ -421,7 +428,9 @@ domain, as the specification's section Control and memory access says. It is
 answered OKAY and done when the core's copy of ``RUN`` is 0, the engine is
 drained, the core is neither in reset nor in ``bist``. Otherwise it is
 answered SLVERR, with read data 0, and changes nothing. An address outside
-the map that reaches the core is answered the same way.
+the map that reaches the core is answered the same way. The exception is a
+write in flight when the core enters reset: it is answered SLVERR and may
+have been done.
 
 Where requests meet
 -------------------
@@ -446,8 +455,16 @@ Where requests meet
        answered; while RUN is 1 the access gets SLVERR
    * - ``RUN`` written to 1 while ``CONST_VALID`` is 0
      - RUN reads back 1, but no segment is popped until ``CONST_VALID`` is 1
+   * - ``CONST_VALID`` written to 1 with a geometry word not written since
+       the last core reset (a core reset or BIST run after the load, or in
+       its middle)
+     - answered OKAY, but ``CONST_VALID`` stays 0 and no segment is popped
+       until the geometry has been written again and ``CONST_VALID`` set
    * - ``rst_n`` and a memory access in flight
-     - the access ends with SLVERR
+     - the access ends with SLVERR. A write may have been done
+   * - ``rst_n`` released and a memory access offered from the first cycle
+       after
+     - granted when ``RUN`` is 0 and the block is not in ``bist``
    * - ``rst_n`` and a register access
      - served; core-domain fields read 0
    * - ``ctrl_rst_n`` and a segment being fitted

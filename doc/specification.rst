@@ -525,6 +525,8 @@ Schedule and flow control
   segments already in flight can write (``ob_free >= 4*(inflight + 1)``).
 * Rounds of the next segment follow those of the last without a gap, so the
   steady-state rate is 12 cycles a segment at 5 and 6 lanes and 9 at 7 and 8.
+* With nothing popped the block takes 258 segments before ``seg_ready``
+  falls: 256 in the input buffer and two in ``seg_rx``.
 * A segment is in flight from its pop until its last ROI is written into the
   output buffer. The engine is drained when no segment is in flight.
 
@@ -593,8 +595,13 @@ low half goes into a staging register in ``ctrl_regs`` (always OKAY), the
 high half commits the staged low half and itself as one word. A read of
 either half reads the whole word from the bank.
 
-``fit_seq`` pops only while its copy of ``STATUS.CONST_VALID`` is 1, so the
-engine never fits against tables that were lost.
+``fit_seq`` pops only while its copy of ``STATUS.CONST_VALID`` is 1, and
+``CONST_VALID`` becomes 1 only over a loaded geometry table, so the engine
+never fits against tables that were lost. The geometry table keeps a flag
+for each of its 32 words, which the core reset clears and a granted write of
+the word sets. A write of 1 to ``CONST_VALID`` takes effect only while all
+32 flags are set; otherwise it is answered OKAY and ``CONST_VALID`` stays
+0.
 
 Resets
 ------
@@ -626,8 +633,11 @@ Core reset alone (``rst_n``)
 * The constant banks keep their contents. The geometry table is lost, so the
   control domain clears ``CTRL.RUN`` and ``STATUS.CONST_VALID`` while it sees
   the core in reset, and software must reload the geometry, set CONST_VALID
-  and set RUN again.
+  and set RUN again. Until all 32 geometry words have been written after the
+  reset, a write of 1 leaves ``CONST_VALID`` at 0, whether the reset came
+  before the load, in its middle or after it.
 * A memory access in flight when the core enters reset is answered SLVERR.
+  A write may have been done.
   A memory access that arrives while the core is in reset is answered SLVERR.
   Register accesses are served as usual.
 * The pixel stream is not interrupted.
@@ -713,15 +723,18 @@ Scan
 ~~~~
 
 Full scan uses ``sg13g2_sdfrbpq_1`` in ``SCAN_CHAINS`` = 20 chains of at
-most 300 flops (the limit is 320), stitched by location. Where a chain
+most 320 flops, stitched by location. Where a chain
 passes from ``ctrl_clk`` flops to ``clk`` flops it has a lock-up latch. In
 ``shift`` both clock ports carry the same 25 MHz clock and rise together;
 the 211 ``ctrl_clk`` flops lead chain 0, followed by one lock-up latch
 (``sg13g2_dllrq_1``) that is open while ``ctrl_clk`` is low. No chain ends
 on a synchronizer's first stage. ``scan_en`` has a buffer tree of its own.
-Twenty chains hold the 5,993 flops of 5 lanes, the twelve ``mbist_map``
-flops among them from release 1.3; a larger lane count needs more chains
-(21 at 6 lanes, 22 at 7, 23 at 8). In release 1.2 the ``mbist_map`` flops
+Twenty chains of 301 and 302 hold the 6,025 flops of 5 lanes, the twelve
+``mbist_map`` flops among them from release 1.3 and the 32 geometry flags
+from release 1.8, since the twenty scan ports are frozen with the die
+slot. A larger lane count
+needs 20 chains at 6 lanes, 21 at 7 and 22 at 8 (6,277, 6,583 and 6,799
+flops). In release 1.2 the ``mbist_map`` flops
 were spare flops of the metal-only change and lay on no chain.
 
 Memory BIST
@@ -733,7 +746,8 @@ BIST never starts on live traffic. After ``rst_n`` is released with
 down r0 w1; down r1 w0; up r0) on all macros through their BIST ports. It
 keeps every macro deselected for one cycle around each change of the
 macros' ``BIST_EN``. When it ends it raises ``mbist_done``, and ``mbist_fail``
-is 1 if any read differed. Both stay until the next core reset. During
+is 1 if any read differed. Both stay until the third ``clk`` edge after
+``rst_n`` falls. During
 ``bist`` the pixel stream flows, ``seg_ready`` and ``roi_valid`` stay low, and
 memory accesses over the control port end with SLVERR.
 

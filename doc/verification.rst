@@ -187,6 +187,14 @@ the other in ``resets``.
      - none
      - Control and memory access, Resets
 
+From release 1.8 the ``axi`` run fails at one check, which is a listed
+miss. It writes ``STATUS`` = ``0xFFFFFFFF`` with no geometry word written
+since power-on and expects ``CONST_VALID`` to read 1, which the
+specification's section Control and memory access no longer allows. The
+testbench is locked, so the run stays as it is and its check stands in
+the pending list. A copy with that one expectation set to ``0x2`` passed
+all twelve runs on the RTL (record Release 1.8).
+
 Each figure is printed as a ``FIGURE`` line and read by sign-off under the
 name ``bench_`` followed by the figure. The ``_start_ns`` and ``_end_ns``
 figures bound the power windows. Two figures have limits:
@@ -276,10 +284,27 @@ without the write valids, the first write after a control reset goes
 unanswered and the bench fails (own checks record). It runs in zero
 delay, like the reset cases.
 
-The testbench runs only at the built default of 5 lanes, because sign-off
-does not let it override parameters. The job tables at 6, 7 and 8 lanes are
-covered by the model's self-check, and the RTL at those lane counts is not
-simulated.
+Geometry table lost in a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make table_loss`` runs ``checks/table_loss_tb.sv`` on the RTL and on the
+routed netlist, with the same models. After a reference start-up with the
+full load of ``tests/cases`` and four segments of the short case, it loses
+the geometry in a core reset after the load, in a BIST run after the load
+and in a core reset between the geometry words and the bank words. Each
+time it writes ``CONST_VALID`` = 1 and ``RUN`` = 1 with four segments on
+offer: ``CONST_VALID`` must read back 0 and no ROI may leave in 600
+cycles. After the geometry (and, after BIST, the banks) is loaded again,
+``CONST_VALID`` must read 1 and the 12 ROIs must equal the reference's. A
+control reset alone after a full load must leave ``CONST_VALID`` writable
+with no reload. On the RTL of release 1.7 the three loss cases fail
+(``CONST_VALID`` reads 1 and 8 ROIs of the cleared table leave) and the
+other two pass (record Release 1.8).
+
+The locked testbench runs only at the built default of 5 lanes, because
+sign-off does not let it override parameters. The job tables at 6, 7 and 8
+lanes are covered by the model's self-check. Of the RTL at those lane
+counts only the table-loss bench is run (``TABLE_LOSS_LANES``).
 
 SRAM models
 ~~~~~~~~~~~
