@@ -228,6 +228,175 @@ proc register_skew {clock {corner slow}} {
     return [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
 }
 
+proc mean_register_arrival {clock corner} {
+    set sum 0.0
+    set arrivals [register_arrivals $clock $corner]
+    foreach row $arrivals {
+        set sum [expr {$sum + [lindex $row 0]}]
+    }
+    return [expr {$sum / [llength $arrivals]}]
+}
+
+# CLOCK TRUNK AND BALANCE CHAIN
+# The trunk is every buffer between a clock port and a unit's clock gate.
+# The balance chain sits between the ctrl_clk port and its tree and is
+# left out of the trunk.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc clock_trunk_buffers {} {
+    set trunk [dict create]
+    foreach gate [[ord::get_db_block] getInsts] {
+        if {![regexp {^sg13g2_s?lgcp_} [[$gate getMaster] getName]]} {
+            continue
+        }
+        set net [[$gate findITerm CLK] getNet]
+        while {$net ne "NULL"} {
+            set driver [net_driver_inst $net]
+            if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {![string match clkbuf_balance_* [$driver getName]]} {
+                dict set trunk [$driver getName] 1
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    return [dict keys $trunk]
+}
+
+proc upsize_clock_trunk {} {
+    set largest [lindex $::clock_buffers end]
+    set resized 0
+    foreach name [clock_trunk_buffers] {
+        set cell [get_cells $name]
+        if {[get_property $cell ref_name] eq $largest || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+            continue
+        }
+        if {[get_property [get_pins $name/X] slew_max] <= $::clock_max_slew} {
+            continue
+        }
+        replace_cell $cell $largest
+        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+        incr resized
+    }
+    return $resized
+}
+
+# The chain's buffers from the ctrl_clk port on
+proc ctrl_chain {} {
+    set chain {}
+    set net [[[ord::get_db_block] findBTerm ctrl_clk] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match clkbuf_balance_* [[$iterm getInst] getName]]} {
+                set next [$iterm getInst]
+            }
+        }
+        if {$next eq ""} {
+            return $chain
+        }
+        lappend chain $next
+        set net [[$next findITerm X] getNet]
+    }
+}
+
+# Moves the chain by the count of buffers that brings the mean register
+# arrivals of the two clocks nearest together over both corners, on this
+# session's extraction. A buffer taken out brings ctrl_clk earlier by its
+# measured delay; one put in adds the chain's mean delay a buffer.
+proc rebalance_ctrl_chain {} {
+    set block [ord::get_db_block]
+    set chain [ctrl_chain]
+    set port_net [[$block findBTerm ctrl_clk] getNet]
+    set offsets [dict create]
+    set steps [dict create]
+    foreach corner {slow fast} {
+        dict set offsets $corner [expr {[mean_register_arrival clk $corner] - [mean_register_arrival ctrl_clk $corner]}]
+        set start [corner_arrival [get_ports ctrl_clk] ctrl_clk $corner]
+        if {$start eq ""} {
+            error "no arrival of ctrl_clk at its port ($corner)"
+        }
+        set removed {0.0}
+        foreach buffer $chain {
+            set at [corner_arrival [get_pins [$buffer getName]/X] ctrl_clk $corner]
+            if {$at eq ""} {
+                error "no arrival of ctrl_clk at [$buffer getName]/X ($corner)"
+            }
+            lappend removed [expr {$at - $start}]
+        }
+        dict set steps $corner $removed
+    }
+    set best 0
+    set best_worst 1e9
+    for {set change -[llength $chain]} {$change <= 3} {incr change} {
+        set worst 0.0
+        foreach corner {slow fast} {
+            set removed [dict get $steps $corner]
+            if {$change <= 0} {
+                set shift [lindex $removed [expr {-$change}]]
+            } else {
+                set shift [expr {-$change * [lindex $removed end] / [llength $chain]}]
+            }
+            dict set expected $corner [expr {[dict get $offsets $corner] + $shift}]
+            set worst [expr {max($worst, abs([dict get $expected $corner]))}]
+        }
+        if {$worst < $best_worst - 1e-6} {
+            set best $change
+            set best_worst $worst
+            set best_expected $expected
+        }
+    }
+
+    set anchor [[lindex $chain 0] getBBox]
+    set anchor_x [$anchor xMin]
+    set anchor_y [$anchor yMin]
+
+    # Buffers out from the port end, their loads onto the port net
+    for {set count 0} {$count < -$best} {incr count} {
+        set inst [lindex $chain $count]
+        set out_net [[$inst findITerm X] getNet]
+        [$inst findITerm A] disconnect
+        [$inst findITerm X] disconnect
+        foreach iterm [$out_net getITerms] {
+            $iterm disconnect
+            $iterm connect $port_net
+        }
+        # The round unlocks its locked cells after legalizing
+        set ::locked [lsearch -all -inline -not -exact $::locked $inst]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+    }
+
+    # Buffers in at the port end, beside the chain's first buffer
+    for {set count 0} {$count < $best} {incr count} {
+        set name clkbuf_balance_ctrl_clk_eco_$count
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_balance_buffer] $name]
+        set out_net [odb::dbNet_create $block clknet_balance_ctrl_clk_eco_$count]
+        $out_net setSigType CLOCK
+        set loads {}
+        foreach iterm [$port_net getITerms] {
+            lappend loads $iterm
+        }
+        $inst setLocation $anchor_x $anchor_y
+        $inst setPlacementStatus PLACED
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $out_net
+        }
+        [$inst findITerm A] connect $port_net
+        [$inst findITerm X] connect $out_net
+    }
+    return [list $best [dict get $best_expected slow] [dict get $best_expected fast]]
+}
+
 proc cell_snapshot {} {
     set cells [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -423,6 +592,20 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
             }
         }
         puts "ECO: $port_buffers output port buffers made buf_4"
+    }
+
+    # CLOCK TRUNK
+    # The tree builder sizes the trunk above the unit gates on estimated
+    # wires. On T53 the buffer below the clk root drove 0.18 pF of routed
+    # wire with a 0.30 ns edge, the latest clk register came at 2.541 ns
+    # and the clk registers 0.138 ns after the ctrl_clk ones. Each trunk
+    # buffer over the tree's slew aim takes the largest clock buffer, and
+    # the ctrl_clk chain then follows the new clk arrival.
+    if {$round == 1} {
+        set trunk_resized [upsize_clock_trunk]
+        lassign [rebalance_ctrl_chain] chain_change offset_slow offset_fast
+        puts [format "ECO: %d clock trunk buffers made %s, ctrl_clk chain %+d, offset %+.3f ns slow, %+.3f ns fast expected" \
+            $trunk_resized [lindex $clock_buffers end] $chain_change $offset_slow $offset_fast]
     }
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
