@@ -1253,7 +1253,7 @@ module saffron_roi_tb;
     read_expect(ADDR_SEG_COUNT, 32'h0, 32'hffffffff, OKAY, "SEG_COUNT after write");
     read_expect(ADDR_ROI_COUNT, 32'h0, 32'hffffffff, OKAY, "ROI_COUNT after write");
     write_expect(ADDR_STATUS, 32'hffffffff, OKAY, "STATUS write");
-    read_expect(ADDR_STATUS, 32'h3, 32'hffffffff, OKAY, "STATUS RO bits after write");
+    read_expect(ADDR_STATUS, 32'h2, 32'hffffffff, OKAY, "STATUS RO bits after write, no geometry loaded");
     write_expect(ADDR_STATUS, 32'h0fff0000, OKAY, "STATUS write");
     read_expect(ADDR_STATUS, 32'h0, 32'hffff0000, OKAY, "MBIST_MAP after write");
     write_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS write");
@@ -1262,6 +1262,9 @@ module saffron_roi_tb;
 
     // Partial write strobes, on loaded tables
     load_tables(1'b0);
+    write_expect(ADDR_STATUS, 32'hffffffff, OKAY, "STATUS write");
+    read_expect(ADDR_STATUS, 32'h3, 32'hffffffff, OKAY, "STATUS RO bits after write, geometry loaded");
+    write_expect(ADDR_STATUS, 32'h0, OKAY, "STATUS write");
     axi_write(ADDR_CTRL, 32'h1, 4'b0001, 0, 0);
     if (wr_resp != SLVERR)
       fail($sformatf("CTRL write with wstrb 0001 answered %0s", resp_name(wr_resp)));
