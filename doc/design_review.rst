@@ -1027,7 +1027,8 @@ so DR15 is a row of this table and R15 a sign-off run.
        reads ``CONST_VALID`` back at start-up and reloads the tables when
        it reads 0. A control reset keeps the flags.
      - ``make table_loss`` on the RTL and the routed netlist; fails on the
-       RTL of release 1.7
+       RTL of release 1.7. ``+test=axi`` reads ``STATUS`` back after a
+       write of ones before and after the geometry load
 
 Checked and found sound
 -----------------------

@@ -1017,6 +1017,18 @@ T43 the register arrivals are:
      - 0.868 / 0.876
      - -0.013
 
+From release 1.8 the routed ECO checks the trunk and the chain again on
+its own extraction. Every buffer between a clock port and a unit's clock
+gate whose routed edge is slower than the tree's 0.15 ns aim takes the
+largest clock buffer, and the chain then loses or gains the buffers that
+bring the two mean arrivals nearest together at slow and fast. On T53
+the buffer below the ``clk`` root drove 0.18 pF of routed wire with a
+0.30 ns edge, and the ``clk`` registers came 0.138 ns after the
+``ctrl_clk`` ones at slow, the latest at 2.541 ns. The ECO made four
+trunk buffers ``sg13g2_buf_16`` and took one chain buffer out (T55):
+-0.069 ns at slow and -0.017 ns at fast, the latest ``clk`` register at
+2.212 ns (release 1.8 record).
+
 Hold cells
 ~~~~~~~~~~
 

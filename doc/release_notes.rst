@@ -1,6 +1,135 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.8
+-----------
+
+Release 1.8 arms ``STATUS.CONST_VALID`` only over a geometry table written
+since the last core reset, and closes gaps and false sentences in the
+interface document, the specification and the integration notes. The RTL
+change is laid out anew in the die slot of releases 1.1 to 1.7 with the
+flow of release 1.6 (T53), and a routed ECO of the clock trunk and the
+``ctrl_clk`` chain gives T55, the layout of the release. The release 1.8
+record gives the runs (T53 to T55, R54 to R65) and row DR80 of the design
+review.
+
+What changed
+~~~~~~~~~~~~
+
+* Function: the geometry table keeps a flag for each of its 32 words,
+  cleared by the core reset and set by the word's granted write. A write
+  of 1 to ``CONST_VALID`` takes effect only while all 32 are set;
+  otherwise it is answered OKAY and ``CONST_VALID`` reads 0. A control
+  reset keeps the flags. Software that loads the tables after every core
+  reset, as the start-up steps say, runs as before; it now reads
+  ``CONST_VALID`` back and reloads when it reads 0.
+* The locked testbench's ``axi`` run expects ``STATUS`` to read ``0x2``
+  after a write of ones with no geometry loaded, and ``0x3`` after the
+  geometry is loaded; the project carries the locked copy.
+* ``make table_loss`` runs a directed bench of the geometry table lost in
+  a core reset, in a BIST run and in a reset inside the load, on the RTL
+  and the routed netlist; the test command runs it on the RTL. The
+  first-access bench loads the geometry before its ``CONST_VALID`` write.
+* Scan: 6,025 flops in the twenty frozen chains, of 301 and 302 flops.
+  The stitching stage and the scan check take the specification's 320.
+* Layout: the routed ECO sizes every clock trunk buffer whose routed edge
+  is slower than 0.15 ns to ``sg13g2_buf_16`` and rebalances the
+  ``ctrl_clk`` chain on its own extraction (floorplan notes, section Clock
+  offset between the domains).
+* Documents: the STATUS write, the BIST flags after ``rst_n`` falls, the
+  258 segments taken with nothing popped, a write in flight at a core
+  reset, the counters' sampling edge, the BIST length at every lane count,
+  the resets in ``test_mode``, an access right after ``rst_n`` rises, the
+  staging register after a control reset, the control port's answer time
+  and the Liberty revision of the views.
+* ``make release_1_7`` builds release 1.7 from ``bba6146`` and compares it
+  with its manifest, now in ``handoff/release_1_7/``.
+* The lock gained the limits of the 8-lane derivative, which the project
+  copies unchanged; no configuration reads them yet.
+
+Results of 1.8
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.8 (T55), 135 MHz / 115 MHz
+     - release 1.7 (T52)
+     - run
+   * - sign-off
+     - SIGNOFF PASS at both grades with ``--record`` and ``--release``
+     - SIGNOFF PASS
+     - R61 to R64
+   * - setup (slow) / hold (fast), sign-off
+     - +0.354 / +0.070 ns; +1.604 / +0.070 ns
+     - +0.157 / +0.065 ns; +1.407 / +0.065 ns
+     - R61, R62
+   * - idle / partial of full load
+     - 13.6% / 40.2% at both
+     - 14.1% / 40.6% at both
+     - routed power runs
+   * - IR drop, sign-off
+     - 0.37%; 0.32%
+     - 0.45%; 0.38%
+     - R61, R62
+   * - cell area, placed cells, hold cells
+     - 864,616 um2, 55,869, 1,276 (over 1,200)
+     - 840,339 um2, 54,353, 889
+     - R61; ``make crossing_holds``
+   * - coverage, mutants
+     - 98.2% of lines, 96.6% of branches; 90% / 85%, the same six
+       survivors
+     - passed; 90% / 85%
+     - R61, R62
+   * - clock tree at slow: offset, insertion, SRAM leads
+     - -0.069 ns, 2.212 ns, 24 pins beyond their band: missed
+     - +0.005 ns, 2.152 ns, all in band
+     - own clock check
+   * - views against flat timing
+     - within 5.8 ps (slow), 3.7 ps (fast)
+     - within 7.0 ps (slow), 4.7 ps (fast)
+     - ``make views_check``
+   * - geometry table lost in a reset
+     - passes on the RTL and T55's netlist
+     - fails on the RTL
+     - ``make table_loss``
+
+Open
+~~~~
+
+* T55's SRAM clock leads at slow: 24 pins of the input and output
+  buffers beyond their bands, by up to 0.111 ns; typical and fast pass,
+  and sign-off's timing, which uses the real arrivals, passes. The own
+  clock check's item stands in ``tb/pending``.
+* 1,276 hold cells against the 1,200 of the area target.
+* Not rerun on T55: fill timing, density rules, extra DRC rules, the
+  strict antenna deck, and the mutant traces and proofs. Fill timing stays
+  open as in release 1.7.
+* ``make -j4 signoff`` can fail in the views check on a stamp file that
+  two jobs write (R60); without ``-j`` it does not run them together.
+* After BIST only the geometry table is guarded: a software that reloads
+  only the geometry after BIST arms the engine over the banks' test
+  patterns.
+* Carried over: reset cases in zero delay (row DR58), 534 of 21,876
+  compare points on random cycles, stuck-at coverage not measured, no
+  noise analysis, no view times ``scan_en`` (row DR74), the IR check does
+  not print each tap's current (row DR76).
+
+Building 1.8
+~~~~~~~~~~~~
+
+``make signoff`` in the release commit builds T55 and release 1.1's final
+DEF from the committed files, runs sign-off with both configurations, and
+runs the own checks, the equivalence, the reset cases, the first
+accesses, the table-loss bench, the routed power runs at both grades and
+the views check of every mode at both grades. In a fresh clone of
+``dae0813`` with an empty build folder (R65) it exited 0 in 70 minutes,
+with both sign-offs SIGNOFF PASS (31 checks each), T55's DEF, GDS and
+netlist byte for byte, and the clock-lead item OPEN as listed. Run it
+without ``-j``: with ``-j4`` the views check can fail on a stamp file
+(R60).
+
 Release 1.7
 -----------
 

@@ -755,6 +755,120 @@ before routing.
      - 0
      - DEF, GDS and netlist equal to release 1.6's
      - Release 1.7
+   * - T53
+     - release 1.8's RTL laid out anew with release 1.6's flow, from
+       e46addc
+     - +0.354 (R54, 135 MHz)
+     - 0.000
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 864,680 um2, 55,880 cells; clock-tree check missed at slow
+       (offset +0.138 ns, insertion 2.541 ns, 24 SRAM pins off their lead)
+     - Release 1.8
+   * - T54
+     - T53's placement with every clock gate moved to its registers'
+       median before the tree stage (not kept)
+     - -0.182 (router's timer)
+     -
+     - +0.044 (fast, router's timer)
+     - 0
+     - 0
+     - register skew 0.401 ns at slow; offset +0.041 ns, insertion
+       2.194 ns
+     - Release 1.8
+   * - R54
+     - T53, ``saffron_roi_135`` with --record: SIGNOFF OPEN, 26 passed,
+       open bench, coverage, mutants, gatesim (locked ``axi`` run)
+     - +0.354
+     - 0.000
+     - +0.076 (fast)
+     - 0
+     - 0
+     - IR 0.37% at 74.5 mW
+     - Release 1.8
+   * - R55
+     - T53, ``saffron_roi`` with --record: SIGNOFF OPEN, 26 passed, the
+       same four open
+     - +1.604
+     - 0.000
+     - +0.076 (fast)
+     - 0
+     - 0
+     - IR 0.32% at 63.4 mW
+     - Release 1.8
+   * - T55
+     - T53's route with the routed ECO of the clock trunk and chain, from
+       5093468: release 1.8
+     - +0.354 (R61, 135 MHz)
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 864,616 um2, 55,869 cells, 1,276 hold cells; clock-tree check
+       misses only the SRAM leads of the input and output buffers at slow
+     - Release 1.8
+   * - R56, R57
+     - T55 with --record at 135 and 115 MHz, before the lock changed:
+       SIGNOFF OPEN, 26 passed, open bench, coverage, mutants, gatesim
+     - +0.354, +1.604
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - IR 0.37%, 0.32%
+     - Release 1.8
+   * - R58, R59
+     - T55 with --release at 135 and 115 MHz, before the lock changed:
+       SIGNOFF FAIL, nothing may be open at a release
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.8
+   * - R60
+     - fresh clone of c601be9, make -j4 signoff: exit 2 in 5,709 s, from
+       a stamp file written by two jobs in the views check; sign-off OPEN
+       as R56 and R57, DEF and GDS equal T55's
+     - +0.354 (135 MHz)
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - as R56
+     - Release 1.8
+   * - R61, R62
+     - T55 with --record at 135 and 115 MHz, locked bench copied
+       (dae0813): SIGNOFF PASS, 30 checks each
+     - +0.354, +1.604
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - IR 0.37%, 0.32%; coverage 98.2% / 96.6%, mutants 90% / 85%
+     - Release 1.8
+   * - R63, R64
+     - T55 with --release at 135 and 115 MHz (dae0813): SIGNOFF PASS,
+       31 checks each, the record check included
+     - +0.354, +1.604
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - as R61, R62
+     - Release 1.8
+   * - R65
+     - fresh clone of dae0813, make signoff: exit 0 in 4,191 s, SIGNOFF
+       PASS, 31 checks each
+     - +0.354 (135 MHz)
+     - 0.000
+     - +0.070 (fast)
+     - 0
+     - 0
+     - DEF, GDS and netlist equal T55's
+     - Release 1.8
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -844,9 +958,11 @@ of release 1.2: idle 13.8% and partial load 40.7%; static IR drop 0.32%
 layout of release 1.5: idle 14.2% and partial load 41.0%; static IR drop
 0.29% (R39). On T52, the layout of release 1.6: idle 14.1% and partial load
 40.6% at both grades; static IR drop 0.45% at 135 MHz and 0.38% at 115 MHz
-(R43, R44).
+(R43, R44). On T55, the layout of release 1.8: idle 13.6% and partial load
+40.2% at both grades; static IR drop 0.37% at 135 MHz and 0.32% at 115 MHz
+(R61, R62).
 
-Other records: Release 1.7 (R48 to R53, views V2 to V5); IR-drop share
+Other records: Release 1.8 (T53 to T55, R54 to R65); Release 1.7 (R48 to R53, views V2 to V5); IR-drop share
 check (I1 to I3); Metal fill and timing (F1 to F12); Mutant survivors on
 release 1.6's RTL (M1 to M8); Release 1.6 (T44 to T52, R42 to R47, D3, E7); Release 1.5
 (T41 to T43, R36 to R41, D1, D2, E6); Release 1.4
