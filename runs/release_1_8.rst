@@ -374,3 +374,13 @@ hand-off holds depends on the testbench.
 ``make release_1_7`` rebuilt release 1.7 from ``bba6146`` in a folder of
 its own, equal to its manifest (42 files) and power summaries, in about
 19 minutes, before release 1.8's layout work.
+
+Test command
+------------
+
+``.ci/run`` on a fresh clone of ``a0949a8`` with an empty ``HOME`` exited
+0 in 249 s: the model self-check, sign-off's lock, design, bench, coverage
+and mutant checks (SIGNOFF PARTIAL, as ``--only`` gives), the reset,
+first-access and table-loss benches on the RTL, the flow through
+placement, the equivalence of the placed netlist and the early sign-off
+runs of both grades.
