@@ -22,3 +22,10 @@ proc time_gate_inputs_separately {} {
 proc repair_past_worst_end {} {
     set_opt_config -close_reachable 1
 }
+
+# CLOCK NETS ROUTED FIRST
+# The router's net routing rule: each given net is held to a greatest
+# length, routes first and gives way last.
+proc route_first {nets max_length_um} {
+    set_net_routing -max_length $max_length_um $nets
+}
