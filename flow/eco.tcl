@@ -489,6 +489,77 @@ dict for {corner kinds} $before_limits {
     }
 }
 
+# DETOURED CLOCK NETS
+# A clock net whose loads lie on both sides of a macro row can cross the
+# row only in the 30 um channels between the macros, and the global router
+# sends a few such nets far round when the channels fill. On T56's route a
+# net of the fit_seq tree with a pin box of 813 um came out 3,384 um long,
+# and its four registers 0.5 ns after the rest at the slow corner, beyond
+# the reach of the tree repair below. Each clock net over twice its pin box
+# and over 600 um loses its wires and is routed again ahead of the other
+# nets, held to 1.5 times its box and 100 um more (an aim, which a crossing
+# may miss). The SRAM lead nets count too.
+source $::env(LAYOUT_HOOKS)
+set skew_routed [register_skew clk]
+set skew_routed_fast [register_skew clk fast]
+set skew_rerouted $skew_routed
+set skew_rerouted_fast $skew_routed_fast
+set detour_share 2.0
+set detour_floor 600.0
+proc pin_box_um {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+set detoured {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set length [microns [[$net getWire] getLength]]
+    set box [pin_box_um $net]
+    if {$length > $detour_share * $box && $length > $detour_floor} {
+        lappend detoured [list $net $length $box]
+    }
+}
+set detour_lines {}
+if {[llength $detoured] > 0} {
+    global_route -start_incremental
+    foreach entry $detoured {
+        lassign $entry net length box
+        odb::dbWire_destroy [$net getWire]
+        route_first [get_nets [$net getName]] [expr {1.5 * $box + 100.0}]
+    }
+    global_route -end_incremental
+    set detour_markers [route_eco $route_reports/eco_route_drc.rpt]
+    foreach entry $detoured {
+        lassign $entry net length box
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            error "the detoured clock net [$net getName] was left without wires"
+        }
+        lappend detour_lines [format "%-32s %8.1f %8.1f %8.1f" [$net getName] $box $length [microns [$wire getLength]]]
+    }
+    puts "ECO: [llength $detoured] detoured clock nets routed again, $detour_markers router markers"
+    read_extracted 9_eco_detours
+    set skew_rerouted [register_skew clk]
+    set skew_rerouted_fast [register_skew clk fast]
+}
+foreach line $detour_lines {
+    puts "ECO detour: $line"
+}
+
 # CLOCK BALANCE
 # The tree was balanced on estimated wires, and its routed branches read
 # apart by up to 0.38 ns on the sign-off extraction (T29a). The router's own
@@ -503,9 +574,6 @@ dict for {corner kinds} $before_limits {
 # With the lead buffers taken out of timing while it ran, its first round
 # read worse and was undone (T46's routed database, 0.397 ns left against
 # 0.315 ns with them in).
-source $::env(LAYOUT_HOOKS)
-set skew_routed [register_skew clk]
-set skew_routed_fast [register_skew clk fast]
 balance_routed_clock_tree [expr {$tree_skew_limit - 0.10}] $rc_rules
 read_extracted 9_eco_balanced
 set skew_balanced [register_skew clk]
@@ -778,10 +846,14 @@ puts $report "Added:   [lsort -stride 2 $added_masters]"
 puts $report "Removed: [lsort -stride 2 $removed_masters]"
 puts $report ""
 puts $report "Rounds: $rounds"
-puts $report [format "Clock skew of clk at the slow corner: %.3f ns routed, %.3f ns after balancing, %.3f ns at the end" \
-    $skew_routed $skew_balanced [register_skew clk]]
-puts $report [format "Clock skew of clk at the fast corner: %.3f ns routed, %.3f ns after balancing, %.3f ns at the end" \
-    $skew_routed_fast $skew_balanced_fast [register_skew clk fast]]
+puts $report [format "Clock skew of clk at the slow corner: %.3f ns routed, %.3f ns with detours routed again, %.3f ns after balancing, %.3f ns at the end" \
+    $skew_routed $skew_rerouted $skew_balanced [register_skew clk]]
+puts $report [format "Clock skew of clk at the fast corner: %.3f ns routed, %.3f ns with detours routed again, %.3f ns after balancing, %.3f ns at the end" \
+    $skew_routed_fast $skew_rerouted_fast $skew_balanced_fast [register_skew clk fast]]
+puts $report "Detoured clock nets routed again: [llength $detour_lines] (net, pin box, length before and after, um)"
+foreach line $detour_lines {
+    puts $report "  $line"
+}
 puts $report "Hold endpoints on held tree nets, left to sign-off: [llength $held_hold_pins]"
 foreach line $held_hold_pins {
     puts $report "  $line"

@@ -33,6 +33,55 @@ foreach share $pixel_stage_share pattern $pixel_stage_cells index {1 2} {
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CLOCK GATES AT THEIR REGISTERS
+# The placer gives a clock gate's output net, with hundreds of register
+# pins, little pull, so a gate lands where its enable logic lies. A gate far
+# from its registers gets extra tree levels and long trunk wires below it,
+# which routing makes later than the tree stage can foresee, and the SRAM
+# leads and the hold repair then miss. Each gate goes to the centroid of the
+# registers that it clocks, and the legalizer finds it a site.
+set gates_moved {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] eq "NULL"} {
+        continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [$load getLocation] x y
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {$count == 0} {
+        error "clock gate [$inst getName] clocks no register"
+    }
+    lassign [$inst getLocation] old_x old_y
+    set new_x [expr {round($sum_x / $count - [[$inst getMaster] getWidth] / 2.0)}]
+    set new_y [expr {round($sum_y / $count - [[$inst getMaster] getHeight] / 2.0)}]
+    $inst setLocation $new_x $new_y
+    lappend gates_moved [format "%s %.0f um" [$inst getName] \
+        [expr {hypot($new_x - $old_x, $new_y - $old_y) / double([$block getDbUnitsPerMicron])}]]
+}
+if {[llength $gates_moved] == 0} {
+    error "no clock gate found"
+}
+foreach line $gates_moved {
+    puts "Clock gate moved to its registers: $line"
+}
+
 # PORT BUFFERS
 # Every switching port gets a buffer of its own beside its pin, held from
 # the later timing repairs, which would otherwise take some of them out.
