@@ -271,22 +271,36 @@ proc clock_trunk_buffers {} {
     return [dict keys $trunk]
 }
 
-proc upsize_clock_trunk {} {
+# Every clock buffer whose routed edge is slower than the tree's aim takes
+# a larger size: a trunk buffer the largest, any other the next size up.
+# The held SRAM roots and lead buffers and the balance chain keep theirs.
+# Returns the counts of trunk and other buffers resized.
+proc upsize_slow_clock_buffers {} {
     set largest [lindex $::clock_buffers end]
-    set resized 0
-    foreach name [clock_trunk_buffers] {
-        set cell [get_cells $name]
-        if {[get_property $cell ref_name] eq $largest || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+    set trunk [clock_trunk_buffers]
+    set trunk_resized 0
+    set other_resized 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $::clock_buffers $master]
+        set output [$inst findITerm X]
+        if {$size < 0 || $master eq $largest || [$inst isDoNotTouch] || [string match clkbuf_balance_* [$inst getName]]
+                || $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
             continue
         }
-        if {[get_property [get_pins $name/X] slew_max] <= $::clock_max_slew} {
+        if {[get_property [get_pins [$inst getName]/X] slew_max] <= $::clock_max_slew} {
             continue
         }
-        replace_cell $cell $largest
-        [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
-        incr resized
+        if {[lsearch -exact $trunk [$inst getName]] >= 0} {
+            replace_cell [get_cells [$inst getName]] $largest
+            incr trunk_resized
+        } else {
+            replace_cell [get_cells [$inst getName]] [lindex $::clock_buffers [expr {$size + 1}]]
+            incr other_resized
+        }
+        $inst setPlacementStatus PLACED
     }
-    return $resized
+    return [list $trunk_resized $other_resized]
 }
 
 # The chain's buffers from the ctrl_clk port on
@@ -662,18 +676,21 @@ for {set round 1} {$round == 1 || ($round <= $eco_rounds && $left > 0)} {incr ro
         puts "ECO: $port_buffers output port buffers made buf_4"
     }
 
-    # CLOCK TRUNK
-    # The tree builder sizes the trunk above the unit gates on estimated
-    # wires. On T53 the buffer below the clk root drove 0.18 pF of routed
-    # wire with a 0.30 ns edge, the latest clk register came at 2.541 ns
-    # and the clk registers 0.138 ns after the ctrl_clk ones. Each trunk
-    # buffer over the tree's slew aim takes the largest clock buffer, and
+    # CLOCK TRUNK AND EDGES
+    # The tree builder sizes the tree on estimated wires. On T53 the buffer
+    # below the clk root drove 0.18 pF of routed wire with a 0.30 ns edge,
+    # the latest clk register came at 2.541 ns and the clk registers 0.138 ns
+    # after the ctrl_clk ones. On T56 a buf_8 of the ungated tree drove six
+    # leaves with a 0.224 ns edge, and the core reset's synchronizer behind
+    # one of them came 0.10 ns after the mean register, which took the ROI
+    # ports' reset rows to +0.131 ns against the reset-path check's 0.20.
+    # Each clock buffer over the tree's slew aim takes a larger size, and
     # the ctrl_clk chain then follows the new clk arrival.
     if {$round == 1} {
-        set trunk_resized [upsize_clock_trunk]
+        lassign [upsize_slow_clock_buffers] trunk_resized edges_resized
         lassign [rebalance_ctrl_chain] chain_change offset_slow offset_fast
-        puts [format "ECO: %d clock trunk buffers made %s, ctrl_clk chain %+d, offset %+.3f ns slow, %+.3f ns fast expected" \
-            $trunk_resized [lindex $clock_buffers end] $chain_change $offset_slow $offset_fast]
+        puts [format "ECO: %d clock trunk buffers made %s, %d other clock buffers a size up, ctrl_clk chain %+d, offset %+.3f ns slow, %+.3f ns fast expected" \
+            $trunk_resized [lindex $clock_buffers end] $edges_resized $chain_change $offset_slow $offset_fast]
     }
 
     # Hold gets one delay cell ahead of each endpoint that misses the margin
