@@ -1,5 +1,5 @@
 # RELEASES
-# Releases 1.1 to 1.7 are built from their release commits, each exported
+# Releases 1.1 to 1.8 are built from their release commits, each exported
 # into a folder of its own and made there by its own Makefile, with its own
 # build/ folder inside the tree, then checked against the checksums released
 # with it. The top Makefile gives BUILD, THREADS, TOP and FLOW_DIR.
@@ -11,6 +11,7 @@ RELEASE_COMMIT_1_4   = 51548cd
 RELEASE_COMMIT_1_5   = fe6d1d5
 RELEASE_COMMIT_1_6   = b523164
 RELEASE_COMMIT_1_7   = bba6146
+RELEASE_COMMIT_1_8   = 7bf3428
 RELEASE_TREE_1_1     = $(BUILD)/release_1_1/tree
 RELEASE_TREE_1_2     = $(BUILD)/release_1_2/tree
 RELEASE_TREE_1_3     = $(BUILD)/release_1_3/tree
@@ -18,6 +19,7 @@ RELEASE_TREE_1_4     = $(BUILD)/release_1_4/tree
 RELEASE_TREE_1_5     = $(BUILD)/release_1_5/tree
 RELEASE_TREE_1_6     = $(BUILD)/release_1_6/tree
 RELEASE_TREE_1_7     = $(BUILD)/release_1_7/tree
+RELEASE_TREE_1_8     = $(BUILD)/release_1_8/tree
 RELEASE_MANIFEST_1_1 ?= handoff/release_1_1/MANIFEST.sha256
 RELEASE_MANIFEST_1_2 ?= handoff/release_1_2/MANIFEST.sha256
 RELEASE_MANIFEST_1_3 ?= handoff/release_1_3/MANIFEST.sha256
@@ -25,6 +27,7 @@ RELEASE_MANIFEST_1_4 ?= handoff/release_1_4/MANIFEST.sha256
 RELEASE_MANIFEST_1_5 ?= handoff/release_1_5/MANIFEST.sha256
 RELEASE_MANIFEST_1_6 ?= handoff/release_1_6/MANIFEST.sha256
 RELEASE_MANIFEST_1_7 ?= handoff/release_1_7/MANIFEST.sha256
+RELEASE_MANIFEST_1_8 ?= handoff/release_1_8/MANIFEST.sha256
 RELEASE_POWER_1_2    ?= handoff/release_1_2/power_summary.txt
 
 # Release 1.1's final DEF, which sign-off's frozen table reads, its GDS, and
@@ -33,7 +36,7 @@ RELEASE_DEF_1_1      = $(RELEASE_TREE_1_1)/build/layout/final.def
 RELEASE_GDS_1_1      = $(RELEASE_TREE_1_1)/build/layout/final.gds
 RELEASE_DEF_GDS_1_1  = $(BUILD)/release_1_1/final_def.gds
 
-.PHONY: release_1_1_def release_1_1 release_1_2 release_1_3 release_1_4 release_1_5 release_1_6 release_1_7
+.PHONY: release_1_1_def release_1_1 release_1_2 release_1_3 release_1_4 release_1_5 release_1_6 release_1_7 release_1_8
 
 # SUB-MAKE
 # The release's make sees neither the variables that this make exports (the
@@ -43,7 +46,7 @@ RELEASE_DEF_GDS_1_1  = $(BUILD)/release_1_1/final_def.gds
 RELEASE_UNSET = $(sort $(shell sed -n 's/^export[[:space:]]\{1,\}\([A-Za-z0-9_ ]*\).*/\1/p' $(MAKEFILE_LIST)) \
                        $(foreach name,$(.VARIABLES),$(if $(filter command,$(origin $(name))),$(name))))
 
-release_1_1_def release_1_1 release_1_2 release_1_3 release_1_4 release_1_5 release_1_6 release_1_7: MAKEOVERRIDES =
+release_1_1_def release_1_1 release_1_2 release_1_3 release_1_4 release_1_5 release_1_6 release_1_7 release_1_8: MAKEOVERRIDES =
 
 # $(1) tree, $(2) targets and variables of the release's make
 release_make = env $(foreach name,$(RELEASE_UNSET),-u $(name)) $(MAKE) -C $(1) --no-print-directory THREADS=$(THREADS) $(2)
@@ -51,7 +54,7 @@ release_make = env $(foreach name,$(RELEASE_UNSET),-u $(name)) $(MAKE) -C $(1) -
 # EXPORT
 # The tree is exported again only when it is missing or holds another
 # commit; its build folder goes with it. The stamp holds the commit id.
-$(foreach release,1_1 1_2 1_3 1_4 1_5 1_6 1_7,$(BUILD)/release_$(release)/commit): $(BUILD)/release_%/commit: FORCE
+$(foreach release,1_1 1_2 1_3 1_4 1_5 1_6 1_7 1_8,$(BUILD)/release_$(release)/commit): $(BUILD)/release_%/commit: FORCE
 	@command -v git > /dev/null || { echo "RELEASE FAIL: git is not installed, so commit $(RELEASE_COMMIT_$*) cannot be exported"; exit 1; }
 	@git -C $(CURDIR) rev-parse --git-dir > /dev/null \
 	    || { echo "RELEASE FAIL: $(CURDIR) is no git repository, so commit $(RELEASE_COMMIT_$*) cannot be exported"; exit 1; }
@@ -157,6 +160,22 @@ release_1_7: $(BUILD)/release_1_7/commit
 	        echo "POWER SUMMARY PASS: $$grade MHz equals handoff/release_1_7/power_summary_$$grade.txt"; \
 	    else \
 	        echo "POWER SUMMARY FAIL: $$grade MHz differs from handoff/release_1_7/power_summary_$$grade.txt"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# RELEASE 1.8
+# Layout T55 with the CONST_VALID rule, checked as release 1.7 is.
+release_1_8: $(BUILD)/release_1_8/commit
+	$(call release_make,$(RELEASE_TREE_1_8),handoff)
+	status=0; \
+	python3 $(FLOW_DIR)/manifest.py compare --manifest $(RELEASE_MANIFEST_1_8) \
+	    --built $(RELEASE_TREE_1_8)/build/handoff/MANIFEST.sha256 || status=1; \
+	for grade in 135 115; do \
+	    if cmp handoff/release_1_8/power_summary_$$grade.txt $(RELEASE_TREE_1_8)/build/handoff/power/$$grade/summary.txt; then \
+	        echo "POWER SUMMARY PASS: $$grade MHz equals handoff/release_1_8/power_summary_$$grade.txt"; \
+	    else \
+	        echo "POWER SUMMARY FAIL: $$grade MHz differs from handoff/release_1_8/power_summary_$$grade.txt"; status=1; \
 	    fi; \
 	done; \
 	exit $$status
