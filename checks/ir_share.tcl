@@ -96,15 +96,27 @@ try {
     if {$name_column < 0 || $power_column < 0} {
         error "no instance and total_w columns in $power_file"
     }
+    # A cell's internal power can be negative in the kit's Liberty (the
+    # antenna diode's is), and a rare row's total then falls below zero by
+    # picowatts: such a row draws no current here. The rows are counted,
+    # and more than a microwatt of them in all stops the check.
+    set negative_limit 1e-6
     set watts [dict create]
     set file_total 0.0
+    set negative_rows 0
+    set negative_sum 0.0
     set row 1
     while {[gets $table line] >= 0} {
         incr row
         set fields [split $line \t]
         set value [lindex $fields $power_column]
-        if {[llength $fields] != [llength $header] || ![string is double -strict $value] || $value < 0} {
+        if {[llength $fields] != [llength $header] || ![string is double -strict $value]} {
             error "unparsed line $row of $power_file: $line"
+        }
+        if {$value < 0} {
+            incr negative_rows
+            set negative_sum [expr {$negative_sum + $value}]
+            set value 0.0
         }
         set name [lindex $fields $name_column]
         if {[dict exists $watts $name]} {
@@ -116,6 +128,9 @@ try {
     close $table
     if {[dict size $watts] == 0} {
         error "no instances in $power_file"
+    }
+    if {-$negative_sum > $negative_limit} {
+        error [format "%d rows of %s total %.3g W below zero, more than %.0g W" $negative_rows $power_file $negative_sum $negative_limit]
     }
 
     # Instances without a power line are accepted only for cells that have
@@ -146,6 +161,9 @@ try {
         }
     }
     note [format "%-13s %s: %d instances, %.3f mW" power $power_file [dict size $watts] [expr {1e3 * $file_total}]]
+    if {$negative_rows > 0} {
+        note [format "%-13s %d rows below zero (%.3g W in all), taken as no draw" "" $negative_rows $negative_sum]
+    }
     note [format "%-13s %.3f mW, %s times the power file" "" [expr {1e3 * $used_total}] $scale]
     note [format "%-13s %d instances without power, %d of them without signal pins" "" \
         [expr {$physical + [llength $unpowered]}] $physical]
