@@ -508,11 +508,11 @@ dict for {corner kinds} $before_limits {
 # row only in the 30 um channels between the macros, and the global router
 # sends a few such nets far round when the channels fill. On T56's route a
 # net of the fit_seq tree with a pin box of 813 um came out 3,384 um long,
-# and its four registers 0.5 ns after the rest at the slow corner, beyond
-# the reach of the tree repair below. Each clock net over twice its pin box
-# and over 600 um loses its wires and is routed again ahead of the other
-# nets, held to 1.5 times its box and 100 um more (an aim, which a crossing
-# may miss). The SRAM lead nets count too.
+# and the registers behind it up to 0.5 ns after the rest at the slow
+# corner, beyond the reach of the tree repair below. Each clock net over
+# twice its pin box and over 600 um loses its wires and is routed again
+# ahead of the other nets, held to 1.5 times its box and 100 um more (an
+# aim, which a crossing may miss). The SRAM lead nets count too.
 source $::env(LAYOUT_HOOKS)
 set skew_routed [register_skew clk]
 set skew_routed_fast [register_skew clk fast]
