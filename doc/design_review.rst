@@ -34,7 +34,8 @@ given the specification and the integration notes, with T52 and the
 checks' results to measure on; its timing and IR runs were made in a
 scratch folder and are not in the repository. Row DR80 came from a reading
 of the resets against the start-up steps of the integration notes, with the
-RTL to run.
+RTL to run. Row DR81 came from judging release 1.8's layout T55 and
+release 1.7's T52, rebuilt, with the same clock and hold-cell checks.
 
 The fixes below are the ones the design implements, as the Saffron-ROI
 specification and the Saffron-ROI interface document describe them. No target
@@ -1029,6 +1030,21 @@ so DR15 is a row of this table and R15 a sign-off run.
      - ``make table_loss`` on the RTL and the routed netlist; fails on the
        RTL of release 1.7. ``+test=axi`` reads ``STATUS`` back after a
        write of ones before and after the geometry load
+   * - DR81
+     - The layout of release 1.8 (T55) missed two figures that release
+       1.7's met: 24 SRAM clock pins led their registers by up to 0.611 ns
+       at slow, beyond their lead bands, and the block held 1,276 hold
+       cells against 1,200. The placer had left clock gates up to 388 um
+       from their registers, the tree came out a level deeper, and routing
+       added more to the deep register branches than the tree stage's
+       corrections allow for; clock nets across a macro row also take long
+       detours through the channels.
+     - medium
+     - Global placement puts every clock gate at its registers' centroid;
+       the routed ECO routes detoured clock nets again ahead of the others
+       and sizes every clock buffer over the tree's slew aim (T57).
+     - own checks ``check_clocks`` and ``check_reset_paths``, and ``make
+       crossing_holds`` (1,103 cells), on T57
 
 Checked and found sound
 -----------------------

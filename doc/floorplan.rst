@@ -247,6 +247,69 @@ load) and was dropped, and so was a non-default rule on the upper half of
 the tree (T38, the same idle power). The figures of each trial are in the
 release 1.3 record.
 
+Clock gates and routed detours
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two things set how far the routed tree departs from the tree stage's
+estimate, and both are mended in the flow from release 1.9:
+
+* Where a unit's clock gate stands. The placer gives a gate's output net,
+  with hundreds of register pins, little pull, so a gate lands where its
+  enable logic lies. On T53 the gates of ``u_out_buffer``,
+  ``g_fit_lane[3]`` and ``u_seg_rx`` stood 705, 533 and 394 um from the
+  centroid of their registers, and the tree built 9 to 11 levels, about
+  0.29 ns deeper at slow than on T52. Routing then added more to the deep
+  register branches than to the short SRAM lead paths, so 24 SRAM clock
+  pins led by up to 0.611 ns at slow on T55, and the deeper tree raised
+  the hold cells from 889 to 1,276 (next sections). The global-placement
+  stage now puts every clock gate at the centroid of the registers that it
+  clocks, and detailed placement gives it a site: on T57 every gate stands
+  within 98 um of that centroid before the tree. The tree builder still
+  moves some gates as it builds (``u_out_buffer``'s by 429 um), and the
+  tree came out 8 to 10 levels deep, 0.25 ns shallower than T55's at the
+  tree stage.
+* Clock nets across a macro row. The SRAMs block Metal1 to Metal4 and
+  Metal5 runs east to west, so a clock net whose loads lie on both sides
+  of a macro row crosses it only in the 30 um channels between the
+  macros. When the channels fill, the global router sends a few such nets
+  far round. On T56's route a net of the ``fit_seq`` tree with a pin box
+  of 813 um came out 3,384 um long, the registers behind it up to 0.5 ns
+  after the rest at slow, and the register skew read 0.614 ns; the routed tree
+  repair left 0.524 ns. The routed ECO now first takes every clock net
+  that is over twice its pin box and over 600 um, removes its wires and
+  routes it again ahead of the other nets, held to 1.5 times its box and
+  100 um more, and extracts again before it balances the tree. On T56 six
+  nets were routed again (the long one to 1,210 um) and the repair left
+  0.274 ns.
+
+The clock-tree check on T57, the layout of release 1.9 (T56's route with
+the routed ECO's clock edges of section Clock offset between the domains),
+on the sign-off extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - register skew (ns)
+     - latest ``clk`` register (ns)
+     - ``clk`` after ``ctrl_clk`` (ns)
+     - SRAM leads (ns)
+   * - slow
+     - 0.240
+     - 2.070
+     - -0.068
+     - 0.214 to 0.486
+   * - typical
+     - 0.175
+     - 1.336
+     - -0.028
+     - 0.129 to 0.287
+   * - fast
+     - 0.150
+     - 0.926
+     - -0.019
+     - 0.084 to 0.186
+
 Only ``pix_pass`` and the six synchronizer flops (``u_core_reset``,
 ``u_ctrl_reset`` and ``u_mbist``'s functional-mode pair) are on the ungated
 clocks. The port registers of ``seg_rx``, ``out_buffer`` and ``ctrl_regs``
@@ -1029,6 +1092,17 @@ trunk buffers ``sg13g2_buf_16`` and took one chain buffer out (T55):
 -0.069 ns at slow and -0.017 ns at fast, the latest ``clk`` register at
 2.212 ns (release 1.8 record).
 
+From release 1.9 the rule holds for every clock buffer, not the trunk
+alone: one whose routed edge is over the aim takes the next size up (the
+trunk's the largest), and the held SRAM roots and lead buffers and the
+chain keep theirs. On T56 a ``buf_8`` of the ungated tree drove six leaves
+with a 0.224 ns edge at slow, and the core reset's synchronizer behind one
+of them came about 0.10 ns after the mean register; the ROI ports' reset
+rows then read +0.131 ns against the reset-path check's 0.20 ns. On T57
+the ECO sized 18 such buffers and no trunk buffer, and the chain kept its
+nine buffers: -0.068 ns at slow and -0.019 ns at fast, the latest ``clk``
+register at 2.070 ns, the thinnest ROI reset row +0.259 ns.
+
 Hold cells
 ~~~~~~~~~~
 
@@ -1081,6 +1155,61 @@ from the repair after the tree, on placement parasitics, which read the
 fast-corner offset at +0.027 ns against the extraction's -0.013 ns. The
 worst of these paths has -0.025 ns without its cells and +0.106 ns with
 them.
+
+The area target allows 1,200 hold cells. Release 1.8's layout (T55)
+held 1,276, against 889 on release 1.7's T52, and its deeper tree
+(section Clock gates and routed detours) accounts for the growth. By the
+worst path through each cell at the fast corner (``make crossing_holds``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths served
+     - T52 (release 1.7)
+     - T55 (release 1.8)
+     - T57 (release 1.9)
+   * - ``ctrl_clk`` to ``clk``
+     - 27
+     - 59
+     - 16
+   * - within ``clk``, into SRAM inputs
+     - 735
+     - 778
+     - 806
+   * - within ``clk``, into scan inputs (``SCD``)
+     - 32
+     - 177
+     - 59
+   * - within ``clk``, other register inputs
+     - 0
+     - 16
+     - 7
+   * - ``clk`` to ``ctrl_clk``
+     - 22
+     - 26
+     - 26
+   * - input port to register
+     - 66
+     - 220
+     - 189
+   * - register to output port
+     - 7
+     - 0
+     - 0
+   * - all
+     - 889
+     - 1,276
+     - 1,103
+
+On T55 the shift paths between units took 145 more cells than on T52 and
+the input ports 154 more: the tree stage repairs hold on placement
+parasitics, where the deeper branches below the far gates spread the
+units' arrivals further, and the port budgets follow the later tree. About
+half of T55's cells (619) sat on paths that met the 0.05 ns margin
+without them on its routed extraction. With the gates at their registers
+the tree of T56 and T57 is 0.25 ns shallower at the tree stage, and the
+scan-path and ``ctrl_clk`` cells fall back. The input-port cells stay
+above T52's count; they were not traced further.
 
 What the balance moves
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -87,7 +87,7 @@ Like sign-off, the flow forms maximum RC by scaling every capacitance by
 1.12 and minimum RC by 0.88, and the two SPEFs carry that scale in their
 capacitance unit. Each Liberty view is made from the SPEF of its corner.
 
-Every Liberty view is a timing model of one mode, written on T55's
+Every Liberty view is a timing model of one mode, written on T57's
 sign-off extraction from that mode's constraints less their driving cells,
 one session a corner. Each mode holds ``test_mode``, ``scan_en`` and
 ``mbist_en`` by case analysis, so a view is only valid with the chip's
@@ -124,10 +124,9 @@ The two differ only in their minimum-period arcs (38 ps on ``clk`` and
 77 ps on ``ctrl_clk``, from the period-scaled setup uncertainty); every
 other arc is the same to 0.5 ps (section Pin-level arcs of the views).
 ``make views_check`` compares every mode's views in a wrapper with flat
-timing of T55 in that mode at both grades and holds every port to 10 ps.
-On T55 the worst port of every mode is ``seg_data[12]`` setup, 5.8 ps
-under flat at slow, and 3.7 ps at fast (``seg_data[15]`` setup, or
-``seg_data[11]`` hold in shift and capture), at both grades. The func and test
+timing of T57 in that mode at both grades and holds every port to 10 ps.
+On T57 the worst port of every mode is ``seg_data[34]`` setup, 8.7 ps
+under flat at slow and 6.3 ps at fast, at both grades. The func and test
 views then agree on that port, because its path is the same in every mode.
 
 Pins
@@ -219,13 +218,13 @@ Insertion inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 From release 1.5 the block clocks its ``clk`` and ``ctrl_clk`` registers
-together. A chain of seven to nine clock buffers (seven on T55) at the
+together. A chain of seven to nine clock buffers (nine on T57) at the
 ``ctrl_clk`` pin brings that tree to the depth of the ``clk`` tree, so a parent sees about 1.1 ns more
 ``ctrl_clk`` insertion than with release 1.4. The crossings inside the block
 are timed for edges that arrive at the two pins together, which the pin
 skew check above asks of the chip. Insertion does not depend on the grade.
-On T55, the layout of release 1.8, the mean register arrivals are (T52's of
-releases 1.6 and 1.7 in brackets):
+On T57, the layout of release 1.9, the mean register arrivals are (T55's of
+release 1.8 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -234,14 +233,14 @@ releases 1.6 and 1.7 in brackets):
      - ``clk`` mean / latest (ns)
      - ``ctrl_clk`` mean / latest (ns)
    * - slow
-     - 2.049 / 2.212 (2.013 / 2.152)
-     - 2.118 / 2.159 (2.007 / 2.012)
+     - 1.939 / 2.070 (2.049 / 2.212)
+     - 2.007 / 2.020 (2.118 / 2.159)
    * - typical
-     - 1.309 / 1.442 (1.266 / 1.381)
-     - 1.330 / 1.336 (1.257 / 1.263)
+     - 1.228 / 1.336 (1.309 / 1.442)
+     - 1.256 / 1.267 (1.330 / 1.336)
    * - fast
-     - 0.881 / 0.998 (0.836 / 0.923)
-     - 0.898 / 0.903 (0.846 / 0.853)
+     - 0.826 / 0.926 (0.881 / 0.998)
+     - 0.845 / 0.855 (0.898 / 0.903)
 
 From release 1.6 the SRAM clock pins lead the ``clk`` registers by 0.2 to
 0.5 ns at slow (floorplan notes, section SRAM clock lead); this is inside
@@ -265,7 +264,7 @@ and balance the block's two clock pins by the views' clock-tree arcs
 Pin-level arcs of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tables below are written by ``make arcs_table`` from T55's views and
+The tables below are written by ``make arcs_table`` from T57's views and
 checked against them by ``make views_check``. Each range runs over every
 entry of the arc's tables, so it spans the views' full input slews and
 output loads.
@@ -321,7 +320,7 @@ accepts its first access at the fourth. An AXI master whose own reset
 drives ``ctrl_rst_n`` must therefore ignore the port for two ``ctrl_clk``
 edges after it asserts the reset. An access offered in the first cycle
 after either reset is held by the AXI handshake and taken, on either clock
-phase of the release (``make first_access`` on the RTL and on T55's
+phase of the release (``make first_access`` on the RTL and on T57's
 netlist).
 
 Start-up
@@ -375,7 +374,7 @@ describe in section Power grid.
 The chip's TopMetal2 grid must land on all twelve taps through TopVia2. The
 block's static IR drop was signed off with an ideal source at each of them,
 so a tap left unfed moves current onto its neighbours and the block's
-figure no longer holds. On T55, the layout of release 1.8:
+figure no longer holds. On T57, the layout of release 1.9:
 
 .. list-table::
    :header-rows: 1
@@ -385,13 +384,13 @@ figure no longer holds. On T55, the layout of release 1.8:
      - current a rail, at full load and at 1.25 times
      - sign-off's drop (run)
    * - 135 MHz
-     - 74.5 mW
-     - 62 mA, 78 mA
-     - 0.37%, 4.5 mV (R61)
+     - 73.5 mW
+     - 61 mA, 77 mA
+     - 0.42%, 5.1 mV (R66)
    * - 115 MHz
-     - 63.5 mW
-     - 53 mA, 66 mA
-     - 0.32%, 3.8 mV (R62)
+     - 62.7 mW
+     - 52 mA, 65 mA
+     - 0.36%, 4.3 mV (R67)
 
 Both lie well under the block's limit of 1.6% per rail at full load. The
 specification's limit, 2% per rail at 1.25 times full load, is shared
@@ -408,8 +407,8 @@ LEF's resistances and the SRAMs' pins left apart, the higher of the two
 readings once both use the LEF. The own check ``make check_ir_share``
 makes this reading from sign-off's per-instance power of each grade, fed
 at the twelve taps, and fails when either rail reads over 1.2% at 1.25
-times full load. On T55 it reads (from the per-instance power of R61 and
-R62, the full-load column with the load factor set to 1):
+times full load. On T57 it reads (from the per-instance power of R66 and
+R67, the full-load column with the load factor set to 1):
 
 .. list-table::
    :header-rows: 1
@@ -418,16 +417,17 @@ R62, the full-load column with the load factor set to 1):
      - at full load, VDD / VSS
      - at 1.25 times full load, VDD / VSS
    * - 135 MHz
-     - 0.66% / 0.70% (8.37 mV)
-     - 0.82% / 0.87% (10.46 mV)
+     - 0.67% / 0.73% (8.77 mV)
+     - 0.84% / 0.91% (10.97 mV)
    * - 115 MHz
-     - 0.56% / 0.59% (7.13 mV)
-     - 0.70% / 0.74% (8.91 mV)
+     - 0.57% / 0.62% (7.47 mV)
+     - 0.71% / 0.78% (9.34 mV)
 
 So the block's 1.2% share holds at both grades, and the grid is the one of
-release 1.5. On T55 the worst pins sit at about (975, 752) um (VDD, a
-clock buffer) and (901, 771) um (VSS); on T52 they sat south of bank 4 at
-about (1,070, 490) um. On T52, with one tap unfed the reading stays under
+release 1.5. On T57 the worst pins sit at about (1,129, 487) um and
+(1,134, 491) um, SRAM lead buffers beside the ``const_store`` gate south of
+bank 4; on T55 they sat at about (975, 752) um (VDD, a clock buffer) and
+(901, 771) um (VSS). On T52, with one tap unfed the reading stays under
 1.2%, and the check
 fails because a supply pin then has no tap. The worst such case is the
 north VSS tap at x = 1,480.32 um, 1.13% at 1.25 times the 135 MHz full
@@ -435,7 +435,7 @@ load; the south one reads 1.11% (run I3, row DR75).
 
 The check feeds each tap as an ideal source. On T52, at 1.25 times the
 135 MHz full load, each tap carried 9.2 to 15.3 mA (the north VDD tap at
-x = 500.32 um the most); the tap currents of T55 were not read. TopVia2 has 2.2 ohm a cut, so the chip must land
+x = 500.32 um the most); the tap currents of T55 and T57 were not read. TopVia2 has 2.2 ohm a cut, so the chip must land
 each tap with the full array of TopVia2 cuts that the tap takes (21 on a
 14 by 6 um tap, 1.6 mV), and count that drop into its own 0.8%. One cut
 alone would drop 33.7 mV and pass the LEF's current limit (row DR76). With the platform's
@@ -811,7 +811,7 @@ against the layout's stitch report and the shift constraints.
 
 Our own scan check shifted a pattern through all 20 chains of the final
 netlist and saw each one at its ``scan_out`` after exactly the chain length
-(runs R3 and T10, and on T55 of release 1.8).
+(runs R3 and T10, and on T57 of release 1.9).
 
 Unless a pattern generator is installed, stuck-at coverage is not
 measured. None is installed here, so the block is handed off with its
@@ -932,25 +932,25 @@ unit lie among its flops and the clusters do too.
 Known weaknesses
 ----------------
 
-* Idle standard-cell power is 13.6% of full load at both grades (6.339 of
-  46.478 mW at 135 MHz, 5.402 of 39.595 mW at 115 MHz, routed power runs on
-  T55, release 1.8; 14.1% on T52, release 1.6) against the limit of 15%.
+* Idle standard-cell power is 13.7% of full load at both grades (6.224 of
+  45.508 mW at 135 MHz, 5.304 of 38.768 mW at 115 MHz, routed power runs on
+  T57, release 1.9; 13.6% on T55, release 1.8) against the limit of 15%.
   Most of it is the pixel stream, which runs at full rate in idle. Release 1.3 aimed at 13.9% and missed it (release 1.3
   record).
 * The equivalence of the final netlist with the RTL is not a full proof in
-  sign-off: 534 of 21,876 compare points rest on 20,000 random cycles
-  (R61). Our own equivalence run proves T55's routed netlist equal to the
+  sign-off: 532 of 21,876 compare points rest on 20,000 random cycles
+  (R66). Our own equivalence run proves T57's routed netlist equal to the
   RTL, with ``scan_en`` and ``test_mode`` held at 0; glitches on clocks and
   resets lie outside it.
 * The kit's extra DRC rules and its density rules run apart from the
   sign-off runs of a release, each from a configuration of its own. On
   release 1.6's GDS (T52) the extra rules found no marker in 862 rules (run
-  E7); they were not run on T55. The
+  E7); they were not run on T55 or T57. The
   stricter antenna deck of the sign-off notes is recorded in the antenna
   record.
 * The block ships without fill. The density rules on T52's GDS (run D3)
   find 83 markers of 12 minimum-density rules and none of a maximum-density
-  rule (section Density and fill); they were not run on T55. TopMetal1 covers 69.35% of the block,
+  rule (section Density and fill); they were not run on T55 or T57. TopMetal1 covers 69.35% of the block,
   0.65 points under the kit's maximum of 70%, so a grid change that adds
   TopMetal1 must run the density rules again.
 * Stuck-at coverage is not measured, because no pattern generator is
@@ -968,8 +968,9 @@ Known weaknesses
   slow corner. On the sign-off extraction at the slow, typical and fast
   corners, release 1.3 reads 0.176, 0.156 and 0.140 ns (T39), release 1.4
   0.178, 0.158 and 0.141 ns (T40), release 1.5 0.195, 0.174 and 0.154 ns
-  (T43), release 1.6 0.233, 0.185 and 0.140 ns (T52) and release 1.8
-  0.275, 0.192 and 0.169 ns (T55).
+  (T43), release 1.6 0.233, 0.185 and 0.140 ns (T52), release 1.8
+  0.275, 0.192 and 0.169 ns (T55) and release 1.9 0.240, 0.175 and
+  0.150 ns (T57).
 * Sign-off times no path through a flop's clear. With the clear arcs on,
   releases 1.0 to 1.3 let the core reset's assertion reach ``u_in_buffer``
   slice 3's ``A_MEN`` late at the slow corner (0.130 ns on T39), and the
@@ -978,7 +979,7 @@ Known weaknesses
   clock edge or takes their reset off, and our reset-path check passes on
   T40 and T43 in every mode. At 135 MHz release 1.6 clears the flops that
   drive SRAM pins and the BIST flags on the clock edge too, and the check
-  passes on T52 and T55 in every mode at both grades. A block of an
+  passes on T52, T55 and T57 in every mode at both grades. A block of an
   earlier release should be reset
   only while its core is idle.
 * From release 1.4 the 81 request registers of the control port have no
@@ -986,19 +987,18 @@ Known weaknesses
   first load.
 * The mutants check, drawn on release 1.8's RTL, catches 27 of 30 (90%)
   against at least 85%, and 17 of 20 control mutants (85%) against at
-  least 70% (runs R61 and R62). Six mutants survive: 9, 16 and 32 of all
+  least 70% (runs R66 and R67). Six mutants survive: 9, 16 and 32 of all
   mutants and 96, 98 and 110 of the control mutants, the six of release
   1.4's draw renumbered. That they change no output rests on simulation
   of release 1.6's RTL, not on a proof (verification plan, section Mutant
   survivors); those runs were not repeated on release 1.8's RTL. No item
   of sign-off is open.
-* On T55 the SRAM clock pins of the input and output buffers lead the
-  ``clk`` registers by up to 0.611 ns at slow, up to 0.111 ns beyond the
-  lead bands of the floorplan notes (section SRAM clock lead); typical and
-  fast are inside. Sign-off times every path with these arrivals.
 * After BIST the banks hold test patterns, and only the geometry table is
   guarded by ``CONST_VALID``: software must reload the banks too, as the
   start-up steps say.
 * The SRAM clock lead is aimed at the tree stage with a correction
   measured on one layout (T48); the clock-tree check judges the leads of
-  each layout on the sign-off extraction.
+  each layout on the sign-off extraction. On T55 the leads of the input
+  and output buffers came up to 0.111 ns beyond their bands at slow; on
+  T57, with the clock gates at their registers, all 36 pins lie in their
+  bands at slow and fast (0.214 to 0.486 ns and 0.084 to 0.186 ns).

@@ -1,6 +1,117 @@
 Saffron-ROI release notes
 =========================
 
+Release 1.9
+-----------
+
+Release 1.9 lays out release 1.8's RTL again, unchanged, and meets the
+two figures that release 1.8's layout T55 missed: the SRAM clock leads at
+the slow corner and the area target's 1,200 hold cells. The flow puts
+every clock gate at its registers, routes detoured clock nets again in the
+routed ECO, and sizes every clock buffer over the tree's slew aim. T57 is
+the layout of the release. The release 1.9 record gives the runs (T56a,
+T56, T57, R66 to R70).
+
+What changed
+~~~~~~~~~~~~
+
+* Placement: every clock gate goes to the centroid of the registers that
+  it clocks after global placement (floorplan notes, section Clock gates
+  and routed detours). T55's gates stood up to 388 um away, and its tree
+  was one level deeper.
+* Routed ECO: every clock net routed over twice its pin box and over
+  600 um loses its wires and is routed again ahead of the other nets, and
+  the block is extracted again before the tree is balanced. On T57 six
+  nets were routed again, the longest from 3,384 to 1,210 um.
+* Routed ECO: every clock buffer whose routed edge is over the tree's
+  0.15 ns aim takes the next size up, not only the trunk's (section Clock
+  offset between the domains): 18 buffers on T57.
+* The pending list is the locked one again: the row ``check_clocks`` is
+  gone.
+* ``make release_1_8`` builds release 1.8 from ``7bf3428`` and compares
+  it with its manifest, now in ``handoff/release_1_8/``.
+
+Results of 1.9
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.9 (T57), 135 MHz / 115 MHz
+     - release 1.8 (T55)
+     - run
+   * - sign-off
+     - SIGNOFF PASS at both grades with ``--record`` and ``--release``
+     - SIGNOFF PASS
+     - R66 to R69
+   * - setup (slow) / hold (fast), sign-off
+     - +0.172 / +0.056 ns; +1.422 / +0.056 ns
+     - +0.354 / +0.070 ns; +1.604 / +0.070 ns
+     - R66, R67
+   * - clock tree, sign-off extraction: skew at slow / typical / fast,
+       latest register, offset at slow, SRAM leads
+     - 0.240 / 0.175 / 0.150 ns, 2.070 ns, -0.068 ns, all 36 pins in
+       their bands
+     - 0.275 / 0.192 / 0.169 ns, 2.212 ns, -0.069 ns, 24 pins beyond
+       their band at slow
+     - ``make check_clocks``
+   * - hold cells
+     - 1,103 (15,823 um2)
+     - 1,276 (17,426 um2)
+     - ``make crossing_holds``
+   * - cell area, placed cells
+     - 850,277 um2, 54,430
+     - 864,616 um2, 55,869
+     - R66
+   * - idle / partial of full load
+     - 13.7% / 40.4% at both
+     - 13.6% / 40.2% at both
+     - routed power runs
+   * - IR drop, sign-off
+     - 0.42%; 0.36% (IR share 0.914%; 0.778%)
+     - 0.37%; 0.32%
+     - R66, R67
+   * - reset paths, thinnest judged row
+     - +0.259 ns (135 MHz, ``roi_data[26]``)
+     - +0.253 ns
+     - ``make check_reset_paths``
+   * - views against flat timing
+     - within 8.7 ps (slow), 6.3 ps (fast)
+     - within 5.8 ps (slow), 3.7 ps (fast)
+     - ``make views_check``
+
+Open
+~~~~
+
+* Not rerun on T57: fill timing, density rules, extra DRC rules, the
+  strict antenna deck, and the mutant traces and proofs. Fill timing stays
+  open as in release 1.7.
+* The input-port hold cells (189) stay above release 1.7's 66, untraced.
+* The tree builder moves some clock gates again after placement has put
+  them at their registers (up to 429 um on T57).
+* ``make -j4 signoff`` can fail in the views check on a stamp file that
+  two jobs write (R60); without ``-j`` it does not run them together.
+* After BIST only the geometry table is guarded.
+* Carried over: reset cases in zero delay (row DR58), 532 of 21,876
+  compare points on random cycles, stuck-at coverage not measured, no
+  noise analysis, no view times ``scan_en`` (row DR74), the IR check does
+  not print each tap's current (row DR76).
+
+Building 1.9
+~~~~~~~~~~~~
+
+``make signoff`` in the release commit builds T57 and release 1.1's final
+DEF from the committed files, runs sign-off with both configurations, and
+runs the own checks, the equivalence, the reset cases, the first
+accesses, the table-loss bench, the routed power runs at both grades and
+the views check of every mode at both grades. In a fresh clone of
+``46d17b9`` with an empty build folder (R70) it exited 0 in 75 minutes,
+with both sign-offs SIGNOFF PASS (31 checks each) and T57's DEF, GDS and
+netlist byte for byte. Run it without ``-j``: with ``-j4`` the views check
+can fail on a stamp file (R60). ``make release_1_8`` rebuilds release 1.8
+and matches its manifest and power summaries.
+
 Release 1.8
 -----------
 

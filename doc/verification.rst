@@ -505,8 +505,8 @@ mutants and 85% of the control mutants caught (M2, M3), above the bars.
 On release 1.8's RTL, which adds the geometry flags to ``geom_table`` and
 ``ctrl_regs``, the draw leaves the same six at the same figures, and
 coverage reads 98.2% of lines (1,083 of 1,103) and 96.6% of branches (488
-of 505) (R61, R62). The traces and proofs above were not run again on
-that RTL.
+of 505) (R61, R62; the same on release 1.9's layout, R66, R67). The
+traces and proofs above were not run again on that RTL.
 
 The mutants check runs its simulations from all ones and its proofs from
 zeros. A change that showed only from a random start would therefore not

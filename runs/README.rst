@@ -869,6 +869,79 @@ before routing.
      - 0
      - DEF, GDS and netlist equal T55's
      - Release 1.8
+   * - T56a
+     - release 1.8's RTL with every clock gate at its registers' centroid
+       after global placement, from T55's scan database (not kept)
+     - -1.130 before the ECO, +0.053 after (router's timer)
+     -
+     - +0.048 (fast, router's timer)
+     - 0
+     - 0
+     - register skew 0.526 / 0.409 / 0.329 ns (slow, typical, fast): a
+       fit_seq clock net routed 3,384 um for an 813 um pin box; SRAM leads
+       in band; 1,125 hold cells
+     - Release 1.9
+   * - T56
+     - T56a with the ECO's reroute of detoured clock nets, f4b2a52 (not
+       kept)
+     - +0.172 (E3a, 135 MHz)
+     -
+     - +0.071 (fast, E3a)
+     - 0
+     - 0
+     - clock check PASS at every corner; 1,098 hold cells; reset-path
+       check FAIL, roi_data[26] +0.131 ns against 0.20 ns
+     - Release 1.9
+   * - E3a
+     - T56, saffron_roi_135 with --only slack,electrical: both PASS
+     - +0.172
+     -
+     - +0.071 (fast)
+     -
+     -
+     -
+     - Release 1.9
+   * - T57
+     - T56 with every clock buffer over the slew aim a size up in the ECO,
+       c36efb0: release 1.9
+     - +0.172 (R66, 135 MHz)
+     - 0.000
+     - +0.056 (fast)
+     - 0
+     - 0
+     - 850,277 um2, 54,430 cells, 1,103 hold cells; clock check PASS at
+       every corner; thinnest reset row +0.259 ns
+     - Release 1.9
+   * - R66, R67
+     - T57, saffron_roi_135 and saffron_roi with --record: SIGNOFF PASS,
+       30 checks each
+     - +0.172 / +1.422
+     - 0.000
+     - +0.056 (fast)
+     - 0
+     - 0
+     - IR 0.42% at 73.5 mW / 0.36% at 62.7 mW
+     - Release 1.9
+   * - R68, R69
+     - T57, saffron_roi_135 and saffron_roi with --release at 2a20e83:
+       SIGNOFF PASS, 31 checks each
+     - +0.172 / +1.422
+     - 0.000
+     - +0.056 (fast)
+     - 0
+     - 0
+     - record check 24 of 24
+     - Release 1.9
+   * - R70
+     - fresh clone of 46d17b9, make signoff: exit 0 in 4,518 s, SIGNOFF
+       PASS, 31 checks each
+     - +0.172 (135 MHz)
+     - 0.000
+     - +0.056 (fast)
+     - 0
+     - 0
+     - DEF, GDS and netlist equal T57's
+     - Release 1.9
    * - E1 to E3
      - the kit's extra DRC rules on the GDS of T10, T24 and T27
      -
@@ -960,9 +1033,11 @@ layout of release 1.5: idle 14.2% and partial load 41.0%; static IR drop
 40.6% at both grades; static IR drop 0.45% at 135 MHz and 0.38% at 115 MHz
 (R43, R44). On T55, the layout of release 1.8: idle 13.6% and partial load
 40.2% at both grades; static IR drop 0.37% at 135 MHz and 0.32% at 115 MHz
-(R61, R62).
+(R61, R62). On T57, the layout of release 1.9: idle 13.7% and partial
+load 40.4% at both grades; static IR drop 0.42% at 135 MHz and 0.36% at
+115 MHz (R66, R67).
 
-Other records: Release 1.8 (T53 to T55, R54 to R65); Release 1.7 (R48 to R53, views V2 to V5); IR-drop share
+Other records: Release 1.9 (T56a, T56, T57, E3a, R66 to R70); Release 1.8 (T53 to T55, R54 to R65); Release 1.7 (R48 to R53, views V2 to V5); IR-drop share
 check (I1 to I3); Metal fill and timing (F1 to F12); Mutant survivors on
 release 1.6's RTL (M1 to M8); Release 1.6 (T44 to T52, R42 to R47, D3, E7); Release 1.5
 (T41 to T43, R36 to R41, D1, D2, E6); Release 1.4
